@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits, errors and mode changes, and the budgets.
+Each row gives the failing case found in the plan as it then stood, its
+severity, the fix now in the plan and the specification, and the test or
+run that covers it. Bench runs are named as in the testbench (``+test=``).
+Rows 18 to 21 come from a second reading of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Crossings n-3 to n-1 are empty and crossing n has one busy zone.
+       Occupancy was known in L+3, but row 0 leaves the SRAMs in L+3, so the
+       broadcast gate opened late and layer-1 neurons 0 to 7 used stale rows.
+       The first crossing after every abort gap is this case. Banks chained
+       row to row also gave the outer tiles their rows two cycles late.
+     - serious
+     - The read decision uses early busy flags known at L (any hit in beats
+       0 to 5 of crossing n, n-1 or n-2). Every row bank is fed directly
+       from the SRAM output register.
+     - bench ``gap`` (empty train, one busy crossing, crossings after the
+       wrap) against the model
+   * - 2
+     - A swap armed at crossing 3000 took effect at slot 3445, so crossings
+       3443 and 3444 mixed the sets and lost their candidates outside the
+       abort gap.
+     - serious
+     - A swap takes effect only in a slot numbered 3447 to 3563.
+     - bench ``swap``: 3443 and 3444 keep their candidates, 3445 and 3446
+       carry the swap flag
+   * - 3
+     - After reset the sender's slots ran 27, 26, 27 while the timer assumed
+       26, 27, 26, and every other crossing was an alignment error.
+     - serious
+     - The timer measures the gap between two sector-0 flags and locks to
+       it, and looks again after any other gap.
+     - bench ``reset_phase26`` and ``reset_phase27``
+   * - 4
+     - Sector 0's flag slipped one cycle, its beat 7 fell in slot cycle 8
+       and was decoded as a header. The tile also computed the misaligned
+       crossing.
+     - serious
+     - A window is ignored when sector 0's crossing is not accepted.
+       Packets start in slot cycle 8 and run back to back. A crossing that
+       is not accepted is emptied in its tile by ``hit_cancel``.
+     - bench ``align`` with header-like hit beats
+   * - 5
+     - Set 0 was active and unwritten after power-on, and candidates came
+       from unknown SRAM contents until the first swap, with no flag.
+     - serious
+     - Weights-valid, cleared by reset, suppresses every candidate. The
+       swap arm names its set and takes effect at the next round while
+       weights-valid is clear.
+     - bench ``reset_mid`` (reset after a swap, then a new arm), four-state
+       reset simulation
+   * - 6
+     - 26,000 cells at 0.11 um2 grow 8 to 24% to routing, so a 5,000 um2
+       tile would end at 62 to 71% utilization, not 58%.
+     - serious
+     - The tile is sized for its routed area.
+     - first synthesis and placement in ``runs/``, the utilization check
+   * - 7
+     - A 55 um spine beside the SRAM stack left 21.75 um for the banks, the
+       hold buffers and the sorter, and the far tile's bits crossed the
+       SRAMs at 82% of the M6 tracks.
+     - serious
+     - The spine is about 70 um, rows 2 and 3 get a bank on each side of the
+       stack, and the sorter moves beside tile row 4.
+     - the top's first global route, congestion map and tile pin access
+   * - 8
+     - At 25% occupancy some zone is busy in practically every round, so the
+       broadcast never gated off, and the 25% load came to 52 to 64% of
+       full load.
+     - serious
+     - Banks are gated per row and per layer field, tile input registers per
+       layer, and weights are isolated per zone in the tile.
+     - power of the placed netlist for the three workloads
+   * - 9
+     - Gated flops missed their synchronous reset, so a row-valid bit kept
+       its value through a mid-round reset.
+     - minor
+     - The registered reset forces every gate's enable. Row-valid is clocked
+       one cycle after each round. The minimum reset length counts the
+       enable stage.
+     - bench ``reset_mid`` (5-cycle reset in mid-round), four-state reset
+       simulation
+   * - 10
+     - A tile whose reset was one stage deeper than its data could take the
+       first crossing while still in reset.
+     - minor
+     - The timer is armed only when every tile is out of reset, and data and
+       reset pipelines have equal depth.
+     - bench ``reset_phase26`` and ``reset_phase27`` (a first beat in the
+       first cycle after reset)
+   * - 11
+     - A registered ``scan_en`` in the tile would switch two cycles after the
+       top's, and chains crossing the boundary would lose or repeat bits.
+     - minor
+     - ``scan_en`` is the one tile port that is not registered.
+     - scan shift simulation through every chain with capture cycles
+   * - 12
+     - A crossing-number load of 3600 or a row write to memory 3 was taken.
+     - minor
+     - Both are dropped and set the configuration error bit.
+     - bench ``packet``
+   * - 13
+     - A row write whose header came before a swap but which was written
+       after it went to the wrong set.
+     - minor
+     - The target set is latched when the header is decoded, and a staged
+       row is written before the next slot's first read.
+     - bench ``swap`` (row write in the last slot before the swap)
+   * - 14
+     - The layer-3 count with the argmax compare needed about 945 ps at SS
+       against about 870 ps available.
+     - minor
+     - The argmax has its own stage. Latency is 80 cycles.
+     - placed timing at SS
+   * - 15
+     - The top's own registers, hold buffers and port buffers come to about
+       12,300 cells, so 18,000 for the top is low.
+     - minor
+     - The plan carries 20,000 to 23,000 cells for the top.
+     - first synthesis cell count
+   * - 16
+     - The even sectors also cross the western tile, which the M6 budget
+       had left out.
+     - minor
+     - Both sectors of a row are counted, 132 wires a row.
+     - top global route and input-port timing
+   * - 17
+     - The SRAM supply pins are M4 stripes under an M1 to M4 obstruction
+       with no path from the grid.
+     - minor
+     - M5 straps over each SRAM join its M4 stripes to the M8 and M9 grid.
+     - sign-off grid and IR checks at the top
+   * - 18
+     - A stray flag in slot cycle 4 came after beats 0 to 2 had left the
+       spine register, so the crossing could not be emptied. A crossing one
+       cycle early put its error on the previous slot, and the next slot,
+       with no flag in cycle 0, took beats 1 to 7 as beats 0 to 6.
+     - serious
+     - A crossing is accepted only with a flag in slot cycle 0 and none in
+       cycles 1 to 7, and otherwise ``hit_cancel`` with beat 7 empties it in
+       the tile. Later flags only set the error bit.
+     - bench ``align``
+   * - 19
+     - The first swap after reset set weights-valid while crossing c-3,
+       computed entirely on the unwritten set, was still in flight, and its
+       beat left as valid.
+     - serious
+     - Each crossing samples weights-valid and the active set at its slot
+       start and carries them to its beat.
+     - bench ``swap`` and ``workload`` (first swap with traffic running)
+   * - 20
+     - An unknown tag gives no packet length, so the data beats of a damaged
+       row write were parsed as commands.
+     - serious
+     - An unknown tag closes the window. Parsing starts again in slot cycle
+       8 of the next slot.
+     - bench ``packet`` (unknown tag followed by command-like beats)
+   * - 21
+     - It was not defined which crossing a number load applies to, nor
+       whether crossings in flight are renumbered.
+     - serious
+     - A load numbers the next slot's crossing, and every crossing keeps
+       the number it had at its slot start.
+     - bench ``gap`` and ``swap``

@@ -1,0 +1,251 @@
+Harrier-MPC plan
+================
+
+Harrier-MPC finds muon candidates in the twelve 60-degree sectors of both
+endcaps at every bunch crossing. Each sector's hit bitmap is cut into zones,
+every busy zone runs through a three-layer binary neural network, and the
+best four candidates of the crossing leave the block on one 128-bit beat.
+The block runs on one clock, ``clk``, at 1.06 GHz (0.9434 ns) at the SS
+corner (0.63 V, 100 C) of ASAP7, with hold also closed at FF.
+
+This page is the specification of the design, its floorplan and its
+clocking. What is seen at the ports, with every format to the bit, is in
+the interface specification (``doc/interface.rst``), and the figures that
+runs produced are in ``runs/``.
+
+Partitions and units
+--------------------
+
+The design has two levels. ``harrier_tile`` is hardened once and placed
+twelve times, one per sector. ``harrier_top`` holds the spine logic, the
+three weight SRAMs and the twelve tiles.
+
+=====  ====================  =========================================================
+Level  Unit                  Function
+=====  ====================  =========================================================
+tile   ``zone_former``       captures the eight beats, forms the zones and their
+                             occupancy, loads the layer-1 activations at round start
+tile   ``bnn_layer`` (3)     XNOR-popcount and threshold of one layer for all zones,
+                             with double-buffered activations
+tile   ``popcount``          carry-save compressor trees of 128, 64 and 32 inputs
+tile   ``classifier``        running argmax during the layer-3 round
+tile   ``sector_arbiter``    best two zones, into the tile output register
+tile   ``tile_control``      busy flags of the crossings in flight, clock-gate enables,
+                             per-zone isolation of the weights
+top    ``sector_front``      spine sector registers, framing, alignment check, early
+                             busy flags
+top    ``config_decoder``    packet parsing, row staging, swap arm, number load, errors
+top    ``slot_timer``        acquisition, slot cadence and phase, crossing number
+top    ``weight_sequencer``  SRAM reads and writes, active set, weights-valid, the
+                             broadcast pipeline and its gating
+top    ``weight_ram`` (3)    wrapper of ``fakeram7_64x256``
+top    ``rank_sorter``       best four of 24 candidates, two stages
+top    ``out_beat``          beat format, per-crossing context, ``out_*`` register
+both   ``clock_gate``        wrapper of ``ICGx1_ASAP7_75t_R``, test enable on
+                             ``scan_en``
+=====  ====================  =========================================================
+
+Every tile port except ``scan_en`` is registered inside the tile, and the
+spine registers the other end beside the tile edge, so every functional path
+across the boundary runs flop to flop. ``scan_en`` is static in ``func`` and
+reaches both levels unregistered, because a registered copy in the tile
+would change two cycles after the top's and chains that cross the boundary
+would lose or repeat bits.
+
+Crossing schedule
+-----------------
+
+A slot is 26 or 27 cycles, alternating, so two slots take 53 cycles and the
+block takes one crossing every 26.5 cycles. Every sector presents beats 0 to
+7 of its crossing in slot cycles 0 to 7. Sector 0 carries configuration
+packets in the rest of the slot.
+
+The network is served by one weight row per cycle. Each layer is a 16-cycle
+round, and row k holds layer-1 neurons 4k to 4k+3, layer-2 neurons 2k and
+2k+1 and layer-3 neuron k. One round therefore serves layer 1 of crossing
+n, layer 2 of crossing n-1 and layer 3 of crossing n-2 together, and the
+three layers of a crossing run in three successive slots. This fixes most
+of the latency.
+
+Latency budget
+--------------
+
+Cycle numbers count from S, the first pin cycle of the slot. L = S+7 is the
+cycle of the crossing's last beat at the pins, and R = S+13 is the cycle in
+which row 0 of the crossing's layer-1 round is in the tile input register.
+
+======================================================  =============  =========
+Step                                                    Cycle          From L
+======================================================  =============  =========
+spine sector register holds beat 7 (``hit_cancel``)     S+8            L+1
+tile input register holds beat 7                        S+9            L+2
+bitmap complete                                         S+10           L+3
+zone occupancy registered                               S+11           L+4
+read decision registered                                S+8            L+1
+row 0 address and enable at the SRAMs                   S+9            L+2
+row 0 out of the SRAMs                                  S+10           L+3
+row 0 in the SRAM output register                       S+11           L+4
+row 0 in the row banks                                  S+12           L+5
+row 0 in the tile input register (R), layer-1 round     S+13           L+6
+layer-2 round of the crossing starts                    R+26 or R+27
+layer-3 round starts                                    R+53
+last layer-3 count registered                           R+69
+argmax registered                                       R+70
+sector arbiter, tile output register                    R+71
+spine candidate register                                R+72
+sorter stage 1                                          R+73
+sorter stage 2, ``out_*`` register                      R+74           L+80
+======================================================  =============  =========
+
+The latency from L to the output beat is 80 cycles for every crossing,
+against 84 allowed, which leaves 4 cycles for stages that timing closure
+may add. The popcount pipelines of layers 1 and 2 add no latency as long as
+a round and its pipeline end before the next round starts (16 plus the
+depth at most 26). Every stage of layer 3 and after adds one cycle.
+
+The top decides in L+1 whether a round reads at all. Exact occupancy is
+known only in L+4, one cycle after row 0 has left the SRAMs, so the
+decision uses a superset known at L: the round is read if any sector had a
+hit in beats 0 to 5 of crossing n, n-1 or n-2 (the early busy flags). A
+zone with hits in two stations always has one in stations 0 to 2, so a busy
+round is never skipped, and an idle load with no hits gates everything off.
+
+Weight broadcast
+----------------
+
+The broadcast is three registers deep for every tile: the SRAM output
+register, one bank per tile row fed directly from it, and the tile input
+register. Rows 2 and 3 have a bank for each of their tiles because the
+SRAM stack stands between them. A row carries 726 bits (512 layer-1
+weights, 128 layer-2, 32 layer-3, 36 layer-1 and 18 layer-2 threshold bits)
+with the row index, a row-valid bit and three layer enables. The row
+layout and the SRAM word layout are given in the interface specification,
+section Weight memories.
+
+Each SRAM read of a round falls in slot cycles S+10 to S+25, with address
+and enable in S+9 to S+24. The other 10 or 11 cycles of a slot are free for
+the one row write that a slot may carry. The macro has no write mask, so a
+row is always written whole. Reads of ``u_wram_a`` and ``u_wram_b`` are
+enabled only when some sector may need layer 1.
+
+Configuration and weight sets
+-----------------------------
+
+The packet format, the error rules, the swap rules and the output beat are
+specified in the interface specification. In short, a row write always goes
+to the inactive set as it stood when its header was decoded, so the weights
+in use never change under a running crossing. A swap takes effect between
+two rounds, only in a slot whose crossing number is 3447 to 3563, so that
+the two crossings whose rounds straddle it (which are suppressed and carry
+the swap flag) always lie inside the abort gap of crossings 3445 to 3563.
+Each crossing samples weights-valid and the active set at its slot start
+and carries them, with its crossing number, to its output beat.
+
+After reset, set 0 is active and unwritten and weights-valid is clear. The
+first load writes set 1, and while weights-valid is clear a swap arm takes
+effect at the next round, which sets weights-valid. Every candidate of a
+crossing that carries a clear weights-valid is suppressed.
+
+Reset
+-----
+
+There is one clock domain and one synchronous reset, ``rst_n``. It is
+registered once in the top, once per tile row in the spine, and once in
+each tile, three stages in all. The sector data reach the tile input
+register in two stages, and the slot timer is armed only from pin cycle 4
+after reset ends, so no crossing reaches a tile that is still in reset. A
+flop behind a clock gate sees its reset because the registered reset forces
+every gate's enable on. The minimum reset length at the pin is therefore
+5 cycles: three reset stages, the enable stage and one cycle for the gated
+flops to take the reset. The broadcast's row-valid bits are clocked one
+cycle after every round so that they clear.
+
+Reset clears the crossing pipeline, so crossings in flight give no beat.
+SRAM contents survive reset, so a reset followed by a swap arm (of either
+set) brings the last written weights back into use.
+
+Clock gating, isolation and power
+---------------------------------
+
+At least 90% of the flops of each level sit behind ``clock_gate`` instances.
+Broadcast power must follow occupancy, because at 25% occupancy some zone is
+busy in almost every round:
+
+- every spine bank is gated per layer field and per tile row from the early
+  flags of the row's two sectors, and the same enables travel to the tiles
+  as ``wt_en``;
+- every tile input register is gated per layer from ``wt_en`` and
+  ``wt_valid``;
+- inside the tile the weights are isolated per zone (ANDed with the zone's
+  busy flag for that layer's crossing), so an empty zone's XNOR and popcount
+  trees do not toggle, and each layer's registers are gated per zone.
+
+Exact occupancy is known only two cycles before the round, so the isolation
+flags and gate enables are registered and replicated, and no enable flop
+drives more than about 16 gates.
+
+Power is standard-cell power from testbench activity at the typical corner
+for three workloads: full load (every zone busy), idle (empty crossings at
+the full rate) and 25% zone occupancy. The idle load must stay within 15%
+of full load and the 25% load within 45%.
+
+Floorplan
+---------
+
+The outline is 1.5 times as tall as wide. The tiles stand in two columns of
+six, facing a north-south spine. Tile row r holds sector 2r in the west
+column and sector 2r+1 in the east column, so each sector's pins are level
+with its tile. The data of both sectors of a row cross the western tile on
+M6 to reach the spine, which is 132 wires a row. West tiles are placed R0
+with their pins on the east edge, east tiles MY.
+
+The three SRAMs stand stacked in the spine beside tile rows 2 and 3, placed
+MY so that their pins face east. East of the stack sit the sequencer, the
+SRAM output register and the east banks of rows 2 and 3. A strip west of
+the stack holds the west banks of rows 2 and 3, fed across the SRAMs on
+M6. Elsewhere each row's bank and port registers sit between the two tiles
+of the row. The rank sorter and ``out_beat`` sit beside tile row 4, level
+with the ``out_*`` pins. Clock, reset and scan enter at the south end of the
+spine.
+
+Sizes, from the plan's estimates until the first synthesis corrects them:
+
+==========================================  ==========================
+Item                                        Size
+==========================================  ==========================
+tile cell area after tree and repair        about 3,600 um2
+tile outline at 58% utilization             about 6,200 um2, 98 x 64 um
+spine width                                 about 70 um
+west and east margins                       8 to 12 um, port buffers only
+channels between tile rows                  0 to 4 um, no cells
+die                                         about 286 x 429 um
+==========================================  ==========================
+
+The tile's spine-facing edge carries about 830 pins on M4, about 62% of its
+1,333 tracks. Tiles route on M1 to M5 and have their supply pins on M5. The
+top routes signals on M2 to M7, with the spine's vertical bus on M5 and M7
+and the east-west crossings on M6. The top's grid is M8 and M9 straps with
+via stacks down to the tiles' M5 pins and the spine's rails, and M5 straps
+over each SRAM join its M4 supply stripes. The static IR-drop limit of 3%
+is shared as 1% inside the tile and 2% in the top, with 3 mW per SRAM.
+
+Clocking
+--------
+
+The clock enters at the south pin and runs up the spine as a trunk with
+one branch per tile row, serving both tile clock pins and the row's spine
+registers. Each tile's clock pin is served early by the tile's own
+insertion delay, so that tile and spine registers see the same mean
+arrival. The SRAM clock pins hang on the register tree, not on a tree of
+their own. Port buffers in the margins need no clock.
+
+Test
+----
+
+Scan is full and mux-D on ``SDFHx1``, whose chains invert. The project's own
+scripts swap the flops after floorplan and stitch by placement after global
+placement. Each tile has two chains. The top has 26: chains 0 to 23 run
+through the tile chains (two per tile) and 24 and 25 through the rest of
+the top, with a lockup latch wherever a chain passes between the top and a
+tile. No chain ends on a synchronizer's first stage. Resets are held
+inactive during shift.
