@@ -1,0 +1,39 @@
+# harrier_tile, scan shift mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+set_case_analysis 1 [get_ports scan_en]
+
+# Boundary cells
+set data_inputs [get_ports {rst_n scan_en scan_in* hit_* wt_*}]
+set data_outputs [get_ports {cand_* scan_out*}]
+# The top drives each tile input from a spine flop or a repeater of about this strength.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+# The clock pin sees the slew of the top's clock branch, so it gets a transition, not a driver.
+set_input_transition 40 [get_ports clk]
+# Each output reaches its spine flop or first repeater over about 50 um of top wiring.
+set_load 10 $data_outputs
+
+# Port budgets
+# The chains enter and leave through the top's scan ports or a neighbouring tile, so at
+# 10 ns the outside gets 4 ns on either side and the tile keeps 6 ns less uncertainty. The
+# minimum is 0 ps for the same reason as in the functional mode.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 4000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 4000 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs

@@ -1,0 +1,1 @@
+# harrier_tile fixes after repair

@@ -1,0 +1,125 @@
+# harrier_top outline, tiles, SRAMs, pins, taps and power grid
+#
+# The outline follows from the tile's size t_w x t_h:
+#
+#   height  H = south + 6 * t_h + 5 * channel + north        10.8 + 6 t_h + 10.8 + 4.32
+#   width   W = max(2 * margin + 2 * t_w + 70, H / 1.5)      margin 10.368
+#   spine   S = W - 2 * margin - 2 * t_w
+#
+# W is rounded up to 0.432 um and H to 2.16 um, the steps of the tile itself. Where the
+# tiles make H / 1.5 the larger width, the spine takes the extra width, so that the outline
+# stays 1.5 times as tall as wide. With the first placed tile (98.064 x 82.08 um) that is
+# H = 508.3 um, W = 338.9 um and a spine of 122.0 um.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Outline
+set tile_master [$db findMaster harrier_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set height [expr {$south_margin + 6 * $tile_height + 5 * $row_channel + $north_margin}]
+set height [expr {ceil($height / 2.16 - 1e-6) * 2.16}]
+set width [expr {max(2 * $edge_margin + 2 * $tile_width + $spine_min_width, $height / $aspect_ratio)}]
+set width [expr {ceil($width / 0.432 - 1e-6) * 0.432}]
+set spine_west [expr {$edge_margin + $tile_width}]
+set spine_east [expr {$width - $edge_margin - $tile_width}]
+utl::report [format "outline: tile %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um" \
+  $tile_width $tile_height $width $height [expr {$spine_east - $spine_west}]]
+set outline_report [open $out/reports/2_floorplan_outline.txt w]
+puts $outline_report [format "tile_um %.3f %.3f\ndie_um %.3f %.3f\nspine_um %.3f" \
+  $tile_width $tile_height $width $height [expr {$spine_east - $spine_west}]]
+close $outline_report
+
+initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $platform/openRoad/make_tracks.tcl
+
+# Tiles
+# Tile row r holds sector 2r in the west column (R0) and 2r+1 in the east column (MY), so
+# that both face the spine. Row 0 is at the north.
+proc tile_row_bottom {row} {
+  return [expr {$::south_margin + (5 - $row) * ($::tile_height + $::row_channel)}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "harrier_tile"} continue
+  regexp $tile_sector_pattern [$inst getName] -> sector
+  set y [tile_row_bottom [expr {$sector / 2}]]
+  if {$sector % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list $edge_margin $y] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $spine_east $y] -orientation MY
+  }
+}
+
+# SRAMs
+# The three SRAMs stand in the middle of the spine beside tile rows 2 and 3, mirrored so
+# that their pins face the sequencer in the east strip.
+set sram_master [$db findMaster fakeram7_64x256]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+set sram_gap 4.32
+set stack_height [expr {3 * $sram_height + 2 * $sram_gap}]
+set rows_bottom [tile_row_bottom 3]
+set rows_top [expr {[tile_row_bottom 2] + $tile_height}]
+set sram_x [expr {ceil(($spine_west + $spine_east - $sram_width) / 2 / 0.432) * 0.432}]
+set sram_y [expr {ceil(($rows_bottom + $rows_top + $stack_height) / 2 / 0.27) * 0.27}]
+foreach name $sram_order {
+  set sram_y [expr {$sram_y - $sram_height}]
+  place_macro -macro_name $name -location [list $sram_x $sram_y] -orientation MY
+  set sram_y [expr {$sram_y - $sram_gap}]
+}
+
+# Pins
+# Sector s enters on the west edge level with tile row s/2, sector 2r above sector 2r+1.
+# The beat leaves on the east edge level with tile row 4, next to the sorter.
+for {set row 0} {$row < 6} {incr row} {
+  set ports {}
+  foreach sector [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+    for {set bit 0} {$bit < 64} {incr bit} {
+      lappend ports "in_data\[[expr {64 * $sector + $bit}]\]"
+    }
+    lappend ports "in_valid\[$sector\]" "in_first\[$sector\]"
+  }
+  set bottom [tile_row_bottom $row]
+  spread_pins $ports west M6 [expr {$bottom + 1.0}] [expr {$bottom + $tile_height - 1.0}]
+}
+set bottom [tile_row_bottom 4]
+spread_pins [ports_matching {out_data* out_valid}] east M6 [expr {$bottom + 1.0}] [expr {$bottom + $tile_height - 1.0}]
+spread_pins [ports_matching $south_pin_order] south M5 [expr {$spine_west + 2.0}] [expr {$spine_east - 2.0}]
+
+# Taps
+# Rows within the halo of a tile or SRAM are cut, which also empties the channels.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_vt -endcap_master TAPCELL_ASAP7_75t_$primary_vt \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Power grid
+# M1 and M2 rails and M5 straps in the spine and margins as in the tile, under M8 and M9
+# straps. M8 lands on the M5 straps and on the tiles' M5 pins, and each SRAM gets M5 straps
+# over its M4 stripes. The cut pitches keep the V6 and V8 arrays at the spacing of the
+# kit's rule deck, which pdngen's default arrays break.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name tiles -macro -cells harrier_tile -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+
+define_pdn_grid -name srams -macro -cells fakeram7_64x256 -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+
+pdngen

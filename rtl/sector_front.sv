@@ -1,0 +1,110 @@
+// Spine register of one sector stream, with framing, acceptance and the early busy flag.
+// Every pin beat is registered once and drives the tile's hit ports, with the framing
+// taken from the slot timer rather than from the sender. The crossing is judged from the
+// pin flags so that hit_cancel leaves with beat 7.
+module sector_front (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [63:0] in_data,
+  input  logic        in_valid,
+  input  logic        in_first,
+  input  logic        flag0,
+  input  logic        slot_start,
+  input  logic        slot_beat,
+  input  logic        slot_early,
+  input  logic        slot_last_beat,
+  input  logic        slot_locked,
+  input  logic        lock_armed,
+  input  logic        load,
+  output logic [63:0] hit_data,
+  output logic        hit_valid,
+  output logic        hit_first,
+  output logic        hit_cancel,
+  output logic        early_busy,
+  output logic        align_error
+);
+
+  // Pin cycle framing
+  // A sector-0 flag while the lock is armed makes this pin cycle slot cycle 0.
+  logic lock_now;
+  logic start_now;
+  logic beat_now;
+  logic early_now;
+  logic active_now;
+  logic flag;
+
+  assign lock_now = lock_armed & flag0;
+  assign start_now = slot_start | lock_now;
+  assign beat_now = slot_beat | lock_now;
+  assign early_now = slot_early | lock_now;
+  assign active_now = slot_locked | lock_now;
+  assign flag = in_valid & in_first;
+
+  // Beat register
+  logic        first_seen;
+  logic        extra_seen;
+  logic        early_open;
+  logic [31:0] data_low;
+  logic [31:0] data_high;
+  logic        low_clock;
+  logic        high_clock;
+
+  clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (low_clock)
+  );
+
+  clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (high_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    data_low <= (in_valid & beat_now) ? in_data[31:0] : 32'd0;
+    first_seen <= start_now ? flag : first_seen;
+    extra_seen <= ~start_now & (extra_seen | flag);
+  end
+
+  always_ff @(posedge high_clock) begin
+    data_high <= (in_valid & beat_now) ? in_data[63:32] : 32'd0;
+    early_open <= early_now;
+  end
+
+  assign hit_data = {data_high, data_low};
+
+  // Framing and acceptance
+  logic accepted_now;
+
+  assign accepted_now = first_seen & ~extra_seen & ~flag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_valid <= 1'b0;
+      hit_first <= 1'b0;
+      hit_cancel <= 1'b0;
+      align_error <= 1'b0;
+    end else begin
+      hit_valid <= beat_now;
+      hit_first <= start_now;
+      hit_cancel <= slot_last_beat & ~accepted_now;
+      align_error <= active_now & (flag ^ start_now);
+    end
+  end
+
+  // Early busy flag
+  // Beats 0 to 5 are enough, because a busy zone has hits in two stations and so one in
+  // stations 0 to 2. The flag holds from slot cycle 7 until the next slot's beat 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_busy <= 1'b0;
+    end else begin
+      early_busy <= (~hit_first & early_busy) | (early_open & (|hit_data));
+    end
+  end
+
+endmodule
