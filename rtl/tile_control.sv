@@ -201,8 +201,8 @@ module tile_control #(
       assign layer2_isolated[128*zone + 32*copy +: 32] = layer2_weights[32*copy +: 32] & {32{isolate}};
     end
 
-    // Layer 3 has a single-stage tree, so its flags drive 16 bits each
-    for (genvar copy = 0; copy < 2; copy++) begin : g_layer3
+    // Layer 3 has a single-stage tree, so its flags drive 8 bits each
+    for (genvar copy = 0; copy < 4; copy++) begin : g_layer3
       (* keep *) logic isolate;
 
       (* keep *)
@@ -214,7 +214,7 @@ module tile_control #(
         end
       end
 
-      assign layer3_isolated[32*zone + 16*copy +: 16] = layer3_weights[16*copy +: 16] & {16{isolate}};
+      assign layer3_isolated[32*zone + 8*copy +: 8] = layer3_weights[8*copy +: 8] & {8{isolate}};
     end
   end
 

@@ -7,15 +7,15 @@
 module zone_former #(
   parameter int ZONES = 4
 ) (
-  input  logic               clk,
-  input  logic               scan_en,
-  input  logic               reset_n,
-  input  logic [63:0]        hit_data,
-  input  logic               hit_cancel,
-  input  logic [7:0]         beat_load,
-  input  logic               busy_load,
-  input  logic [ZONES-1:0]   load_enable,
-  output logic [ZONES-1:0]   zone_busy,
+  input  logic                 clk,
+  input  logic                 scan_en,
+  input  logic                 reset_n,
+  input  logic [63:0]          hit_data,
+  input  logic                 hit_cancel,
+  input  logic [7:0]           beat_load,
+  input  logic                 busy_load,
+  input  logic [ZONES-1:0]     load_enable,
+  output logic [ZONES-1:0]     zone_busy,
   output logic [ZONES*128-1:0] activations
 );
 
