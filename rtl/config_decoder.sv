@@ -1,8 +1,8 @@
-// Configuration packet parser on the sector-0 window beats.
-// The window of a slot runs from slot cycle 8 to the slot's end and is parsed only when
-// sector 0's crossing of that slot was accepted. Packets run back to back from the first
-// valid beat. A row write is staged here until the weight sequencer has written it, and
-// swap arms, crossing-number loads and errors leave as one-cycle events.
+// Configuration packet parser on the sector-0 window beats. A window runs from slot
+// cycle 8 to the slot's end and is parsed only when sector 0's crossing of that slot was
+// accepted, with packets back to back from its first valid beat. A row write is staged
+// here until the weight sequencer has written it, and swap arms, number loads and errors
+// leave as one-cycle events.
 module config_decoder (
   input  logic         clk,
   input  logic         rst_n,
@@ -149,6 +149,8 @@ module config_decoder (
   end
 
   // Events
+  // The events come from the registered beat, so an error reaches the sticky bit two
+  // cycles after its pin cycle, as an alignment error does.
   assign swap_arm = header & (tag == TAG_SWAP);
   assign swap_set = beat[48];
   assign number_load = header & (tag == TAG_NUMBER) & ~number_bad;

@@ -92,7 +92,7 @@ module harrier_top (
 
   // Sectors
   // Tile row r holds sector 2r in the west column and 2r+1 in the east column. Rows 2
-  // and 3 take their weights from a bank per tile, the other rows from one shared bank.
+  // and 3 take their weights from a bank per tile, the other rows from one bank each.
   logic              sector0_flag;
   logic [11:0]       early_busy;
   logic [11:0]       align_error;

@@ -1,9 +1,9 @@
-// Crossing context, sticky error bits and the out_* register.
-// Each slot pushes one context entry two cycles after its start, and the entry reaches
-// the last place just before the crossing's candidates are ranked. Errors reach the
-// sticky bits two cycles after their pin cycle, so the copy taken one cycle after a slot
-// starts holds exactly the errors of the earlier pin cycles. The out register takes its
-// reset from the pin so that no beat leaves in the cycle after rst_n falls.
+// Crossing context, sticky error bits and the out_* register. Each slot pushes one
+// context entry in S+2, and the entry reaches the last place in S+3 of the third slot
+// after, before the crossing's candidates are captured. Errors reach the sticky bits two
+// cycles after their pin cycle, so the copy taken in S+1 holds exactly the errors of the
+// pin cycles before the slot. The out register takes its reset from the pin so that no
+// beat leaves in the cycle after rst_n falls.
 module out_beat (
   input  logic             clk,
   input  logic             rst_n,

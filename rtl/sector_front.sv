@@ -1,7 +1,7 @@
-// Spine register of one sector stream, with framing, acceptance and the early busy flag.
-// Every pin beat is registered once and drives the tile's hit ports, with the framing
-// taken from the slot timer rather than from the sender. The crossing is judged from the
-// pin flags so that hit_cancel leaves with beat 7.
+// Spine register of one sector stream. Each pin beat is registered once and drives the
+// tile's hit ports, framed by the slot timer rather than by the sender's flags, and the
+// crossing is judged from the pin flags so that hit_cancel leaves with beat 7. The front
+// also raises the sector's alignment error events and its early busy flag.
 module sector_front (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,6 +42,8 @@ module sector_front (
   assign flag = in_valid & in_first;
 
   // Beat register
+  // The gate is open in slot cycles 0 to 8 and while the timer is unlocked, so the
+  // register clears after beat 7 and holds zeros through the window.
   logic        first_seen;
   logic        extra_seen;
   logic        early_open;
@@ -78,6 +80,7 @@ module sector_front (
   assign hit_data = {data_high, data_low};
 
   // Framing and acceptance
+  // An alignment error is a flag outside slot cycle 0 or a missing one in it.
   logic accepted_now;
 
   assign accepted_now = first_seen & ~extra_seen & ~flag;
@@ -98,7 +101,7 @@ module sector_front (
 
   // Early busy flag
   // Beats 0 to 5 are enough, because a busy zone has hits in two stations and so one in
-  // stations 0 to 2. The flag holds from slot cycle 7 until the next slot's beat 0.
+  // stations 0 to 2. The flag is complete in S+7 and holds until S+1 of the next slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_busy <= 1'b0;

@@ -1,8 +1,8 @@
-// Slot timer: acquisition, slot cadence, crossing number and the strobes of the spine.
-// After reset the timer waits for two sector-0 first-beat flags 26 or 27 cycles apart
-// and then runs slots of 26 and 27 cycles in turn until the next reset. The lock is
-// decided in the cycle of the second flag from the pins, so the per-row copies carry a
-// "lock armed" bit and the sector fronts finish the decision with the pin flag.
+// Slot timer of the spine. After reset it waits for two sector-0 first-beat flags 26 or
+// 27 cycles apart and from then on runs slots of 26 and 27 cycles in turn until the next
+// reset. The lock is decided from the pins in the cycle of the second flag, so each tile
+// row gets a registered "lock armed" copy and its sector fronts finish the decision. The
+// timer also numbers the crossings and raises the strobes that the spine's steps run on.
 module slot_timer (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,6 +42,7 @@ module slot_timer (
   logic       slot_long;
 
   // Acquisition
+  // The timer leaves reset in pin cycle 1, so arm_count reaches three in pin cycle 4.
   // lock_armed is set while a reference flag is 26 or 27 cycles old, so that the pin
   // flag passes a single gate on its way to the lock.
   logic flag0;
@@ -90,7 +91,8 @@ module slot_timer (
 
   assign locked_next = locked | lock_now;
   assign cycle_next = lock_now ? 5'd1 : (slot_last ? 5'd0 : slot_cycle + 5'd1);
-  assign lock_armed_next = ~locked & reference_valid & ~flag0 & ((reference_count == 5'd25) | (reference_count == 5'd26));
+  assign lock_armed_next = ~locked & reference_valid & ~flag0
+                         & ((reference_count == 5'd25) | (reference_count == 5'd26));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,6 +128,11 @@ module slot_timer (
   end
 
   // Configuration window and strobes
+  // window_now describes the current pin cycle and gates the decoder's beat register.
+  // The other window flags describe the pin cycle before, like the registered beat.
+  // The strobes are high in S+1, S+2 and S+7 of every slot, and the capture strobe in
+  // S+84 of the crossing three slots back. Three slots take 79 or 80 cycles, so that is
+  // slot cycle 5 of a 27-cycle slot and slot cycle 4 of a 26-cycle one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_now <= 1'b0;

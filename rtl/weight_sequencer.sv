@@ -1,9 +1,9 @@
-// Weight sets, SRAM access and the weight broadcast to the tiles.
-// A round reads rows 0 to 15 of the active set in slot cycles 9 to 24 when some sector
-// had hits early in one of the three crossings that the round serves, and a staged row
-// write takes the first cycle in which its memory is not read. Every row passes three
-// registers on its way into a tile (SRAM output, row bank, tile input), and each bank
-// loads only the layer fields that the sectors of its tile row can use.
+// Weight sets, SRAM access and the weight broadcast to the tiles. A round reads rows 0 to
+// 15 of the active set, with addresses in S+9 to S+24, when some sector had early hits in
+// one of the three crossings that the round serves. A staged row write takes the first
+// cycle in which its memory is not read. Every row then passes three registers on its way
+// into a tile (SRAM output, row bank, tile input), and each bank loads only the layer
+// fields that the sectors of its tile row can use.
 module weight_sequencer (
   input  logic                clk,
   input  logic                rst_n,
@@ -62,7 +62,7 @@ module weight_sequencer (
   end
 
   // Early flags per tile row
-  // need_now, need_last and need_oldest hold crossings n, n-1 and n-2 from slot cycle 8.
+  // need_now, need_last and need_oldest hold crossings n, n-1 and n-2 from S+8 on.
   logic [5:0] row_busy;
   logic [5:0] need_now;
   logic [5:0] need_last;
@@ -93,6 +93,7 @@ module weight_sequencer (
   end
 
   // Round start
+  // Memories a and b hold only layer-1 weights, so they are read only for crossing n.
   logic start_ab;
   logic start_c;
 
@@ -107,6 +108,8 @@ module weight_sequencer (
   end
 
   // Address stage
+  // A staged write completes by S+1 at the latest and a round reads from S+9 to S+24,
+  // so the write always lands before the next round's first read.
   logic       read_ab;
   logic       read_c;
   logic [3:0] read_row;
