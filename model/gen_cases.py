@@ -165,6 +165,78 @@ def zone_with_candidate(rng, starts, zone, weight_set, stations=None):
     raise RuntimeError("no hit pattern gives a candidate")
 
 
+def shown_hits(rng, starts, weight_set, open_places):
+    """Hits in one zone of one sector, each of which moves the sector's candidates.
+
+    Two stations with one open place each make the zone just busy, and more
+    open places are added while every hit still changes the result.
+    """
+    def result(hits):
+        return harrier_model.tile_candidates(beats_from_hits(hits), starts, weight_set)
+
+    def all_shown(hits):
+        full = result(hits)
+        return bool(full) and all(result([hit for hit in hits if hit != gone]) != full for gone in hits)
+
+    zone = max(range(len(starts)), key=lambda k: sum(1 for _, column in open_places
+                                                       if starts[k] <= column < starts[k] + 32))
+    columns = range(starts[zone], starts[zone] + 32)
+    pool = sorted(place for place in open_places if place[1] in columns)
+    if not pool:
+        return []
+    for _ in range(200):
+        first = rng.choice(pool)
+        partners = [place for place in pool if place[0] != first[0]]
+        if partners and rng.random() < 0.9:
+            second = rng.choice(partners)
+        else:
+            second = (rng.choice([station for station in range(4) if station != first[0]]), rng.choice(columns))
+        hits = [first, second]
+        if all_shown(hits):
+            break
+    else:
+        return []
+    for _ in range(40):
+        extra = rng.choice(pool)
+        if extra not in hits and all_shown(hits + [extra]):
+            hits.append(extra)
+    return hits
+
+
+def bitmap_sweep(rng, starts, weight_set, limit=400):
+    """Crossings in which every hit place of every sector moves the output beat.
+
+    Four sectors take part in each crossing, so that all their candidates are
+    ranked. A place counts once a crossing has it and the beat would differ
+    without it.
+    """
+    def ranked(sector_hits):
+        return harrier_model.rank([harrier_model.tile_candidates(beats_from_hits(each), starts, weight_set)
+                                   for each in sector_hits])
+
+    columns = sorted({column for start in starts for column in range(start, start + 32)})
+    open_places = {sector: {(station, column) for station in range(4) for column in columns}
+                   for sector in range(SECTORS)}
+    crossings = []
+    while any(open_places.values()) and len(crossings) < limit:
+        chosen = sorted(range(SECTORS), key=lambda sector: (-len(open_places[sector]), sector))[:4]
+        hits = [[] for _ in range(SECTORS)]
+        for sector in chosen:
+            hits[sector] = shown_hits(rng, starts, weight_set, open_places[sector])
+
+        # Each hit judged against the whole ranked beat
+        full = ranked(hits)
+        for sector in chosen:
+            for hit in hits[sector]:
+                trial = list(hits)
+                trial[sector] = [other for other in hits[sector] if other != hit]
+                if ranked(trial) != full:
+                    open_places[sector].discard(hit)
+        crossings.append((hits, full))
+    missed = sum(len(places) for places in open_places.values())
+    return [[beats_from_hits(each) for each in hits] for hits, _ in crossings], [full for _, full in crossings], missed
+
+
 # Scenario
 
 class Scenario:
@@ -195,6 +267,10 @@ class Scenario:
 
     def idle(self, count):
         self.cycles += [[1, 0, 0, 0] for _ in range(count)]
+
+        # A reference flag with no flag 26 or 27 cycles later is dropped
+        if self.timer == "reference" and len(self.cycles) - self.reference > 27:
+            self.timer = "search"
 
     def send(self, traffic, config=(), length=None, reset=None, junk=False):
         """Append one slot of the sender and return its slot number, or None before lock."""
@@ -297,6 +373,13 @@ def sectors_with_candidates(crossing):
     return {field >> 11 & 0xF for field in crossing.candidates if field & 1}
 
 
+def candidates_with(crossing, starts, weight_set):
+    """The crossing's four candidates if it had run on another weight set."""
+    sector_beats = [crossing.beats[sector] if crossing.accepted[sector] else [0] * harrier_model.BEATS
+                    for sector in range(SECTORS)]
+    return harrier_model.rank([harrier_model.tile_candidates(beats, starts, weight_set) for beats in sector_beats])
+
+
 # Runs
 
 def begin(scenario, traffic):
@@ -393,7 +476,26 @@ def run_swap(zones):
         scenario.send(busy() if number >= 3440 else traffic(), config)
         number += 1
     swap_slot = scenario.slot + 1
-    for _ in range(6):
+    scenario.send(busy())
+    scenario.send(busy())
+
+    # Set 1 again from crossing 3450. The end of the window cuts a write to its
+    # row 5 of u_wram_a after two data beats, and the row must stay as it was.
+    cut_row = 5
+    cut_word = set1[cut_row] ^ MASK128
+    window = scenario.next_length - harrier_model.BEATS
+    scenario.send(busy(), swap_arm(1) + [None] * (window - 4) + row_write(0, cut_row, cut_word)[:3])
+    scenario.send(busy())
+    scenario.send(busy())
+
+    # Set 0 again from crossing 3453. Its row 9 of u_wram_c is written with
+    # inverted layer-1 neurons in the last cycles of the window before, and the
+    # round of crossing 3453 must already read the new thresholds.
+    late_row = 9
+    late_word = set0[2 * harrier_model.ROWS + late_row] ^ sum(1 << (168 + 9 * m) for m in range(4))
+    window = scenario.next_length - harrier_model.BEATS
+    scenario.send(busy(), swap_arm(0) + [None] * (window - 6) + row_write(2, late_row, late_word))
+    for _ in range(4):
         scenario.send(busy())
     tail(scenario)
 
@@ -409,7 +511,7 @@ def run_swap(zones):
               "slot 48 has candidates of set 1")
     run.check(run.crossing(49).number == 3400, "slot 49 is crossing 3400")
 
-    by_number = {run.crossing(slot).number: run.crossing(slot) for slot in range(49, swap_slot + 6)}
+    by_number = {run.crossing(slot).number: run.crossing(slot) for slot in range(49, swap_slot + 10)}
     for number in (3443, 3444):
         crossing = by_number[number]
         run.check(not crossing.swap and crossing.active_set == 1 and has_candidates(crossing),
@@ -421,6 +523,27 @@ def run_swap(zones):
     run.check(after.active_set == 0 and after.weights_valid and not after.swap and has_candidates(after),
               "crossing 3447 runs on set 0")
     run.check(run.crossing(swap_slot - 1).number == 3446, "the last row of set 0 is written in slot 3446")
+
+    # The cut row write would show in crossing 3450 if it had reached the memory.
+    back = by_number[3450]
+    cut = list(set1)
+    cut[cut_row] = cut_word
+    run.check(back.active_set == 1 and not back.swap and back.config_error and has_candidates(back),
+              "crossing 3450 runs on set 1 after the cut write")
+    run.check(back.words == tuple(set1), "the cut write leaves set 1 as loaded")
+    run.check(candidates_with(back, starts, harrier_model.WeightSet(tuple(cut))) != back.candidates,
+              "the cut row would change crossing 3450")
+
+    # Crossing 3453 would differ if its layer 1 still had the old thresholds of row 9.
+    late = by_number[3453]
+    run.check(late.active_set == 0 and not late.swap and has_candidates(late), "crossing 3453 runs on set 0")
+    run.check(late.words[2 * harrier_model.ROWS + late_row] == late_word, "crossing 3453 reads the late row")
+    mixed = harrier_model.WeightSet(late.words)
+    old = harrier_model.WeightSet(tuple(set0))
+    for m in range(4):
+        mixed.layer1[4 * late_row + m] = old.layer1[4 * late_row + m]
+    run.check(candidates_with(late, starts, mixed) != late.candidates,
+              "the old thresholds of row 9 would change crossing 3453")
     return run
 
 
@@ -448,7 +571,12 @@ def run_reset_mid(zones):
     # Swap pending and a row write staged when the second reset comes
     scenario.send(traffic(), swap_arm(0))
     second_reset = scenario.send(busy_crossing(rng, starts), row_write(0, 0, rng.getrandbits(256)), reset=(15, 5))
+
+    # No flag follows the first one after the reset in time, so the timer drops it
     scenario.send(traffic())
+    scenario.idle(30)
+    scenario.send(traffic())
+    restart = len(scenario.cycles)
     for _ in range(4):
         scenario.send(traffic())
     scenario.send(traffic(), swap_arm(1))
@@ -463,6 +591,7 @@ def run_reset_mid(zones):
     again = run.crossing(1, 2)
     run.check(again.weights_valid and again.active_set == 1 and has_candidates(again), "set 1 survives the first reset")
     run.check(not run.listed_slot(second_reset - 2, 2), "the second reset drops its slot")
+    run.check(run.crossing(0, 3).start == restart, "the timer locks on the two flags after the dropped one")
     late = [crossing for crossing in run.listed if crossing.epoch == 3]
     run.check(not late[0].weights_valid and late[0].active_set == 0, "the pending swap is lost")
     run.check(any(has_candidates(crossing) for crossing in late), "set 1 is used after the second reset")
@@ -575,6 +704,15 @@ def run_align(zones):
         scenario.set_sector(start + offset, 11, rng.getrandbits(64), 1, int(offset == 14))
     for _ in range(3):
         scenario.send(traffic())
+
+    # No flag in any sector, each with a zone that would give a candidate
+    start = len(scenario.cycles)
+    unflagged = [zone_with_candidate(rng, starts, sector % zones, weight_set) for sector in range(SECTORS)]
+    cases["unflagged"] = scenario.send(unflagged)
+    for sector in range(SECTORS):
+        scenario.set_sector(start, sector, first=0)
+    scenario.send(traffic())
+    scenario.send(traffic())
     tail(scenario)
 
     run = Run("align", scenario)
@@ -596,6 +734,8 @@ def run_align(zones):
     run.check(bit_set_in(cases["missing"], 2), "sector 2 missing flag")
     run.check(bit_set_in(cases["invalid"], 3), "sector 3 flag with in_valid low")
     run.check(bit_set_in(cases["window11"], 11), "sector 11 flag in the window")
+    run.check(run.crossing(cases["unflagged"]).align_error == 0xFFF, "every sector without its flag")
+    run.check(not has_candidates(run.crossing(cases["unflagged"])), "unflagged sectors give no candidate")
     run.check(all(crossing.config_error == 0 for crossing in run.listed), "no configuration error")
     return run
 
@@ -677,6 +817,17 @@ def run_gap(zones):
     rng = scenario.rng
     starts = scenario.starts
     words = random_weights(random.Random(1108))
+
+    # Layer-3 neuron 7 takes the layer-2 outputs of one hit pattern as its
+    # weights, so that this pattern scores the top quality of 32
+    full_row = 7
+    full_hits = zone_hits(random.Random(2108), 0, [0, 2])
+    full_bits = harrier_model.zone_inputs(beats_from_hits(full_hits), [0])[0]
+    plain = harrier_model.WeightSet(tuple(words))
+    layer1 = harrier_model.threshold_layer(full_bits, plain.layer1, MASK128)
+    layer2 = harrier_model.threshold_layer(layer1, plain.layer2, MASK64)
+    index = 2 * harrier_model.ROWS + full_row
+    words[index] = words[index] & ~(harrier_model.MASK32 << 128) | layer2 << 128
     weight_set = harrier_model.WeightSet(tuple(words))
 
     def traffic():
@@ -707,9 +858,25 @@ def run_gap(zones):
     scenario.send(busy_crossing(rng, starts))
     for _ in range(3):
         scenario.send(traffic())
+
+    # Sector 6 with the pattern in its first and last zones, a tie at quality 32
+    full = empty_crossing()
+    full[6] = beats_from_hits([(station, starts[zone] + column) for zone in (0, zones - 1)
+                               for station, column in full_hits])
+    full_slot = scenario.send(full)
+    scenario.send(traffic())
+
+    # Every hit place of every sector, each one needed for the beat that follows
+    sweep, ranked, missed = bitmap_sweep(rng, starts, weight_set)
+    sweep_slots = [scenario.send(crossing) for crossing in sweep]
     tail(scenario)
 
     run = Run("gap", scenario)
+    run.check(run.crossing(full_slot).sector_candidates[6] == [(full_row, 32, 0), (full_row, 32, zones - 1)],
+              "sector 6 gives two candidates of quality 32")
+    run.check(missed == 0, f"{missed} hit places are never shown in the sweep")
+    run.check(all(run.crossing(slot).candidates == expected for slot, expected in zip(sweep_slots, ranked)),
+              "the sweep's beats are the ones that it was built for")
     numbers = [crossing.number for crossing in run.listed if crossing.slot >= 49]
     expected = list(range(3556, 3564)) + list(range(0, 8)) + [1000, 1001, 3563] + list(range(0, len(numbers) - 19))
     run.check(numbers == expected, f"crossing numbers {numbers}")
