@@ -30,6 +30,7 @@
       "rtl/config_decoder.sv",
       "rtl/slot_timer.sv",
       "rtl/weight_ram.sv",
+      "rtl/weight_row_register.sv",
       "rtl/weight_sequencer.sv",
       "rtl/rank_sorter.sv",
       "rtl/out_beat.sv",

@@ -6,7 +6,8 @@ it: ordinary operation, limits, errors and mode changes, and the budgets.
 Each row gives the failing case found in the plan as it then stood, its
 severity, the fix now in the plan and the specification, and the test or
 run that covers it. Bench runs are named as in the testbench (``+test=``).
-Rows 18 to 21 come from a second reading of the fixed plan.
+Rows 18 to 21 come from a second reading of the fixed plan, and row 22
+from the first power estimate of the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,14 @@ Rows 18 to 21 come from a second reading of the fixed plan.
      - A load numbers the next slot's crossing, and every crossing keeps
        the number it had at its slot start.
      - bench ``gap`` and ``swap``
+   * - 22
+     - At 25% zone occupancy a sector has a busy zone in about 68% of
+       crossings but one of a row's two sectors in about 90%, so banks shared
+       by a tile row and the tiles' input registers almost never switched
+       off. The first estimate gave 49.3% of full load for the block against
+       45% (tile 41.5%, top 89.5%).
+     - serious
+     - Every tile has its own bank, gated per layer field by its own
+       sector's early flags. The estimate fell to 44.8% for the block (tile
+       38.2%, top 72.8%), at the cost of 2,975 more flops in the top.
+     - power of the placed netlist for the three workloads

@@ -353,5 +353,5 @@ candidates of the crossing  T+83 to T+83+slot-1
 
 The round of a slot carries layer 1 of that slot's crossing, layer 2 of
 the previous one and layer 3 of the one before that. The top may leave a
-round out (``wt_valid`` low) when no sector can need it, and clears
-``wt_en`` bits of tile rows whose sectors cannot need a layer.
+round out (``wt_valid`` low) when no sector can need it, and clears the
+``wt_en`` bits of a tile whose sector cannot need a layer.

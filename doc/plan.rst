@@ -114,9 +114,8 @@ Weight broadcast
 ----------------
 
 The broadcast is three registers deep for every tile: the SRAM output
-register, one bank per tile row fed directly from it, and the tile input
-register. Rows 2 and 3 have a bank for each of their tiles because the
-SRAM stack stands between them. A row carries 726 bits (512 layer-1
+register, one bank per tile fed directly from it, and the tile input
+register. A row carries 726 bits (512 layer-1
 weights, 128 layer-2, 32 layer-3, 36 layer-1 and 18 layer-2 threshold bits)
 with the row index, a row-valid bit and three layer enables. The row
 layout and the SRAM word layout are given in the interface specification,
@@ -171,9 +170,9 @@ At least 90% of the flops of each level sit behind ``clock_gate`` instances.
 Broadcast power must follow occupancy, because at 25% occupancy some zone is
 busy in almost every round:
 
-- every spine bank is gated per layer field and per tile row from the early
-  flags of the row's two sectors, and the same enables travel to the tiles
-  as ``wt_en``;
+- every spine bank serves one tile and is gated per layer field from the
+  early flags of that tile's sector, and the same enables travel to the
+  tile as ``wt_en``;
 - every tile input register is gated per layer from ``wt_en`` and
   ``wt_valid``;
 - inside the tile the weights are isolated per zone (ANDed with the zone's
@@ -203,8 +202,8 @@ The three SRAMs stand stacked in the spine beside tile rows 2 and 3, placed
 MY so that their pins face east. East of the stack sit the sequencer, the
 SRAM output register and the east banks of rows 2 and 3. A strip west of
 the stack holds the west banks of rows 2 and 3, fed across the SRAMs on
-M6. Elsewhere each row's bank and port registers sit between the two tiles
-of the row. The rank sorter and ``out_beat`` sit beside tile row 4, level
+M6. Elsewhere each row's two banks and port registers sit between the two
+tiles of the row. The rank sorter and ``out_beat`` sit beside tile row 4, level
 with the ``out_*`` pins. Clock, reset and scan enter at the south end of the
 spine.
 

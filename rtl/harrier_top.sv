@@ -85,14 +85,14 @@ module harrier_top (
   );
 
   // Weight broadcast, filled in by the weight sequencer
-  logic [7:0][725:0] bank_data;
-  logic [7:0][3:0]   bank_row;
-  logic [7:0]        bank_valid;
-  logic [7:0][2:0]   bank_enable;
+  logic [11:0][725:0] bank_data;
+  logic [11:0][3:0]   bank_row;
+  logic [11:0]        bank_valid;
+  logic [11:0][2:0]   bank_enable;
 
   // Sectors
-  // Tile row r holds sector 2r in the west column and 2r+1 in the east column. Rows 2
-  // and 3 take their weights from a bank per tile, the other rows from one bank each.
+  // Tile row r holds sector 2r in the west column and 2r+1 in the east column, and every
+  // tile takes its weights from its own bank.
   logic              sector0_flag;
   logic [11:0]       early_busy;
   logic [11:0]       align_error;
@@ -104,7 +104,6 @@ module harrier_top (
 
   for (genvar s = 0; s < 12; s++) begin : g_sector
     localparam int ROW = s / 2;
-    localparam int BANK = (ROW < 2) ? ROW : ((ROW < 4) ? 2 * ROW - 2 + s % 2 : ROW + 2);
 
     logic [63:0] hit_data;
     logic        hit_first;
@@ -142,10 +141,10 @@ module harrier_top (
       .hit_valid  (hit_valid[s]),
       .hit_first  (hit_first),
       .hit_cancel (hit_cancel[s]),
-      .wt_data    (bank_data[BANK]),
-      .wt_row     (bank_row[BANK]),
-      .wt_valid   (bank_valid[BANK]),
-      .wt_en      (bank_enable[BANK]),
+      .wt_data    (bank_data[s]),
+      .wt_row     (bank_row[s]),
+      .wt_valid   (bank_valid[s]),
+      .wt_en      (bank_enable[s]),
       .cand_data  (cand_data[s])
     );
   end

@@ -2,8 +2,8 @@
 // 15 of the active set, with addresses in S+9 to S+24, when some sector had early hits in
 // one of the three crossings that the round serves. A staged row write takes the first
 // cycle in which its memory is not read. Every row then passes three registers on its way
-// into a tile (SRAM output, row bank, tile input), and each bank loads only the layer
-// fields that the sectors of its tile row can use.
+// into a tile (SRAM output, the tile's own bank, tile input), and each bank loads only the
+// layer fields that its sector can use.
 module weight_sequencer (
   input  logic                clk,
   input  logic                rst_n,
@@ -30,10 +30,10 @@ module weight_sequencer (
   output logic                slot_valid,
   output logic                slot_set,
   output logic                swap_taken,
-  output logic [7:0][725:0]   bank_data,
-  output logic [7:0][3:0]     bank_row,
-  output logic [7:0]          bank_valid,
-  output logic [7:0][2:0]     bank_enable
+  output logic [11:0][725:0]  bank_data,
+  output logic [11:0][3:0]    bank_row,
+  output logic [11:0]         bank_valid,
+  output logic [11:0][2:0]    bank_enable
 );
 
   // Weight sets and swap
@@ -61,17 +61,12 @@ module weight_sequencer (
     end
   end
 
-  // Early flags per tile row
+  // Early flags per sector
   // need_now, need_last and need_oldest hold crossings n, n-1 and n-2 from S+8 on.
-  logic [5:0] row_busy;
-  logic [5:0] need_now;
-  logic [5:0] need_last;
-  logic [5:0] need_oldest;
-  logic       need_clock;
-
-  for (genvar r = 0; r < 6; r++) begin : g_row_busy
-    assign row_busy[r] = early_busy[2*r] | early_busy[2*r+1];
-  end
+  logic [11:0] need_now;
+  logic [11:0] need_last;
+  logic [11:0] need_oldest;
+  logic        need_clock;
 
   clock_gate u_need_gate (
     .clk       (clk),
@@ -82,11 +77,11 @@ module weight_sequencer (
 
   always_ff @(posedge need_clock) begin
     if (!rst_n) begin
-      need_now <= 6'd0;
-      need_last <= 6'd0;
-      need_oldest <= 6'd0;
+      need_now <= 12'd0;
+      need_last <= 12'd0;
+      need_oldest <= 12'd0;
     end else begin
-      need_now <= row_busy;
+      need_now <= early_busy;
       need_last <= need_now;
       need_oldest <= need_last;
     end
@@ -102,8 +97,8 @@ module weight_sequencer (
       start_ab <= 1'b0;
       start_c <= 1'b0;
     end else begin
-      start_ab <= decide_strobe & (|row_busy);
-      start_c <= decide_strobe & ((|row_busy) | (|need_now) | (|need_last));
+      start_ab <= decide_strobe & (|early_busy);
+      start_c <= decide_strobe & ((|early_busy) | (|need_now) | (|need_last));
     end
   end
 
@@ -159,16 +154,27 @@ module weight_sequencer (
   end
 
   // SRAM data stage
-  logic       data_ab;
+  // data_ab has a copy for each layer-1 enable of the SRAM output register, which keeps
+  // them at 9 and 8 gates.
+  logic [1:0] data_ab;
   logic       data_c;
   logic [3:0] data_row;
 
+  for (genvar copy = 0; copy < 2; copy++) begin : g_data_ab
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        data_ab[copy] <= 1'b0;
+      end else begin
+        data_ab[copy] <= read_ab;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_ab <= 1'b0;
       data_c <= 1'b0;
     end else begin
-      data_ab <= read_ab;
       data_c <= read_c;
     end
   end
@@ -178,64 +184,19 @@ module weight_sequencer (
   end
 
   // SRAM output register
-  logic [255:0] sram_a;
-  logic [255:0] sram_b;
-  logic [213:0] sram_c;
+  // The layer-1 thresholds come from memory c but load only with the reads of a and b,
+  // like the rest of layer 1, because no bank takes them after a c-only read.
+  logic [725:0] sram_data;
   logic         sram_valid;
   logic [3:0]   sram_row;
 
-  for (genvar g = 0; g < 8; g++) begin : g_sram_ab
-    logic        a_clock;
-    logic        b_clock;
-    logic [31:0] a_word;
-    logic [31:0] b_word;
-
-    clock_gate u_a_gate (
-      .clk       (clk),
-      .enable    (data_ab),
-      .scan_en   (scan_en),
-      .gated_clk (a_clock)
-    );
-
-    clock_gate u_b_gate (
-      .clk       (clk),
-      .enable    (data_ab),
-      .scan_en   (scan_en),
-      .gated_clk (b_clock)
-    );
-
-    always_ff @(posedge a_clock) begin
-      a_word <= ram_a_data[32*g+31:32*g];
-    end
-
-    always_ff @(posedge b_clock) begin
-      b_word <= ram_b_data[32*g+31:32*g];
-    end
-
-    assign sram_a[32*g+31:32*g] = a_word;
-    assign sram_b[32*g+31:32*g] = b_word;
-  end
-
-  for (genvar g = 0; g < 7; g++) begin : g_sram_c
-    localparam int LOW = 32 * g;
-    localparam int HIGH = (g == 6) ? 213 : 32 * g + 31;
-
-    logic               c_clock;
-    logic [HIGH:LOW]    c_word;
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (data_c),
-      .scan_en   (scan_en),
-      .gated_clk (c_clock)
-    );
-
-    always_ff @(posedge c_clock) begin
-      c_word <= ram_c_data[HIGH:LOW];
-    end
-
-    assign sram_c[HIGH:LOW] = c_word;
-  end
+  weight_row_register u_sram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .field_load ({data_c, data_c, data_ab}),
+    .row_in     ({ram_c_data[213:0], ram_b_data, ram_a_data}),
+    .row_out    (sram_data)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,154 +210,45 @@ module weight_sequencer (
     sram_row <= data_row;
   end
 
-  // Row banks
-  // Rows 0, 1, 4 and 5 have one bank between their tiles. Rows 2 and 3 stand beside the
-  // SRAM stack and have a bank on each side, so banks 2 to 5 serve one tile each.
-  for (genvar b = 0; b < 8; b++) begin : g_bank
-    localparam int ROW = (b < 2) ? b : ((b < 6) ? (b + 2) / 2 : b - 2);
-
-    logic         layer1_load_a;
-    logic         layer1_load_b;
-    logic         layer2_load;
-    logic         layer3_load;
-    logic         control_load;
-    logic [255:0] bank_a;
-    logic [255:0] bank_b;
-    logic [213:0] bank_c;
+  // Row banks, one per tile
+  for (genvar s = 0; s < 12; s++) begin : g_bank
+    localparam int ROW = s / 2;
 
     // Field enables
     // Layer 1 has two copies of its enable to keep the fanout at 9 and 8 gates.
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        layer1_load_a <= 1'b0;
-      end else begin
-        layer1_load_a <= data_ab & need_now[ROW];
+    logic [3:0] field_load;
+    logic       control_load;
+
+    for (genvar copy = 0; copy < 2; copy++) begin : g_layer1_load
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          field_load[copy] <= 1'b0;
+        end else begin
+          field_load[copy] <= data_ab[copy] & need_now[s];
+        end
       end
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        layer1_load_b <= 1'b0;
-      end else begin
-        layer1_load_b <= data_ab & need_now[ROW];
-      end
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        layer2_load <= 1'b0;
-        layer3_load <= 1'b0;
+        field_load[3:2] <= 2'd0;
         control_load <= 1'b0;
       end else begin
-        layer2_load <= data_c & need_last[ROW];
-        layer3_load <= data_c & need_oldest[ROW];
+        field_load[3:2] <= {data_c & need_oldest[s], data_c & need_last[s]};
         control_load <= data_c | sram_valid;
       end
     end
 
-    // Layer-1 weights and thresholds
-    for (genvar g = 0; g < 8; g++) begin : g_layer1
-      logic        a_clock;
-      logic        b_clock;
-      logic [31:0] a_word;
-      logic [31:0] b_word;
-
-      clock_gate u_a_gate (
-        .clk       (clk),
-        .enable    (layer1_load_a),
-        .scan_en   (scan_en),
-        .gated_clk (a_clock)
-      );
-
-      clock_gate u_b_gate (
-        .clk       (clk),
-        .enable    (layer1_load_b),
-        .scan_en   (scan_en),
-        .gated_clk (b_clock)
-      );
-
-      always_ff @(posedge a_clock) begin
-        a_word <= sram_a[32*g+31:32*g];
-      end
-
-      always_ff @(posedge b_clock) begin
-        b_word <= sram_b[32*g+31:32*g];
-      end
-
-      assign bank_a[32*g+31:32*g] = a_word;
-      assign bank_b[32*g+31:32*g] = b_word;
-    end
-
-    logic        threshold1_clock;
-    logic [35:0] threshold1;
-
-    clock_gate u_threshold1_gate (
-      .clk       (clk),
-      .enable    (layer1_load_a),
-      .scan_en   (scan_en),
-      .gated_clk (threshold1_clock)
+    // Weights and thresholds
+    weight_row_register u_fields (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .field_load (field_load),
+      .row_in     (sram_data),
+      .row_out    (bank_data[s])
     );
-
-    always_ff @(posedge threshold1_clock) begin
-      threshold1 <= sram_c[195:160];
-    end
-
-    assign bank_c[195:160] = threshold1;
-
-    // Layer-2 weights and thresholds
-    for (genvar g = 0; g < 4; g++) begin : g_layer2
-      logic        weight2_clock;
-      logic [31:0] weight2;
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (layer2_load),
-        .scan_en   (scan_en),
-        .gated_clk (weight2_clock)
-      );
-
-      always_ff @(posedge weight2_clock) begin
-        weight2 <= sram_c[32*g+31:32*g];
-      end
-
-      assign bank_c[32*g+31:32*g] = weight2;
-    end
-
-    logic        threshold2_clock;
-    logic [17:0] threshold2;
-
-    clock_gate u_threshold2_gate (
-      .clk       (clk),
-      .enable    (layer2_load),
-      .scan_en   (scan_en),
-      .gated_clk (threshold2_clock)
-    );
-
-    always_ff @(posedge threshold2_clock) begin
-      threshold2 <= sram_c[213:196];
-    end
-
-    assign bank_c[213:196] = threshold2;
-
-    // Layer-3 weights
-    logic        weight3_clock;
-    logic [31:0] weight3;
-
-    clock_gate u_weight3_gate (
-      .clk       (clk),
-      .enable    (layer3_load),
-      .scan_en   (scan_en),
-      .gated_clk (weight3_clock)
-    );
-
-    always_ff @(posedge weight3_clock) begin
-      weight3 <= sram_c[159:128];
-    end
-
-    assign bank_c[159:128] = weight3;
 
     // Row index, row valid and layer enables
     // The control group is clocked one cycle after the round so that row valid clears,
@@ -419,7 +271,7 @@ module weight_sequencer (
         layer_enable <= 3'd0;
       end else begin
         row_valid <= sram_valid;
-        layer_enable <= {sram_valid & need_oldest[ROW], sram_valid & need_last[ROW], sram_valid & need_now[ROW]};
+        layer_enable <= {3{sram_valid}} & {need_oldest[s], need_last[s], need_now[s]};
       end
     end
 
@@ -427,10 +279,9 @@ module weight_sequencer (
       row_index <= sram_row;
     end
 
-    assign bank_data[b] = {bank_c, bank_b, bank_a};
-    assign bank_row[b] = row_index;
-    assign bank_valid[b] = row_valid;
-    assign bank_enable[b] = layer_enable;
+    assign bank_row[s] = row_index;
+    assign bank_valid[s] = row_valid;
+    assign bank_enable[s] = layer_enable;
   end
 
 endmodule
