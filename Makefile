@@ -4,7 +4,7 @@ ZONES   ?= 4
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all vectors vectors-check model-test bench bench-top bench-tile mutants ci help
+.PHONY: all vectors vectors-check model-test unit bench bench-top bench-tile mutants ci-checks help
 
 all: bench
 
@@ -21,6 +21,19 @@ vectors-check:
 model-test:
 	$(PYTHON) model/test_model.py
 
+# Unit benches of the RTL's authors, on Icarus
+UNIT_BENCHES := $(wildcard tb/unit/*_tb.sv)
+UNIT_MODELS  := rtl/sim/fakeram7_64x256.sv tb/cells/ICGx1_ASAP7_75t_R.sv
+
+unit:
+	@mkdir -p build/unit
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	  name=$$(basename $$bench .sv); \
+	  iverilog -g2012 -s $$name -o build/unit/$$name.vvp $$bench $(filter-out rtl/sim/%,$(wildcard rtl/*.sv)) $(UNIT_MODELS) \
+	    && vvp -n build/unit/$$name.vvp > build/unit/$$name.log 2>&1; \
+	  if grep -q "^PASS" build/unit/$$name.log; then echo "PASS $$name"; else echo "FAIL $$name"; status=1; fi; \
+	done; exit $$status
+
 # Function checks of the sign-off command, one output folder per level
 bench: bench-top bench-tile
 
@@ -30,7 +43,19 @@ bench-top:
 bench-tile:
 	$(SIGNOFF) run signoff/harrier_tile.toml --only lock,design,bench --out build/signoff_bench_tile
 
+# Function checks with mutants and coverage, both levels side by side
 mutants:
-	$(SIGNOFF) run signoff/harrier_top.toml --only lock,design,bench,mutants --out build/signoff_mutants_top
+	$(SIGNOFF) run signoff/harrier_top.toml --only lock,design,bench,mutants,coverage -j 6 \
+	  --out build/signoff_mutants_top > build/signoff_mutants_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/harrier_tile.toml --only lock,design,bench,mutants,coverage -j 4 \
+	  --out build/signoff_mutants_tile > build/signoff_mutants_tile.log 2>&1; tile=$$?; \
+	wait $$top; top=$$?; \
+	tail -n 12 build/signoff_mutants_top.log build/signoff_mutants_tile.log; \
+	test $$top -eq 0 -a $$tile -eq 0
+
+# What CI runs after the model checks
+ci-checks: unit mutants tile-place early-tile early-top
 
 -include Makefile.flow
+-include Makefile.route
+-include Makefile.checks

@@ -53,15 +53,20 @@ The slot timer acquires the cadence from sector 0 after every reset:
    that are ignored.
 2. The first sector-0 flag seen while armed is the reference flag.
 3. If the next sector-0 flag comes 26 or 27 cycles after the reference
-   flag, the timer locks. The first slot starts in the cycle of that second
-   flag, and its length is the other one of 26 and 27 (a measured gap of 26
-   gives a first slot of 27). Slots then alternate.
+   flag, the timer locks. The slot that starts at this second flag takes
+   the other one of 26 and 27 cycles (a measured gap of 26 gives 27), and
+   the first slot starts right after it, with the length of the measured
+   gap. Slots then alternate.
 4. Any other gap makes the later flag the new reference flag, and a
    reference flag with no sector-0 flag in the next 27 cycles is dropped.
 
-The crossing that begins at the reference flag is not processed. Once
-locked, the timer runs until the next reset, whatever the inputs do, and
-every slot produces exactly one output beat.
+The crossings that begin at the reference flag and at the second flag are
+not processed, and no beat leaves for them. The extra slot keeps the pin
+flag of sector 0 out of every register but the timer's own, because the
+spine registers of the other sectors lie too far from sector 0's pins to
+be reached in the input budget. Once locked, the timer runs until the
+next reset, whatever the inputs do, and every slot from the first one on
+produces exactly one output beat.
 
 Crossing acceptance and alignment errors
 ----------------------------------------

@@ -318,6 +318,9 @@ class Scenario:
         if self.timer == "reference":
             if start - self.reference not in (26, 27):
                 raise ValueError("sender gap is not 26 or 27")
+            self.timer = "locking"
+            return None
+        if self.timer == "locking":
             self.timer = "locked"
             self.slot = 0
         else:
@@ -383,10 +386,11 @@ def candidates_with(crossing, starts, weight_set):
 # Runs
 
 def begin(scenario, traffic):
-    """Reset, idle cycles, then a reference crossing 26 cycles before slot 0."""
+    """Reset, idle cycles, a reference crossing and the locking crossing before slot 0."""
     scenario.reset(8)
     scenario.idle(5)
     scenario.send(traffic(), length=26)
+    scenario.send(traffic())
 
 
 def load_and_swap(scenario, words, traffic, gaps=0):
@@ -564,6 +568,7 @@ def run_reset_mid(zones):
     # Reset in slot cycles 14 to 18, inside the round's reads
     first_reset = scenario.send(busy_crossing(rng, starts), reset=(14, 5))
     scenario.send(traffic())
+    scenario.send(traffic())
     scenario.send(traffic(), swap_arm(1))
     for _ in range(8):
         scenario.send(traffic())
@@ -575,6 +580,7 @@ def run_reset_mid(zones):
     # No flag follows the first one after the reset in time, so the timer drops it
     scenario.send(traffic())
     scenario.idle(30)
+    scenario.send(traffic())
     scenario.send(traffic())
     restart = len(scenario.cycles)
     for _ in range(4):
@@ -614,7 +620,8 @@ def run_reset_phase(name, zones, seed, gap):
 
     run = Run(name, scenario)
     zero = run.crossing(0)
-    run.check(zero.start == 8 + 53 and zero.length == 53 - gap, f"slot 0 starts in cycle 61 and is {53 - gap} long")
+    run.check(zero.start == 8 + 106 - gap and zero.length == gap,
+              f"slot 0 starts in cycle {114 - gap} and is {gap} long")
     run.check(all(crossing.align_error == 0 for crossing in run.listed), "no alignment error")
     run.check(len(run.listed) >= 12, "12 slots after lock")
     return run
@@ -764,8 +771,9 @@ def run_packet(zones):
     cases = {}
 
     def segment(name, config):
-        """After a reset: junk before lock, then set 1 at crossing 3449, then the case."""
+        """After a reset: junk in the two slots before lock, then set 1 at crossing 3449, then the case."""
         scenario.send(traffic(), number_load(1000) + swap_arm(0))
+        scenario.send(traffic(), number_load(1001) + swap_arm(0))
         cases[name] = (scenario.epoch, scenario.send(traffic(), number_load(3449) + swap_arm(1)) + 1)
         if callable(config):
             config = config(scenario.next_length - harrier_model.BEATS)

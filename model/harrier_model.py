@@ -212,6 +212,8 @@ class Model:
     def _clear(self):
         self.locked = False
         self.reference = None
+        self.first_start = None
+        self.first_length = None
         self.slot = None
         self.slot_start = None
         self.slot_length = None
@@ -297,11 +299,17 @@ class Model:
             if cycle - self.reset_end < ARM_DELAY or not flags & 1:
                 return
             if self.reference is not None and cycle - self.reference in (26, 27):
+                # The slot that starts at the second flag only locks the timer.
                 self.locked = True
-                self._begin_slot(cycle, 53 - (cycle - self.reference))
+                self.first_start = cycle + 53 - (cycle - self.reference)
+                self.first_length = cycle - self.reference
             else:
                 self.reference = cycle
+            return
+        if self.slot_start is None:
+            if cycle != self.first_start:
                 return
+            self._begin_slot(cycle, self.first_length)
         elif cycle == self.slot_start + self.slot_length:
             self._end_slot(cycle)
             self._begin_slot(cycle, 53 - self.slot_length)

@@ -250,27 +250,29 @@ class TimerTest(unittest.TestCase):
     def test_gap_26(self):
         pins = Pins(300)
         pins.cadence(12, 26)
-        self.assertEqual(self.slot_starts(pins)[:4], [38, 65, 91, 118])
+        self.assertEqual(self.slot_starts(pins)[:4], [65, 91, 118, 144])
 
     def test_gap_27_and_arming(self):
         # The flag in cycle 11 comes 3 cycles after reset ends and is ignored.
         pins = Pins(300)
         pins.cadence(11, 26)
-        self.assertEqual(self.slot_starts(pins)[:4], [64, 90, 117, 143])
+        self.assertEqual(self.slot_starts(pins)[:4], [90, 117, 143, 170])
 
     def test_bad_gaps(self):
-        for gap, lock in ((25, 69), (28, 73)):
+        # The flag after the bad gap is the new reference, the next one locks,
+        # and the first slot follows the locking slot.
+        for gap, second, first_slot in ((25, 26, 96), (28, 27, 99)):
             pins = Pins(300)
             pins.crossing(18)
-            pins.cadence(18 + gap, 26 if lock - 18 - gap == 26 else 27)
-            self.assertEqual(self.slot_starts(pins)[0], lock)
+            pins.cadence(18 + gap, second)
+            self.assertEqual(self.slot_starts(pins)[0], first_slot)
 
     def test_lone_reference(self):
         # A reference flag with no flag in the next 27 cycles is dropped.
         pins = Pins(300)
         pins.crossing(15)
         pins.cadence(60, 27)
-        self.assertEqual(self.slot_starts(pins)[0], 87)
+        self.assertEqual(self.slot_starts(pins)[0], 113)
 
     def test_short_reset(self):
         pins = Pins(100)
@@ -282,16 +284,16 @@ class TimerTest(unittest.TestCase):
 
 
 class PacketTest(unittest.TestCase):
-    """Slots start in cycles 38, 65, 91, 118, 144, ... and slot 1's window is cycles 73 to 90."""
+    """Flags from cycle 12 lock the timer in 38, slots start in 65, 91, 118, ... and slot 1's window is cycles 99 to 117."""
 
-    WINDOW = 73
+    WINDOW = 99
 
     def run_pins(self, pins, memory=None):
         beats, model = harrier_model.simulate(pins.stimulus(), memory=memory)
         return [fields(data) for data, _ in beats], model
 
     def base(self):
-        pins = Pins(330)
+        pins = Pins(360)
         pins.cadence(12, 26)
         return pins
 
@@ -347,10 +349,10 @@ class PacketTest(unittest.TestCase):
         self.assertEqual(beats[2]["number"], 2)
 
     def test_cut_by_window_end(self):
-        # Slot 1 ends in cycle 90; slot 2's window then holds a fresh header.
+        # Slot 1 ends in cycle 117; slot 2's window then holds a fresh header.
         pins = self.base()
-        pins.packet(88, [header_row(0, 0), 1, 2])
-        pins.packet(99, [header_number(70)])
+        pins.packet(115, [header_row(0, 0), 1, 2])
+        pins.packet(126, [header_number(70)])
         beats, model = self.run_pins(pins)
         self.assert_error_in_slot_1(beats)
         self.assertEqual(beats[3]["number"], 70)
@@ -359,8 +361,8 @@ class PacketTest(unittest.TestCase):
     def test_cut_by_flag(self):
         pins = self.base()
         pins.packet(self.WINDOW, [header_row(0, 0), 1, 2])
-        pins.beat(76, 0, first=1)
-        pins.packet(77, [3, 4, header_number(80)])
+        pins.beat(102, 0, first=1)
+        pins.packet(103, [3, 4, header_number(80)])
         beats, _ = self.run_pins(pins)
         self.assert_error_in_slot_1(beats)
         self.assertEqual([beat["align"] for beat in beats[:3]], [0, 1, 1])
@@ -368,11 +370,12 @@ class PacketTest(unittest.TestCase):
 
     def test_ignored_windows(self):
         # Sector 0 misses slot 1's flag, so its window is ignored. The
-        # reference crossing's window comes before the first slot.
-        pins = Pins(330)
+        # windows of the reference and locking crossings come before the first slot.
+        pins = Pins(360)
         pins.cadence(12, 26)
-        pins.rows[65][2] &= ~1
+        pins.rows[91][2] &= ~1
         pins.packet(20, [4 << 60])
+        pins.packet(46, [4 << 60])
         pins.packet(self.WINDOW, [4 << 60])
         beats, _ = self.run_pins(pins)
         self.assertEqual([beat["config"] for beat in beats], [0] * len(beats))
@@ -390,8 +393,8 @@ class SwapTest(unittest.TestCase):
         return memory
 
     def test_first_swap_and_gap(self):
-        pins = Pins(420)
-        starts = [start for start in pins.cadence(12, 26)][1:]
+        pins = Pins(450)
+        starts = [start for start in pins.cadence(12, 26)][2:]
         window = [start + 8 for start in starts]
         pins.packet(window[1], [header_swap(1)])
         pins.packet(window[2], [header_number(3443)])
@@ -419,14 +422,14 @@ class SwapTest(unittest.TestCase):
 class ResetTest(unittest.TestCase):
 
     def test_crossings_in_flight(self):
-        # A reset in 132 to 136, inside slot 3's round, keeps crossing 0's beat
-        # (125) and drops crossing 1's (152). The timer locks again on the flags
-        # in 144 and 171, so the new crossing 0 has L = 178.
+        # A reset in 159 to 163, inside slot 3's round, keeps crossing 0's beat
+        # (152) and drops crossing 1's (178). The timer locks again on the flags
+        # in 171 and 197, so the new crossing 0 starts in 224 and has L = 231.
         pins = Pins(400)
         pins.cadence(12, 26)
-        pins.reset(132, 5)
+        pins.reset(159, 5)
         beats, model = harrier_model.simulate(pins.stimulus())
-        self.assertEqual([last for _, last in beats][:3], [45, 178, 204])
+        self.assertEqual([last for _, last in beats][:3], [72, 231, 257])
         self.assertEqual([fields(data)["number"] for data, _ in beats[:3]], [0, 0, 1])
         self.assertEqual(model.epoch, 2)
 
@@ -438,11 +441,11 @@ class ResetTest(unittest.TestCase):
             harrier_model.simulate(pins.stimulus())
 
     def test_staged_write(self):
-        # A row write completed in 77 and a reset in 85 leave the word unknown.
+        # A row write completed in 103 and a reset in 111 leave the word unknown.
         pins = Pins(300)
         pins.cadence(12, 26)
-        pins.packet(73, [header_row(1, 3), 1, 2, 3, 4])
-        pins.reset(85, 5)
+        pins.packet(99, [header_row(1, 3), 1, 2, 3, 4])
+        pins.reset(111, 5)
         _, model = harrier_model.simulate(pins.stimulus(), memory=[7] * 192)
         self.assertEqual(model.memory[64 + 19], None)
         self.assertEqual(model.memory[64 + 3], 7)

@@ -42,7 +42,6 @@ module harrier_top (
   logic [5:0]  row_early;
   logic [5:0]  row_last_beat;
   logic [5:0]  row_locked;
-  logic [5:0]  row_lock_armed;
   logic [5:0]  row_load;
   logic        window_now;
   logic        window_stage;
@@ -70,7 +69,6 @@ module harrier_top (
     .row_early       (row_early),
     .row_last_beat   (row_last_beat),
     .row_locked      (row_locked),
-    .row_lock_armed  (row_lock_armed),
     .row_load        (row_load),
     .window_now      (window_now),
     .window_stage    (window_stage),
@@ -93,14 +91,11 @@ module harrier_top (
   // Sectors
   // Tile row r holds sector 2r in the west column and 2r+1 in the east column, and every
   // tile takes its weights from its own bank.
-  logic              sector0_flag;
   logic [11:0]       early_busy;
   logic [11:0]       align_error;
   logic [11:0]       hit_valid;
   logic [11:0]       hit_cancel;
   logic [11:0][27:0] cand_data;
-
-  assign sector0_flag = in_valid[0] & in_first[0];
 
   for (genvar s = 0; s < 12; s++) begin : g_sector
     localparam int ROW = s / 2;
@@ -115,13 +110,11 @@ module harrier_top (
       .in_data        (in_data[64*s+63:64*s]),
       .in_valid       (in_valid[s]),
       .in_first       (in_first[s]),
-      .flag0          (sector0_flag),
       .slot_start     (row_start[ROW]),
       .slot_beat      (row_beat[ROW]),
       .slot_early     (row_early[ROW]),
       .slot_last_beat (row_last_beat[ROW]),
       .slot_locked    (row_locked[ROW]),
-      .lock_armed     (row_lock_armed[ROW]),
       .load           (row_load[ROW]),
       .hit_data       (hit_data),
       .hit_valid      (hit_valid[s]),

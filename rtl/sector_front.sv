@@ -9,13 +9,11 @@ module sector_front (
   input  logic [63:0] in_data,
   input  logic        in_valid,
   input  logic        in_first,
-  input  logic        flag0,
   input  logic        slot_start,
   input  logic        slot_beat,
   input  logic        slot_early,
   input  logic        slot_last_beat,
   input  logic        slot_locked,
-  input  logic        lock_armed,
   input  logic        load,
   output logic [63:0] hit_data,
   output logic        hit_valid,
@@ -26,19 +24,16 @@ module sector_front (
 );
 
   // Pin cycle framing
-  // A sector-0 flag while the lock is armed makes this pin cycle slot cycle 0.
-  logic lock_now;
   logic start_now;
   logic beat_now;
   logic early_now;
   logic active_now;
   logic flag;
 
-  assign lock_now = lock_armed & flag0;
-  assign start_now = slot_start | lock_now;
-  assign beat_now = slot_beat | lock_now;
-  assign early_now = slot_early | lock_now;
-  assign active_now = slot_locked | lock_now;
+  assign start_now = slot_start;
+  assign beat_now = slot_beat;
+  assign early_now = slot_early;
+  assign active_now = slot_locked;
   assign flag = in_valid & in_first;
 
   // Beat register

@@ -1,7 +1,7 @@
 // Slot timer of the spine. After reset it waits for two sector-0 first-beat flags 26 or
 // 27 cycles apart and from then on runs slots of 26 and 27 cycles in turn until the next
-// reset. The lock is decided from the pins in the cycle of the second flag, so each tile
-// row gets a registered "lock armed" copy and its sector fronts finish the decision. The
+// reset. The slot that starts at the second flag only locks the timer, so the sector
+// fronts of every row run on registered slot state and never on sector 0's pins. The
 // timer also numbers the crossings and raises the strobes that the spine's steps run on.
 module slot_timer (
   input  logic        clk,
@@ -16,7 +16,6 @@ module slot_timer (
   output logic [5:0]  row_early,
   output logic [5:0]  row_last_beat,
   output logic [5:0]  row_locked,
-  output logic [5:0]  row_lock_armed,
   output logic [5:0]  row_load,
   output logic        window_now,
   output logic        window_stage,
@@ -38,6 +37,7 @@ module slot_timer (
   logic [4:0] reference_count;
   logic       lock_armed;
   logic       locked;
+  logic       live;
   logic [4:0] slot_cycle;
   logic       slot_long;
 
@@ -61,9 +61,11 @@ module slot_timer (
       reference_valid <= 1'b0;
       reference_count <= 5'd0;
       locked <= 1'b0;
+      live <= 1'b0;
       slot_cycle <= 5'd0;
       slot_long <= 1'b0;
     end else if (locked) begin
+      live <= live | slot_last;
       slot_cycle <= slot_last ? 5'd0 : slot_cycle + 5'd1;
       slot_long <= slot_last ? ~slot_long : slot_long;
     end else begin
@@ -85,12 +87,14 @@ module slot_timer (
   end
 
   // Next pin cycle
-  logic       locked_next;
+  // Only the timer's own registers see the pin flag. The first live slot starts when the
+  // locking slot ends, so its state comes from registers alone.
+  logic       live_next;
   logic [4:0] cycle_next;
   logic       lock_armed_next;
 
-  assign locked_next = locked | lock_now;
-  assign cycle_next = lock_now ? 5'd1 : (slot_last ? 5'd0 : slot_cycle + 5'd1);
+  assign live_next = live | (locked & slot_last);
+  assign cycle_next = slot_last ? 5'd0 : slot_cycle + 5'd1;
   assign lock_armed_next = ~locked & reference_valid & ~flag0
                          & ((reference_count == 5'd25) | (reference_count == 5'd26));
 
@@ -103,7 +107,6 @@ module slot_timer (
   end
 
   // Row copies for the sector fronts
-  // Each tile row keeps its own copy so that the pin-timed paths stay inside the row.
   for (genvar r = 0; r < 6; r++) begin : g_row
     (* keep *)
     always_ff @(posedge clk) begin
@@ -113,16 +116,14 @@ module slot_timer (
         row_early[r] <= 1'b0;
         row_last_beat[r] <= 1'b0;
         row_locked[r] <= 1'b0;
-        row_lock_armed[r] <= 1'b0;
         row_load[r] <= 1'b1;
       end else begin
         row_start[r] <= locked & slot_last;
-        row_beat[r] <= locked_next & (cycle_next <= 5'd7);
-        row_early[r] <= locked_next & (cycle_next <= 5'd5);
-        row_last_beat[r] <= locked_next & (cycle_next == 5'd7);
-        row_locked[r] <= locked_next;
-        row_lock_armed[r] <= lock_armed_next;
-        row_load[r] <= ~locked_next | (cycle_next <= 5'd8);
+        row_beat[r] <= live_next & (cycle_next <= 5'd7);
+        row_early[r] <= live_next & (cycle_next <= 5'd5);
+        row_last_beat[r] <= live_next & (cycle_next == 5'd7);
+        row_locked[r] <= live_next;
+        row_load[r] <= ~live_next | (cycle_next <= 5'd8);
       end
     end
   end
@@ -144,14 +145,14 @@ module slot_timer (
       decide_strobe <= 1'b0;
       capture_strobe <= 1'b0;
     end else begin
-      window_now <= locked_next & (cycle_next >= 5'd8);
+      window_now <= live_next & (cycle_next >= 5'd8);
       window_stage <= window_now;
-      window_first <= locked & (slot_cycle == 5'd8);
-      window_last <= locked & slot_last;
-      snapshot_strobe <= (locked & (slot_cycle == 5'd0)) | lock_now;
-      slot_strobe <= locked & (slot_cycle == 5'd1);
-      decide_strobe <= locked & (slot_cycle == 5'd6);
-      capture_strobe <= locked & (slot_cycle == (slot_long ? 5'd4 : 5'd3));
+      window_first <= live & (slot_cycle == 5'd8);
+      window_last <= live & slot_last;
+      snapshot_strobe <= live & (slot_cycle == 5'd0);
+      slot_strobe <= live & (slot_cycle == 5'd1);
+      decide_strobe <= live & (slot_cycle == 5'd6);
+      capture_strobe <= live & (slot_cycle == (slot_long ? 5'd4 : 5'd3));
     end
   end
 
