@@ -37,11 +37,14 @@ module sector_front (
   assign flag = in_valid & in_first;
 
   // Beat register
-  // The gate is open in slot cycles 0 to 8 and while the timer is unlocked, so the
-  // register clears after beat 7 and holds zeros through the window.
+  // The data pins go straight into the register and the valid bit is applied after it,
+  // so that in_valid, which crosses the western tile to reach an eastern sector's front,
+  // drives a few gates only. The gate is open in slot cycles 0 to 8 and while the timer
+  // is unlocked, so the valid bit clears after beat 7 and hit_data is zero in the window.
   logic        first_seen;
   logic        extra_seen;
   logic        early_open;
+  logic        beat_valid;
   logic [31:0] data_low;
   logic [31:0] data_high;
   logic        low_clock;
@@ -62,17 +65,18 @@ module sector_front (
   );
 
   always_ff @(posedge low_clock) begin
-    data_low <= (in_valid & beat_now) ? in_data[31:0] : 32'd0;
+    data_low <= in_data[31:0];
+    beat_valid <= in_valid & beat_now;
     first_seen <= start_now ? flag : first_seen;
     extra_seen <= ~start_now & (extra_seen | flag);
   end
 
   always_ff @(posedge high_clock) begin
-    data_high <= (in_valid & beat_now) ? in_data[63:32] : 32'd0;
+    data_high <= in_data[63:32];
     early_open <= early_now;
   end
 
-  assign hit_data = {data_high, data_low};
+  assign hit_data = {data_high, data_low} & {64{beat_valid}};
 
   // Framing and acceptance
   // An alignment error is a flag outside slot cycle 0 or a missing one in it.

@@ -32,7 +32,7 @@ module slot_timer (
   localparam logic [11:0] LAST_NUMBER = 12'd3563;
   localparam logic [11:0] GAP_FIRST = 12'd3447;
 
-  logic [1:0] arm_count;
+  logic [2:0] arm_count;
   logic       reference_valid;
   logic [4:0] reference_count;
   logic       lock_armed;
@@ -42,22 +42,30 @@ module slot_timer (
   logic       slot_long;
 
   // Acquisition
-  // The timer leaves reset in pin cycle 1, so arm_count reaches three in pin cycle 4.
-  // lock_armed is set while a reference flag is 26 or 27 cycles old, so that the pin
-  // flag passes a single gate on its way to the lock.
+  // The sector-0 flag is registered first, because its pins lie at the far north end of
+  // the west edge. The acquisition then runs one cycle behind the pins: the timer leaves
+  // reset in pin cycle 1, so arm_count reaches four in cycle 5, when the register holds
+  // the flag of pin cycle 4, and a lock seen in cycle t+1 makes t+2 slot cycle 2.
   logic flag0;
   logic armed;
   logic lock_now;
   logic slot_last;
 
-  assign flag0 = sector0_valid & sector0_first;
-  assign armed = &arm_count;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag0 <= 1'b0;
+    end else begin
+      flag0 <= sector0_valid & sector0_first;
+    end
+  end
+
+  assign armed = arm_count[2];
   assign lock_now = lock_armed & flag0;
   assign slot_last = slot_long ? (slot_cycle == 5'd26) : (slot_cycle == 5'd25);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arm_count <= 2'd0;
+      arm_count <= 3'd0;
       reference_valid <= 1'b0;
       reference_count <= 5'd0;
       locked <= 1'b0;
@@ -69,11 +77,11 @@ module slot_timer (
       slot_cycle <= slot_last ? 5'd0 : slot_cycle + 5'd1;
       slot_long <= slot_last ? ~slot_long : slot_long;
     end else begin
-      arm_count <= armed ? arm_count : arm_count + 2'd1;
+      arm_count <= armed ? arm_count : arm_count + 3'd1;
       if (lock_now) begin
         locked <= 1'b1;
         reference_valid <= 1'b0;
-        slot_cycle <= 5'd1;
+        slot_cycle <= 5'd2;
         slot_long <= (reference_count == 5'd26);
       end else if (armed & flag0) begin
         reference_valid <= 1'b1;
@@ -87,7 +95,7 @@ module slot_timer (
   end
 
   // Next pin cycle
-  // Only the timer's own registers see the pin flag. The first live slot starts when the
+  // Only the timer's own flag register sees the pin. The first live slot starts when the
   // locking slot ends, so its state comes from registers alone.
   logic       live_next;
   logic [4:0] cycle_next;
