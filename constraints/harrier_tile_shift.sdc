@@ -15,6 +15,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
+# scan_en sits at 1 for as long as the shift mode lasts.
 set_case_analysis 1 [get_ports scan_en]
 
 # Boundary cells
@@ -22,8 +23,8 @@ set data_inputs [get_ports {rst_n scan_en scan_in* hit_* wt_*}]
 set data_outputs [get_ports {cand_* scan_out*}]
 # The top drives each tile input from a spine flop or a repeater of about this strength.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-# The clock pin sees the slew of the top's clock branch, so it gets a transition, not a driver.
-set_input_transition 40 [get_ports clk]
+# The clock pin is driven by a branch buffer of the top's tree.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 # Each output reaches its spine flop or first repeater over about 50 um of top wiring.
 set_load 10 $data_outputs
 

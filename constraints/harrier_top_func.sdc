@@ -21,15 +21,23 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # scan_en sits at 0 for as long as the functional mode lasts.
 set_case_analysis 0 [get_ports scan_en]
 
+# Tile outputs
+# With ZONES at 4 every tile ties bit 2 of both zone fields (cand_data[13] and [27]) low,
+# so its timing model has no arc to those pins. They are held at 0 here, which leaves the
+# sorter's copies of the bits constant instead of unconstrained. This must go if ZONES
+# rises above 4.
+set_case_analysis 0 [get_pins {g_sector*.u_tile/cand_data[13] g_sector*.u_tile/cand_data[27]}]
+
 # Boundary cells
 set sector_inputs [get_ports {in_data* in_valid* in_first*}]
 set beat_outputs [get_ports {out_data* out_valid}]
-set control_inputs [get_ports {rst_n scan_en scan_in*}]
+set control_inputs [get_ports {rst_n scan_en}]
+set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 # The link deserializers and the chip's reset and test logic drive with about this strength.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $sector_inputs $control_inputs]
-# The clock pin sees the slew of the chip's clock tree, so it gets a transition, not a driver.
-set_input_transition 40 [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $sector_inputs $control_inputs $scan_inputs]
+# The clock pin is driven by a leaf buffer of the chip's clock tree.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 # The link transmitter's input and its route load every output with about this much.
 set_load 10 [concat $beat_outputs $scan_outputs]
 
@@ -45,9 +53,16 @@ set_input_delay {*}$outside -min 0 $sector_inputs
 set_output_delay {*}$outside -max 380 $beat_outputs
 set_output_delay {*}$outside -min 0 $beat_outputs
 
-# Reset and scan, south edge
-# These come from chip logic as far away as the links, so they take the same budgets.
+# Reset and scan enable, south edge
+# These come from chip logic as far away as the links, so they take the same budget.
 set_input_delay {*}$outside -max 470 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max 380 $scan_outputs
+
+# Scan chain ends, south edge
+# The chip's test logic moves scan_in and reads scan_out only while it shifts, so in this
+# mode they hold still and the outside takes none of the period. The shift mode gives them
+# their real budgets.
+set_input_delay {*}$outside -max 0 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 0 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -18,15 +18,23 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # Mode
+# scan_en sits at 1 for as long as the shift mode lasts.
 set_case_analysis 1 [get_ports scan_en]
+
+# Tile outputs
+# With ZONES at 4 every tile ties bit 2 of both zone fields (cand_data[13] and [27]) low,
+# so its timing model has no arc to those pins. They are held at 0 here, which leaves the
+# sorter's copies of the bits constant instead of unconstrained. This must go if ZONES
+# rises above 4.
+set_case_analysis 0 [get_pins {g_sector*.u_tile/cand_data[13] g_sector*.u_tile/cand_data[27]}]
 
 # Boundary cells
 set inputs [get_ports {in_data* in_valid* in_first* rst_n scan_en scan_in*}]
 set outputs [get_ports {out_data* out_valid scan_out*}]
 # The chip's test logic drives every input with about this strength.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
-# The clock pin sees the slew of the chip's clock tree, so it gets a transition, not a driver.
-set_input_transition 40 [get_ports clk]
+# The clock pin is driven by a leaf buffer of the chip's clock tree.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 # The chip's test logic and its route load every output with about this much.
 set_load 10 $outputs
 

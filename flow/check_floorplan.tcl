@@ -42,9 +42,27 @@ if {$utilization > $utilization_limit} {
 }
 
 # Placement status
+# Every instance is placed, and every block or SRAM lies inside the die and clear of the others.
+set macros {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     fail "[$inst getName] is not placed"
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    fail "[$inst getName] is not inside the die"
+  }
+  foreach other $macros {
+    if {$other eq $inst} break
+    set second [$other getBBox]
+    if {[$box xMax] > [$second xMin] && [$box xMin] < [$second xMax] && [$box yMax] > [$second yMin] && [$box yMin] < [$second yMax]} {
+      fail "[$inst getName] overlaps [$other getName]"
+    }
   }
 }
 

@@ -15,5 +15,6 @@ global_connect
 
 check_supplies 2_floorplan
 report_stage 2_floorplan 0
+save_layout_image 2_floorplan
 write_db $out/2_floorplan.odb.tmp
 file rename -force $out/2_floorplan.odb.tmp $out/2_floorplan.odb

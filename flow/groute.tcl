@@ -8,7 +8,15 @@ set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-global_route -congestion_report_file $out/reports/4_groute_congestion.rpt -allow_congestion
+utl::teeStringBegin
+global_route -congestion_report_file $out/reports/4_groute_congestion.rpt -allow_congestion -verbose
+set messages [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> horizontal vertical overflow]} {
+  error "global_route printed no congestion report"
+}
+set handle [open $out/reports/4_groute_overflow.txt w]
+puts $handle "overflow $overflow\nmax_horizontal $horizontal\nmax_vertical $vertical"
+close $handle
 save_layout_image 4_groute_congestion "Routing Congestion"
 estimate_parasitics -global_routing
 report_stage 4_groute
@@ -17,7 +25,7 @@ report_stage 4_groute
 # Every pin of a block must have an access point, or detailed routing will fail on it.
 if {[llength $hard_blocks]} {
   utl::teeStringBegin
-  pin_access -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+  pin_access
   set messages [utl::teeStringEnd]
   set missing [regexp -all -inline -line {^.*No access point.*$} $messages]
   set handle [open $out/reports/4_groute_pin_access.txt w]

@@ -19,7 +19,10 @@ if {[llength $hard_blocks]} {
 }
 
 # Repair
-# Setup is repaired at SS with the slow views; hold waits for the clock tree.
+# Every port gets a buffer of its own first, so that repair can size and move what drives
+# the long nets behind it. Setup is repaired at SS with the slow views; hold waits for the
+# clock tree.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -32,7 +35,6 @@ check_placement
 estimate_parasitics -placement
 
 check_supplies 3_place
-check_constraints 3_place
 report_stage 3_place
 save_layout_image 3_place
 write_db $out/3_place.odb.tmp

@@ -1,4 +1,21 @@
-# harrier_tile clock wires
+# harrier_tile clock wires and tree
 # The tree is routed on M4 and M5. The platform's clock estimate assumes 51 ohm/um, while
 # M5 has 19, so the estimate follows the layer to avoid oversizing the tree.
 set_wire_rc -clock -layer M5
+
+# Tree
+set tree_buffers {BUFx12f_ASAP7_75t_R}
+set tree_root_buffer BUFx12f_ASAP7_75t_R
+set tree_cluster_size 20
+set tree_cluster_diameter 40
+
+# Reset tree
+# The tile's reset register drives about 2,800 flops and every clock gate's enable. Placement
+# leaves it as chains of slew buffers 17 deep, so the stage rebuilds it as a fanout tree.
+set fanout_roots {reset_n_reg/QN}
+set fanout_limit 10
+
+# Repair against the built tree (ps)
+# The hold margin covers the gap between this session's estimate and extracted timing at FF.
+set tree_setup_margin 10
+set tree_hold_margin 6

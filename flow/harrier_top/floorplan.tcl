@@ -8,8 +8,8 @@
 #
 # W is rounded up to 0.432 um and H to 2.16 um, the steps of the tile itself. Where the
 # tiles make H / 1.5 the larger width, the spine takes the extra width, so that the outline
-# stays 1.5 times as tall as wide. With the first placed tile (98.064 x 82.08 um) that is
-# H = 508.3 um, W = 338.9 um and a spine of 122.0 um.
+# stays 1.5 times as tall as wide. With the current tile (98.064 x 82.08 um) that gives
+# H = 518.4 um, W = 345.6 um and a spine of 128.7 um, against the 70 um of the plan.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -31,7 +31,9 @@ puts $outline_report [format "tile_um %.3f %.3f\ndie_um %.3f %.3f\nspine_um %.3f
   $tile_width $tile_height $width $height [expr {$spine_east - $spine_west}]]
 close $outline_report
 
-initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+# Two rows stay clear at the north and south ends, to keep the outer rails inside the die.
+initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
+  -core_area [list 0 0.54 $width [expr {$height - 0.54}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Tiles

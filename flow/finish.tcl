@@ -1,0 +1,100 @@
+# Stage 8: fill, final database and netlist, parasitics and timing; views for the top
+
+source flow/common.tcl
+
+set step $::env(FLOW_STEP)
+set ::clock_tree_built 1
+
+if {$step eq "final"} {
+  load_design $out/7_route.odb
+  read_flow_constraints
+
+  # Fill
+  # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+  filler_placement [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+  check_placement
+  check_supplies 8_final
+
+  # Final views of the layout
+  # The database and the DEF are written before extraction, which drops the router's patches.
+  set physical_only {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+  set physical_only [lsort -unique $physical_only]
+  write_db $out/8_final.odb.tmp
+  write_def $out/8_final.def
+  write_verilog -remove_cells $physical_only $out/8_final.v
+  file rename -force $out/8_final.odb.tmp $out/8_final.odb
+
+  # Parasitics
+  # The kit has one set of extraction rules, and each corner reads the SPEF on its own.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/8_final.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/8_final.spef
+  }
+
+  # Figures
+  report_stage 8_final
+  set handle [open $out/reports/8_final_figures.txt a]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach {key value} [list \
+        setup_wns [sta::worst_slack_scene $scene max] \
+        setup_tns [sta::total_negative_slack_scene_cmd $scene max] \
+        hold_wns [sta::worst_slack_scene $scene min] \
+        hold_tns [sta::total_negative_slack_scene_cmd $scene min]] {
+      puts $handle [format "%s_%s_ps %.1f" $corner $key [expr {$value * 1e12}]]
+    }
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {corner mean} $means {
+    set arrivals {}
+    dict for {pin corners} $pins {
+      lappend arrivals [dict get $corners $corner]
+    }
+    set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts $handle [format "%s_mean_latency_ps %.1f" $corner [expr {$mean * 1e12}]]
+    puts $handle [format "%s_skew_ps %.1f" $corner [expr {$skew * 1e12}]]
+  }
+  close $handle
+  save_layout_image 8_final
+
+} elseif {$step eq "view"} {
+  # Each view is written in a session of its own with one corner loaded, because with
+  # several the fast model takes the slow clock-to-output.
+  set view $::env(FLOW_VIEW)
+  if {$view eq "lef"} {
+    load_design $out/8_final.odb SS
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef.tmp
+    file rename -force $out/$design.lef.tmp $out/$design.lef
+  } else {
+    load_design $out/8_final.odb [string toupper $view]
+
+    # The model is written from a copy of the SDC without the clock pin's driver, which
+    # write_timing_model would otherwise count into every arc, as for the early views.
+    set handle [open $sdc_func]
+    set text [read $handle]
+    close $handle
+    if {[regsub -all -line {^set_driving_cell .*\[get_ports clk\]$} $text "" text] != 1} {
+      error "$sdc_func has no single set_driving_cell line for clk"
+    }
+    set copy $out/views_final_${view}.sdc
+    set handle [open $copy w]
+    puts $handle $text
+    close $handle
+    read_constraints $copy
+    unset_case_analysis [get_ports scan_en]
+    read_spef $out/8_final.spef
+    write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib.tmp
+    file rename -force $out/${design}_$view.lib.tmp $out/${design}_$view.lib
+  }
+
+} else {
+  error "FLOW_STEP must be final or view, not $step"
+}

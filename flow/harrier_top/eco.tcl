@@ -1,0 +1,1 @@
+# harrier_top fixes after repair

@@ -1,0 +1,118 @@
+# Stages 6 and 7: global route with repair, then detailed route in a session of its own
+
+source flow/common.tcl
+
+set step $::env(FLOW_STEP)
+
+# The tree is built, so the SDC propagates the clock.
+set ::clock_tree_built 1
+
+proc report_corners {stage} {
+  set handle [open $::out/reports/${stage}_figures.txt a]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach {key value} [list \
+        setup_wns [sta::worst_slack_scene $scene max] \
+        setup_tns [sta::total_negative_slack_scene_cmd $scene max] \
+        hold_wns [sta::worst_slack_scene $scene min] \
+        hold_tns [sta::total_negative_slack_scene_cmd $scene min]] {
+      set line [format "%s_%s_ps %.1f" $corner $key [expr {$value * 1e12}]]
+      puts $handle $line
+      puts "$stage $line"
+    }
+  }
+  close $handle
+}
+
+if {$step eq "global"} {
+  load_design $out/5_cts.odb
+  read_flow_constraints
+  set_wire_parasitics
+  source flow/$design/clock.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  set_dont_use $dont_use_cells
+
+  # Global route
+  global_route -congestion_report_file $out/reports/6_groute_first_congestion.rpt -allow_congestion
+  estimate_parasitics -global_routing
+  report_stage 6_groute_routed
+  report_corners 6_groute_routed
+
+  # Repair with routed parasitics
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  optimize_mirroring
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $tree_setup_margin
+  repair_timing -hold -hold_margin $tree_hold_margin
+  global_route -start_incremental
+  detailed_placement
+  optimize_mirroring
+  global_route -end_incremental
+
+  # Final guides
+  # The incremental routes after repair can leave a few overflowing cells, so the guides for
+  # detailed routing come from a fresh route. Congestion is allowed only so that the map can
+  # be saved, and any overflow stops the stage.
+  set congestion $out/reports/6_groute_congestion.rpt
+  file delete -force $congestion
+  global_route -congestion_report_file $congestion -allow_congestion -verbose
+  save_layout_image 6_groute_congestion "Routing Congestion"
+  if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "global route overflows, see $congestion and $out/6_groute_congestion.png"
+  }
+
+  # Antennas
+  # The kit's technology LEF has no antenna rules, so the check is expected to be empty and
+  # no diodes are inserted.
+  check_antennas -report_file $out/reports/6_groute_antennas.txt
+
+  global_connect
+  check_placement
+  estimate_parasitics -global_routing
+  check_supplies 6_groute
+  check_constraints 6_groute
+  report_stage 6_groute
+  report_corners 6_groute
+  write_db $out/6_groute.odb.tmp
+  file rename -force $out/6_groute.odb.tmp $out/6_groute.odb
+
+} elseif {$step eq "detailed"} {
+  load_design $out/6_groute.odb
+  read_flow_constraints
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Detailed route
+  detailed_route -output_drc $out/reports/7_route_drc.rpt -verbose 1
+  check_antennas -report_file $out/reports/7_route_antennas.txt
+
+  set violations 0
+  if {[file exists $out/reports/7_route_drc.rpt]} {
+    set handle [open $out/reports/7_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  utl::report "detailed route: $violations violations"
+  write_db $out/7_route.odb.tmp
+  file rename -force $out/7_route.odb.tmp $out/7_route.odb
+
+  # Parasitics for the ECO stage
+  # Extraction drops the router's patches, so it follows the write.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/7_route.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/7_route.spef
+  }
+  report_stage 7_route
+  report_corners 7_route
+  set handle [open $out/reports/7_route_figures.txt a]
+  puts $handle "router_violations $violations"
+  close $handle
+
+} else {
+  error "FLOW_STEP must be global or detailed, not $step"
+}
