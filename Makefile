@@ -4,7 +4,7 @@ ZONES   ?= 4
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all vectors vectors-check model-test unit bench bench-top bench-tile mutants ci-checks help
+.PHONY: all vectors vectors-check model-test unit bench bench-top bench-tile mutants power xcheck ci-checks help
 
 all: bench
 
@@ -52,6 +52,14 @@ mutants:
 	wait $$top; top=$$?; \
 	tail -n 12 build/signoff_mutants_top.log build/signoff_mutants_tile.log; \
 	test $$top -eq 0 -a $$tile -eq 0
+
+# Standard-cell power of the three workloads from the placed netlists, and
+# the four-state reset simulation
+power:
+	$(PYTHON) scripts/power/run.py
+
+xcheck:
+	$(PYTHON) scripts/xcheck/run.py
 
 # What CI runs after the model checks
 ci-checks: unit mutants tile-place early-tile early-top
