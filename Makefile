@@ -4,7 +4,7 @@ ZONES   ?= 4
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all vectors vectors-check model-test unit bench bench-top bench-tile mutants power xcheck ci-checks help
+.PHONY: all vectors vectors-check model-test unit bench bench-top bench-tile mutants power xcheck check-negative ci-checks help
 
 all: bench
 
@@ -61,8 +61,18 @@ power:
 xcheck:
 	$(PYTHON) scripts/xcheck/run.py
 
+# The floorplan and scan check must fail on the unplaced, unstitched database
+check-negative: tile-place
+	@mkdir -p build/check_negative
+	@if FLOW_DESIGN=harrier_tile FLOW_OUT=build/check_negative CHECK_DB=build/harrier_tile/2_floorplan.odb \
+	    $(FLOW_OPENROAD) flow/check_floorplan.tcl > build/check_negative/check.log 2>&1; then \
+	  echo "check_floorplan passed an unplaced database"; exit 1; \
+	else \
+	  grep -c "^FAIL" build/check_negative/check.log | xargs echo "check_floorplan failed the unplaced database as it must, FAIL lines:"; \
+	fi
+
 # What CI runs after the model checks
-ci-checks: unit mutants tile-place early-tile early-top
+ci-checks: unit mutants tile-place check-negative early-tile early-top
 
 -include Makefile.flow
 -include Makefile.route

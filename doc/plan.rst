@@ -207,26 +207,72 @@ tiles of the row. The rank sorter and ``out_beat`` sit beside tile row 4, level
 with the ``out_*`` pins. Clock, reset and scan enter at the south end of the
 spine.
 
-Sizes, from the plan's estimates until the first synthesis corrects them:
+The sizes come from the first synthesis at ``ZONES`` = 4 (flow of commit
+57a51ce). The tile synthesizes to 21,973 cells and 3,327 um2 with 3,726
+flops, 3,599 um2 once every flop is a scan flop. The tree trial on the
+first outline measured a growth of 1.12 from the scan netlist to the cells
+after the tree, so the outline is sized for 1.17 x 3,599 = 4,211 um2 at 58%.
+
+The tile's width follows from the top. The die height is six tile heights,
+five channels of 2.16 um and 25.92 um of margins at the south (clock, reset
+and scan pins and the trunk) and north ends. The width is two tiles, a
+70 um spine and two 10.368 um edge margins. A die 1.5 times as tall as wide
+then needs a tile height of 0.5 W + 18.36 um, and with the area above that
+holds at a width of 106 um. ``ZONES`` = 4 is kept, because 3 and 5 give
+18,265 and 28,962 cells against the estimate of 26,000.
 
 ==========================================  ==========================
 Item                                        Size
 ==========================================  ==========================
-tile cell area after tree and repair        about 3,600 um2
-tile outline at 58% utilization             about 6,200 um2, 98 x 64 um
-spine width                                 about 70 um
-west and east margins                       8 to 12 um, port buffers only
-channels between tile rows                  0 to 4 um, no cells
-die                                         about 286 x 429 um
+tile cells, synthesized / placed            21,973 / 23,823
+tile cell area, placed                      3,794 um2
+tile outline                                106.272 x 71.280 um
+top cells of its own, synthesized           29,632 (11,604 flops)
+spine width                                 70.4 um
+west and east margins                       10.368 um, port buffers only
+channels between tile rows                  2.16 um, no cells
+die                                         303.696 x 453.600 um
 ==========================================  ==========================
 
-The tile's spine-facing edge carries about 830 pins on M4, about 62% of its
-1,333 tracks. Tiles route on M1 to M5 and have their supply pins on M5. The
+The top has more cells than the 20,000 to 23,000 first planned because
+every tile has its own weight bank (see the power plan above). The placed
+top adds about 10,800 repeaters on the spine's weight distribution.
+
+The tile's spine-facing edge carries about 830 pins on M4, 56% of its
+1,485 tracks. Tiles route on M1 to M5 and have their supply pins on M5. The
 top routes signals on M2 to M7, with the spine's vertical bus on M5 and M7
 and the east-west crossings on M6. The top's grid is M8 and M9 straps with
 via stacks down to the tiles' M5 pins and the spine's rails, and M5 straps
 over each SRAM join its M4 supply stripes. The static IR-drop limit of 3%
 is shared as 1% inside the tile and 2% in the top, with 3 mW per SRAM.
+
+Port budgets
+------------
+
+The top's budgets are the specification's: 470 ps of input delay on
+``in_*`` and 380 ps of output delay on ``out_*``, counted from the mean clock
+arrival at the port registers. Reset and ``scan_en`` come from chip logic
+as far away as the links and take the input budget too.
+
+Every tile port except ``scan_en`` meets a spine register on the other side,
+so each crossing is a flop-to-flop path of 943.4 - 28 = 915 ps. Outside
+the tile it holds the spine flop's clock-to-output (about 115 ps at SS with
+the derate), a buffered route of up to 100 um between bank and pin (about
+100 ps) and up to 30 ps of skew, about 245 ps. Inside it holds a route of
+up to 160 um between pin and flop (about 180 ps) and the flop's setup
+(about 45 ps), about 225 ps. The outside gets 420 ps and the tile 495 ps,
+which leaves each side about 200 ps.
+
+===================================  ==========  ==========
+Tile ports                           input ps    output ps
+===================================  ==========  ==========
+``hit_*``, ``wt_*``, ``rst_n``       0 to 420
+``cand_data``                                    0 to 420
+``scan_in``, ``scan_out`` (func)     0 to 100    0 to 100
+===================================  ==========  ==========
+
+In the functional mode the scan ends hold still, so they get only a short
+route. The shift mode at 10 ns gives them their shift budgets.
 
 Clocking
 --------

@@ -1,6 +1,47 @@
 include = "signoff/harrier_tile.limits.toml"
 design = "designs/harrier_tile.json"
 
+[files]
+synth = "build/harrier_tile/1_synth.v"
+odb = "build/harrier_tile/8_final.odb"
+gds = "build/harrier_tile/harrier_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/harrier_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/harrier_tile_shift.sdc"]
+
+# Port budgets against the spine registers, as the SDC derives them. The scan chain ends
+# hold still in the functional mode and get their real budgets in the shift mode.
+[[timing.port]]
+name = ["rst_n", "scan_en", "hit_*", "wt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["cand_*"]
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Weight SRAMs of the top, simulated in the tile's bench
 [[macro]]
 name = "fakeram7_64x256"

@@ -1,6 +1,42 @@
 include = "signoff/harrier_top.limits.toml"
 design = "designs/harrier_top.json"
 
+[files]
+synth = "build/harrier_top/1_synth.v"
+odb = "build/harrier_top/8_final.odb"
+gds = "build/harrier_top/harrier_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/harrier_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/harrier_top_shift.sdc"]
+
+# Reset and scan enable come from chip logic as far away as the links. The scan chain ends
+# hold still in the functional mode and get their real budgets in the shift mode.
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Weight SRAMs
 [[macro]]
 name = "fakeram7_64x256"

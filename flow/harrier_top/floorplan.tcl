@@ -8,8 +8,8 @@
 #
 # W is rounded up to 0.432 um and H to 2.16 um, the steps of the tile itself. Where the
 # tiles make H / 1.5 the larger width, the spine takes the extra width, so that the outline
-# stays 1.5 times as tall as wide. With the current tile (98.064 x 82.08 um) that gives
-# H = 518.4 um, W = 345.6 um and a spine of 128.7 um, against the 70 um of the plan.
+# stays 1.5 times as tall as wide. With the current tile (106.272 x 71.28 um) the spine
+# binds instead: H = 453.6 um, W = 303.696 um (1.49 to 1) and a spine of 70.4 um.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -60,16 +60,23 @@ foreach inst [$block getInsts] {
 set sram_master [$db findMaster fakeram7_64x256]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
-set sram_gap 4.32
-set stack_height [expr {3 * $sram_height + 2 * $sram_gap}]
+# The stack is built from the south end of tile row 3 upwards. Each SRAM's origin sits on
+# a multiple of 2.16 um, the common pitch of the rows (0.27) and of its M4 pins (0.048),
+# so the pins stay on track, and the stack must end below the north edge of tile row 2.
 set rows_bottom [tile_row_bottom 3]
 set rows_top [expr {[tile_row_bottom 2] + $tile_height}]
+set sram_pitch 2.16
 set sram_x [expr {ceil(($spine_west + $spine_east - $sram_width) / 2 / 0.432) * 0.432}]
-set sram_y [expr {ceil(($rows_bottom + $rows_top + $stack_height) / 2 / 0.27) * 0.27}]
-foreach name $sram_order {
-  set sram_y [expr {$sram_y - $sram_height}]
-  place_macro -macro_name $name -location [list $sram_x $sram_y] -orientation MY
-  set sram_y [expr {$sram_y - $sram_gap}]
+set sram_y [expr {ceil($rows_bottom / $sram_pitch - 1e-6) * $sram_pitch}]
+foreach name [lreverse $sram_order] {
+  set inst [$block findInst $name]
+  $inst setOrient MY
+  $inst setLocation [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu $sram_y]
+  $inst setPlacementStatus FIRM
+  set sram_y [expr {ceil(($sram_y + $sram_height) / $sram_pitch - 1e-6) * $sram_pitch}]
+}
+if {[ord::dbu_to_microns [[[$block findInst [lindex $sram_order 0]] getBBox] yMax]] > $rows_top} {
+  error "three SRAMs do not fit beside tile rows 2 and 3"
 }
 
 # Pins
