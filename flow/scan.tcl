@@ -98,10 +98,26 @@ proc stitch_scan_chains {chains} {
 
 proc remove_dangling_tie {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [[lindex $iterms 0] getInst]
-    odb::dbNet_destroy $net
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+
+  # The synthesized netlist can drive the tied port through a buffer, so the dead cone is
+  # removed back to the tie cell. A net that still has a load stops the walk.
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dangling_tie $input
   }
 }
 

@@ -42,6 +42,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# With four zones the zone field's top bit of both candidates is always 0.
+[[allow]]
+what = "constant_output"
+names = ["cand_data[13]", "cand_data[27]"]
+reason = "bit 2 of each candidate's zone field; zones 0 to 3 need two bits, and the field is three bits wide for ZONES up to 6"
+
 # Weight SRAMs of the top, simulated in the tile's bench
 [[macro]]
 name = "fakeram7_64x256"
