@@ -67,8 +67,10 @@ check-negative: tile-place
 	@if FLOW_DESIGN=harrier_tile FLOW_OUT=build/check_negative CHECK_DB=build/harrier_tile/2_floorplan.odb \
 	    $(FLOW_OPENROAD) flow/check_floorplan.tcl > build/check_negative/check.log 2>&1; then \
 	  echo "check_floorplan passed an unplaced database"; exit 1; \
-	else \
+	elif grep -q "^FAIL" build/check_negative/check.log; then \
 	  grep -c "^FAIL" build/check_negative/check.log | xargs echo "check_floorplan failed the unplaced database as it must, FAIL lines:"; \
+	else \
+	  tail -n 5 build/check_negative/check.log; echo "check_floorplan stopped without a FAIL line"; exit 1; \
 	fi
 
 # What CI runs after the model checks

@@ -60,9 +60,9 @@ set_input_delay {*}$outside -min 0 $control_inputs
 
 # Scan chain ends, south edge
 # The chip's test logic moves scan_in and reads scan_out only while it shifts, so in this
-# mode they hold still and the outside takes none of the period. The shift mode gives them
-# their real budgets.
-set_input_delay {*}$outside -max 0 $scan_inputs
+# mode they hold still and the outside takes only 100 ps for its route. The shift mode gives
+# them their real budgets.
+set_input_delay {*}$outside -max 100 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -max 100 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -6,8 +6,9 @@ it: ordinary operation, limits, errors and mode changes, and the budgets.
 Each row gives the failing case found in the plan as it then stood, its
 severity, the fix now in the plan and the specification, and the test or
 run that covers it. Bench runs are named as in the testbench (``+test=``).
-Rows 18 to 21 come from a second reading of the fixed plan, and row 22
-from the first power estimate of the placed design.
+Rows 18 to 21 come from a second reading of the fixed plan, and rows 22
+and 23 from the first power estimate and the first global route of the
+placed design.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,12 @@ from the first power estimate of the placed design.
        sector's early flags. The estimate fell to 44.8% for the block (tile
        38.2%, top 72.8%), at the cost of 2,975 more flops in the top.
      - power of the placed netlist for the three workloads
+   * - 23
+     - With a bank per tile, a 70 um spine left about 18 um on each side of
+       the SRAM stack for the SRAMs' 1,560 pins, the SRAM output register
+       and four banks. Global routing overflowed there (28,826 in total, most
+       on M6, M2 and M4).
+     - serious
+     - The spine is 128.7 um, with 98 x 82 um tiles for a 1.5:1 die. It
+       routed globally with no overflow and every tile pin reachable.
+     - the top's global route and pin-access report

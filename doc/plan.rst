@@ -207,39 +207,41 @@ tiles of the row. The rank sorter and ``out_beat`` sit beside tile row 4, level
 with the ``out_*`` pins. Clock, reset and scan enter at the south end of the
 spine.
 
-The sizes come from the first synthesis at ``ZONES`` = 4 (flow of commit
-57a51ce). The tile synthesizes to 21,973 cells and 3,327 um2 with 3,726
-flops, 3,599 um2 once every flop is a scan flop. The tree trial on the
-first outline measured a growth of 1.12 from the scan netlist to the cells
-after the tree, so the outline is sized for 1.17 x 3,599 = 4,211 um2 at 58%.
-
-The tile's width follows from the top. The die height is six tile heights,
-five channels of 2.16 um and 25.92 um of margins at the south (clock, reset
-and scan pins and the trunk) and north ends. The width is two tiles, a
-70 um spine and two 10.368 um edge margins. A die 1.5 times as tall as wide
-then needs a tile height of 0.5 W + 18.36 um, and with the area above that
-holds at a width of 106 um. ``ZONES`` = 4 is kept, because 3 and 5 give
+The sizes come from the first synthesis at ``ZONES`` = 4. The tile
+synthesizes to 21,973 cells and 3,327 um2 with 3,726 flops, 3,599 um2 once
+every flop is a scan flop. ``ZONES`` = 4 is kept, because 3 and 5 give
 18,265 and 28,962 cells against the estimate of 26,000.
+
+The outline is set by the spine and the die's shape more than by the
+tile's area. The spine must hold the SRAM stack with a strip on each side
+for the SRAMs' 1,560 pins, the SRAM output register and the banks of rows
+2 and 3. A 70 um spine (with a 106 x 71 um tile) overflowed in global
+routing in those strips (28,826 in total), while a spine of 129 um routed
+with no overflow. With 98 um tiles a 1.5:1 die then needs tile rows of
+82.08 um, which is also what the tile's area gives with the top of ASAP7's
+growth range (1.24 from the scan netlist). The tree trial measured a growth
+of 1.12, so the routed tile ends near 51% utilization, below the 58%
+target. A narrower tile of about 90 x 78 um would reach 58% with the same
+spine and shape.
 
 ==========================================  ==========================
 Item                                        Size
 ==========================================  ==========================
-tile cells, synthesized / placed            21,973 / 23,823
-tile cell area, placed                      3,794 um2
-tile outline                                106.272 x 71.280 um
+tile cells, synthesized / placed            21,973 / about 23,800
+tile outline                                98.064 x 82.080 um
 top cells of its own, synthesized           29,632 (11,604 flops)
-spine width                                 70.4 um
+spine width                                 128.7 um
 west and east margins                       10.368 um, port buffers only
 channels between tile rows                  2.16 um, no cells
-die                                         303.696 x 453.600 um
+die                                         345.600 x 518.400 um
 ==========================================  ==========================
 
 The top has more cells than the 20,000 to 23,000 first planned because
 every tile has its own weight bank (see the power plan above). The placed
 top adds about 10,800 repeaters on the spine's weight distribution.
 
-The tile's spine-facing edge carries about 830 pins on M4, 56% of its
-1,485 tracks. Tiles route on M1 to M5 and have their supply pins on M5. The
+The tile's spine-facing edge carries about 830 pins on M4, 49% of its
+1,710 tracks. Tiles route on M1 to M5 and have their supply pins on M5. The
 top routes signals on M2 to M7, with the spine's vertical bus on M5 and M7
 and the east-west crossings on M6. The top's grid is M8 and M9 straps with
 via stacks down to the tiles' M5 pins and the spine's rails, and M5 straps

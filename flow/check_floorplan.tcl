@@ -44,13 +44,17 @@ if {$utilization > $utilization_limit} {
 # Placement status
 # Every instance is placed, and every block or SRAM lies inside the die and clear of the others.
 set macros {}
+set unplaced {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
-    fail "[$inst getName] is not placed"
+    lappend unplaced [$inst getName]
   }
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
+}
+if {[llength $unplaced]} {
+  fail "[llength $unplaced] instances are not placed, for example [lrange $unplaced 0 2]"
 }
 foreach inst $macros {
   set box [$inst getBBox]
@@ -230,11 +234,16 @@ if {[llength $hard_blocks]} {
 }
 
 # Routing layers
-set min_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
-set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-puts $report "signal layers $min_layer-$max_layer"
-if {"$min_layer-$max_layer" ne $signal_layers} {
-  fail "signal layers are $min_layer-$max_layer, not $signal_layers"
+set min_layer [$tech findRoutingLayer [$block getMinRoutingLayer]]
+set max_layer [$tech findRoutingLayer [$block getMaxRoutingLayer]]
+if {$min_layer eq "NULL" || $max_layer eq "NULL"} {
+  fail "the database holds no signal layers"
+} else {
+  set layers "[$min_layer getName]-[$max_layer getName]"
+  puts $report "signal layers $layers"
+  if {$layers ne $signal_layers} {
+    fail "signal layers are $layers, not $signal_layers"
+  }
 }
 set top_supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
 foreach net [$block getNets] {

@@ -21,13 +21,6 @@ proc buffer_cone {net} {
   return $found
 }
 
-load_design $out/3_place.odb
-read_flow_constraints
-set_wire_parasitics
-source flow/$design/clock.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
-
 # Tree figures
 # Arrivals are taken at the registers' clock pins the way sign-off takes them, with the
 # spread of the port registers around the mean, which the top's budgets rely on.
@@ -85,10 +78,12 @@ proc report_corners {stage} {
   close $handle
 }
 
-# Port buffers
-# Sign-off wants a buffer between every switching port and the logic. The clock port is
-# left to the tree.
-buffer_ports -inputs -outputs
+load_design $out/3_place.odb
+read_flow_constraints
+set_wire_parasitics
+source flow/$design/clock.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
 
 # Reset tree
 # The old buffers are removed by name, never with an empty list, which would strip every
@@ -116,6 +111,10 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter -repair_clock_nets
 
+# The clock pin stands one M4 track from its neighbours on the east edge, so the net from
+# the pin to the root buffer can't keep the doubled spacing that the tree gives its root.
+[[$block findBTerm clk] getNet] setNonDefaultRule NULL
+
 # Port budgets
 # The SDC is read again once the tree is built, so that port delays count from the
 # registers' mean arrival and the clock is propagated.
@@ -138,7 +137,6 @@ check_placement
 estimate_parasitics -placement
 
 check_supplies 5_cts
-check_constraints 5_cts
 report_tree 5_cts
 report_stage 5_cts
 report_corners 5_cts

@@ -6,12 +6,17 @@ set step $::env(FLOW_STEP)
 set ::clock_tree_built 1
 
 if {$step eq "final"} {
-  load_design $out/7_route.odb
+  load_design $out/7_eco.odb
   read_flow_constraints
 
   # Fill
-  # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-  filler_placement [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+  # Plain fillers only, because decap cells placed after routing can break spacing to the
+  # wires. Each flavour needs its own, since a gap takes the implant of its neighbours.
+  set fillers {}
+  foreach flavour $vt_flavours {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  filler_placement $fillers
   check_placement
   check_supplies 8_final
 

@@ -30,6 +30,7 @@ if {[llength $hard_blocks]} {
   set missing [regexp -all -inline -line {^.*No access point.*$} $messages]
   set handle [open $out/reports/4_groute_pin_access.txt w]
   puts $handle "pins without access point [llength $missing]"
+  puts $handle [join [regexp -all -inline -line {^#(?:macro|stdCell)\S+\s+=\s+\d+$} $messages] \n]
   puts $handle [join $missing \n]
   close $handle
   utl::report "pin access: [llength $missing] pins without access point"

@@ -4,22 +4,23 @@
 # netlist we take the cell area A and the flop count F, then
 #
 #   scan netlist      A_scan  = A + F * (0.3645 - 0.2916)      SDFHx1 against DFFHQNx1, um2
-#   routed cells      A_route = 1.17 * A_scan                  measured growth 1.12 after the tree, plus repair
+#   routed cells      A_route = 1.24 * A_scan                  top of the 8 to 24% growth
 #   taps              a_tap   = 6 * 0.02916 / 0.27 = 0.648     um2 per um of height
 #   core height       h       = A_route / (0.58 * W - 0.648)   for 58% at width W
 #   die height        H       = h + 2 * 0.54                   two rows kept clear at each end
 #
-# W comes from the top's outline. Six tile rows with 2.16 um channels and 25.92 um of
-# margins north and south give a die height of 6 h_t + 25.92, two tiles, a 70 um spine and
-# two 10.368 um margins a width of 2 W + 90.736, and a die 1.5 times as tall as wide then
-# needs h_t = 0.5 W + 18.36. With the area above that holds at W = 106 um, rounded up to
-# 106.272 um (246 * 0.432 um), so that the site (0.054) and the M1, M3 and M5 pitches
-# (0.036, 0.048) repeat in a mirrored copy. H is rounded up to a multiple of 2.16 um, which
-# is both 8 rows and 45 M4 tracks. The clear rows keep the outer rails and their vias
-# inside the die.
+# W is 98 um rounded up to 98.064 um (227 * 0.432 um), so that the site (0.054) and the
+# M1, M3 and M5 pitches (0.036, 0.048) repeat in a mirrored copy. H is rounded up to a
+# multiple of 2.16 um, which is both 8 rows and 45 M4 tracks. The clear rows keep the outer
+# rails and their vias inside the die.
+#
+# The top's 1.5:1 outline then gives a spine of 128.7 um. A 106 x 71 um tile with a 70 um
+# spine was tried: the strips beside the SRAM stack, which hold the SRAMs' 1,560 pins, the
+# SRAM output register and the banks of rows 2 and 3, overflowed in global routing, while
+# the 129 um spine routed with no overflow.
 #
 # With the synthesis of the current RTL (A = 3,327 um2, F = 3,726) this gives
-# A_scan = 3,599 um2, A_route = 4,211 um2, h = 69.2 um and H = 71.28 um.
+# A_scan = 3,599 um2, A_route = 4,462 um2, h = 79.4 um and H = 82.08 um.
 
 # Outline
 set block [ord::get_db_block]

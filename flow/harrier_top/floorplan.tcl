@@ -8,8 +8,9 @@
 #
 # W is rounded up to 0.432 um and H to 2.16 um, the steps of the tile itself. Where the
 # tiles make H / 1.5 the larger width, the spine takes the extra width, so that the outline
-# stays 1.5 times as tall as wide. With the current tile (106.272 x 71.28 um) the spine
-# binds instead: H = 453.6 um, W = 303.696 um (1.49 to 1) and a spine of 70.4 um.
+# stays 1.5 times as tall as wide. With the 98.064 x 82.08 um tile that gives H = 518.4 um,
+# W = 345.6 um and a spine of 128.7 um. A 106.272 x 71.28 um tile makes the 70 um spine
+# bind instead (H = 453.6 um, W = 303.696 um).
 
 set block [ord::get_db_block]
 set db [ord::get_db]

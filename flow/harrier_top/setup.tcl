@@ -14,6 +14,7 @@ set hard_block_views {
   harrier_tile {
     lef build/harrier_tile/harrier_tile.lef
     ss build/harrier_tile/harrier_tile_ss.lib
+    tt build/harrier_tile/harrier_tile_tt.lib
     ff build/harrier_tile/harrier_tile_ff.lib
   }
 }

@@ -4,36 +4,71 @@ Harrier-MPC is the binary-neural-network muon classifier of a Level-1
 endcap trigger ASIC. At every bunch crossing it takes the hit bitmaps of
 the twelve 60-degree sectors of both endcaps, runs every busy zone through a
 three-layer XNOR-popcount network, and sends the best four muon candidates
-of the crossing on one 128-bit beat. It is built on ASAP7 for 1.06 GHz
-(0.9434 ns at SS, 0.63 V, 100 C) as twelve hardened sector tiles
-(`harrier_tile`) under a top level (`harrier_top`) with three
-`fakeram7_64x256` weight SRAMs.
+of the crossing on one 128-bit beat, 80 cycles after the crossing's last
+input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
+100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
+(`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
 
-The design is **not signed off**. Status and figures are below.
+![Placed top level](runs/top_place.png)
+
+The design is **not signed off**. Both levels are placed at full size, the
+tile is also routed, and the targets below say which figures hold.
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. "open" means not
-measured yet.
+Each figure names the commit of the sources and the run that made it.
+"open" means not measured yet.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| throughput | 26.5 cycles per crossing | 26.5 | bench `workload`, commit 3ae52ba |
-| latency, last input beat to output beat | at most 84 cycles, constant | 80, spread 0 in every run | bench, all ten runs, commit 3ae52ba |
+| throughput | 26.5 cycles per crossing | 26.5 | 41c8937, bench `workload` |
+| latency, last input beat to output beat | at most 84 cycles, constant | 80, spread 0 in every run | 41c8937, all ten bench runs |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 27 / 19, tile 28 / 16 | 8840291, `build/mutants/*_final` |
+| line and branch coverage | 90% | 100% / 100% at both levels | 8840291, same runs |
+| tile placed timing at SS | WNS at least -47 ps | -10.5 ps, TNS -24.7 ps | 57a51ce, tile-b in `runs/` |
+| top placed timing at SS | WNS at least -47 ps | -22.1 ps, TNS -90.7 ps | 6de558b, top-d in `runs/` |
+| idle power | at most 15% of full load | 3.1% | 57a51ce, `make power` (placed, before the tree) |
+| 25% occupancy power | at most 45% of full load | **50.9%, missed** | 57a51ce, same run |
+| flops behind clock gates | at least 90% | tile 98.3%, top 97.9% | 57a51ce, same run |
+| SLVT share | at most 25% | 0% at both levels | 1a6a4d2, `make check-slvt` |
+| tile utilization | 58% | 51.3% placed | 57a51ce, `make check-utilization` |
+| top channels | at most 12 um | 2.16 um | 6de558b, `make check-channels` |
+| die outline | 1.5:1 | 303.7 x 453.6 um (1.49:1) | 6de558b, top floorplan |
+| static IR drop | tile 1%, top 2% | open | |
+| setup and hold after routing, both modes | no negative slack | open | |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
 review table (`doc/design_review.rst`), the reference model with its ten
-bench runs, the RTL of both levels at full size (`ZONES` = 4), and the
-self-checking testbench, which passes every run.
+bench runs, the RTL of both levels at full size (`ZONES` = 4), the
+self-checking testbench with mutants and coverage, constraints for both
+modes and levels, the flow from synthesis to global route at both levels,
+the scan swap and stitching with the scan shift simulation, the power and
+four-state reset scripts, and the early sign-off runs of both levels, which
+pass.
 
-Open: everything from placement on is in progress.
+Open:
+
+- Power at 25% occupancy is 50.9% of full load against 45%
+  (`runs/power_banks.rst`). The spine's weight distribution toggles in
+  every round that any sector needs.
+- The top's global route, its congestion map and the tiles' pin access
+  with the 70 um spine are being run.
+- The tile's clock tree, routing and GDS, its views for the top and a
+  whole sign-off run are scripted (`Makefile.route`) and were run on an
+  earlier outline. The top has no clock tree or routing yet.
+- Scan chains 24 and 25 hold all 11,604 of the top's flops (5,802 each)
+  while chains 0 to 23 each run through one tile chain of 1,863 flops, with
+  no top flops and so no lockup latches. Balancing the chains is open.
+- The mutant that holds `candidate_load` at 1 changes the tile's output only
+  after the top has sampled it, and needs a bench at the tile's ports.
+- Flat timing across the hierarchy, the IR drop and RTL freeze are open.
 
 ## Tools
 
-The project needs the installed tools `signoff` (the project's sign-off
-command; only its SIGNOFF PASS counts as signed off), Yosys with
+The project needs the installed `signoff` command, which is its sign-off:
+only its SIGNOFF PASS counts as signed off. It also uses Yosys with
 `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and
 Python 3.11 with its standard library. The ASAP7 platform of
 OpenROAD-flow-scripts is read in place from `/opt/orfs/flow/platforms/asap7`.
@@ -45,7 +80,15 @@ bash .ci/run
 ```
 
 It runs the model's self-test, checks the committed vectors against a fresh
-generation, and runs `make ci-checks`.
+generation, and runs `make ci-checks`: the unit benches, the bench with
+mutants and coverage at both levels, the tile's flow through placement
+with the floorplan and scan check (and that check failing on an unplaced
+database), and `signoff run --early` at both levels.
+
+Other targets: `make vectors`, `make tile-place`, `make top-place`,
+`make top-groute`, `make tile-gds`, `make power`, `make xcheck`,
+`make scan-sim-tile`, `make scan-sim-top`, `make check-slvt`,
+`make check-utilization`, `make check-channels`.
 
 ## Layout
 
@@ -57,5 +100,6 @@ generation, and runs `make ci-checks`.
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow, with setup, floorplan, clock and ECO files per level |
+| `scripts/` | the project's own checks: power, scan, reset, SLVT, utilization, channels |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table and records |
