@@ -41,6 +41,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 # The link transmitter's input and its route load every output with about this much.
 set_load 10 [concat $beat_outputs $scan_outputs]
 
+# Slew
+# The tiles' timing models carry no transition limit on their pins, so a scan wire from the
+# south pins to a northern tile went unbuffered with a 1.9 ns slew. The kit's own limit is
+# set on every net so that repair buffers such wires too.
+set_max_transition 320 [current_design]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

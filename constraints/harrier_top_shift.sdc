@@ -38,6 +38,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 # The chip's test logic and its route load every output with about this much.
 set_load 10 $outputs
 
+# Slew
+# The tiles' timing models carry no transition limit on their pins, so a scan wire from the
+# south pins to a northern tile went unbuffered with a 1.9 ns slew. The kit's own limit is
+# set on every net so that repair buffers such wires too.
+set_max_transition 320 [current_design]
+
 # Port budgets
 # A tester shifts at 10 ns, and the outside gets 4 ns on either side of the top.
 source /opt/signoff/sdc.tcl

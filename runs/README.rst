@@ -2,26 +2,48 @@ Runs
 ====
 
 One row per run that decided something. Figures are read from the stage
-reports that the flow writes under ``build/LEVEL/reports``. Timing is at SS
-(setup) and FF (hold) with OCV and uncertainty in, with placement parasitics
-before routing. Overflow is the global router's total, DRC the router's
-violation count. Area is the standard-cell area without taps and fill.
+reports that the flow writes under ``build/LEVEL/reports`` (``make
+tile-place``, ``make top-place``, ``make top-groute``). Timing is at SS
+(setup) and FF (hold) with OCV and uncertainty in, on placement parasitics
+unless the stage says otherwise. Overflow is the global router's total,
+DRC the detailed router's violation count, area the standard-cell area
+without taps and fill. "Sources" is the commit whose RTL and flow the run
+used; runs made while the flow was still being written name the last
+commit before them.
 
-=====================  ========  ===============  ========  ==========  ========  ========  =====  ========
-Run                    Commit    Stage reached    WNS ps    TNS ps      Hold ps   Overflow  DRC    Area um2
-=====================  ========  ===============  ========  ==========  ========  ========  =====  ========
-tile-a (98 x 82 um)    3ae52ba   placement        -8.5      -21.6       10.5      0         --     3,746
-tile-a tree trial      57a51ce   global route     -12.0     -152.0      -29.9     0         --     4,001
-top-a                  3ae52ba   placement        -1517.0   -5,833,771  -4.7      --        --     6,588
-top-b                  d4e884f   placement        -78.0     -470.7      -4.3      --        --     --
-top-c                  362f996   placement        -20.4     -34.4       -5.5      --        --     --
-tile-b (106 x 71 um)   57a51ce   placement        -10.5     -24.7       21.3      --        --     3,794
-=====================  ========  ===============  ========  ==========  ========  ========  =====  ========
+=========================  ========  ===============  ========  =========  ========  ========  =====  ========
+Run                        Sources   Stage            WNS ps    TNS ps     Hold ps   Overflow  DRC    Area um2
+=========================  ========  ===============  ========  =========  ========  ========  =====  ========
+tile-a, 98 x 82 um         3ae52ba   placement        -8.5      -21.6      10.5      0         --     3,746
+tile-a, tree trial         1a1e291   global route     -12.0     -152.0     -29.9     0         --     4,001
+tile trial, routed         57a51ce   final            1.7       0.0        3.8       0         0      4,060
+top-a                      3ae52ba   placement        -1517.0   -5.8e6     -4.7      --        --     6,588
+top-b                      d4e884f   placement        -78.0     -470.7     -4.3      --        --     --
+top-c, 129 um spine        f33e998   placement        -20.4     -34.4      -5.5      0         --     --
+tile-b, 106 x 71 um        57a51ce   placement        -10.5     -24.7      21.3      --        --     3,794
+top-d, 70 um spine         6de558b   global route     -22.1     -90.7      -3.8      28,826    --     7,602
+tile-c, 98 x 82 um         ef65a16   placement        0.6       0.0        21.9      0         --     3,791
+top-e, 129 um spine        ef65a16   placement        -51.1     -150.9     -5.5      --        --     8,239
+top-f, slew limit in SDC   this      placement        -40.9     -102.8     -7.7      --        --     8,307
+=========================  ========  ===============  ========  =========  ========  ========  =====  ========
+
+The tile trial was routed by ``Makefile.route`` (clock tree, global and
+detailed route, fill) and run through a whole ``signoff run``. Every check
+but structure, sdc and record passed on it, drc and lvs included; its
+items are in ``tile_trial_signoff.rst``. The top's worst path in top-e is
+``scan_in[2]`` to the tile of sector 1, an unbuffered 500 um wire with a
+1.9 ns slew that repair did not see, because the tiles' timing models set
+no transition limit; the top's SDC now sets the kit's 320 ps on every net,
+and in top-f (the commit that adds this row) the worst path is the rank
+sorter's first stage at -40.9 ps, followed by a sector front's early busy
+flag at -24.3 ps. Hold is judged after the clock tree; the placed figures
+use ideal clocks.
 
 Records:
 
-- ``tile_outline.rst``: the tile's first outline and the change to 106 x 71 um.
+- ``tile_outline.rst``: the tile's outline and the spine width.
 - ``top_input_paths.rst``: the top's first placements and the RTL changes
   that brought its input paths into the budget.
-- ``power_banks.rst``: the first power estimate and the bank per tile.
+- ``power_banks.rst``: the power estimates and the bank per tile.
 - ``bench_mutants.rst``: mutants and coverage of the bench.
+- ``tile_trial_signoff.rst``: the whole sign-off run of the routed trial tile.
