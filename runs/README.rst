@@ -24,7 +24,7 @@ tile-b, 106 x 71 um        57a51ce   placement        -10.5     -24.7      21.3 
 top-d, 70 um spine         6de558b   global route     -22.1     -90.7      -3.8      28,826    --     7,602
 tile-c, 98 x 82 um         ef65a16   placement        0.6       0.0        21.9      0         --     3,791
 top-e, 129 um spine        ef65a16   placement        -51.1     -150.9     -5.5      --        --     8,239
-top-f, slew limit in SDC   this      placement        -40.9     -102.8     -7.7      --        --     8,307
+top-f, slew limit in SDC   7efd902   placement        -40.9     -102.8     -7.7      --        --     8,307
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and

@@ -84,15 +84,19 @@ def cell_models(out):
     (out / "clock_gates.v").write_text("".join(CLOCK_GATE.format(name=name) for name in sorted(gates)))
 
 
-def build_and_run(out, sources, include):
+def build_and_run(out, sources, include, hierarchical):
     # A build left over from another netlist can break on stale precompiled headers.
     objects = out / "obj"
     shutil.rmtree(objects, ignore_errors=True)
+
+    # Only the top builds the tile as a block of its own, once for its twelve instances.
+    # Built alone, the tile as a hierarchical block loses its precompiled header.
+    block = ["--hierarchical", str(HERE / "scan.vlt")] if hierarchical else []
     run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "--top-module", "scan_bench", "--hierarchical",
+         "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "--top-module", "scan_bench", *block,
          "--build-jobs", THREADS, "--threads", "1", "--output-split", "20000",
          "--Mdir", str(objects), "-o", "scan_bench", f"-I{include}",
-         str(HERE / "scan.vlt"), str(HERE / "scan_bench.sv"), *map(str, sources)],
+         str(HERE / "scan_bench.sv"), *map(str, sources)],
         out / "build.log")
     text = run([str(objects / "scan_bench")], out / "sim.log")
     for line in text.splitlines():
@@ -119,7 +123,7 @@ def main():
 
     if arguments.level == "harrier_tile":
         trace_chains("harrier_tile", arguments.database or latest_database("harrier_tile"), tile_out)
-        build_and_run(tile_out, [*models, tile_out / "harrier_tile.v", tile_out / "stubs.v"], tile_out)
+        build_and_run(tile_out, [*models, tile_out / "harrier_tile.v", tile_out / "stubs.v"], tile_out, False)
         return
 
     # The top runs its chains 0 to 23 through the tile's netlist.
@@ -129,7 +133,7 @@ def main():
     top_out.mkdir(parents=True, exist_ok=True)
     trace_chains("harrier_top", top_database, top_out, [tile_out / "chains.txt"])
     build_and_run(top_out, [*models, tile_out / "harrier_tile.v", top_out / "harrier_top.v",
-                            top_out / "stubs.v"], top_out)
+                            top_out / "stubs.v"], top_out, True)
 
 
 if __name__ == "__main__":
