@@ -24,7 +24,7 @@ tile-b, 106 x 71 um        57a51ce   placement        -10.5     -24.7      21.3 
 top-d, 70 um spine         6de558b   global route     -22.1     -90.7      -3.8      28,826    --     7,602
 tile-c, 98 x 82 um         ef65a16   placement        0.6       0.0        21.9      0         --     3,791
 top-e, 129 um spine        ef65a16   placement        -51.1     -150.9     -5.5      --        --     8,239
-top-f, slew limit in SDC   7efd902   placement        -40.9     -102.8     -7.7      --        --     8,307
+top-f, slew limit in SDC   7efd902   global route     -40.9     -102.8     -7.7      0         --     8,307
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -38,6 +38,13 @@ and in top-f (the commit that adds this row) the worst path is the rank
 sorter's first stage at -40.9 ps, followed by a sector front's early busy
 flag at -24.3 ps. Hold is judged after the clock tree; the placed figures
 use ideal clocks.
+
+The top-f global route had no overflow (M2 17%, M3 29%, M4 18%, M5 25%,
+M6 8%, M7 6% of the resources used), and pin access found every pin of the
+tiles and SRAMs reachable (``pins without access point 0``). Its
+congestion map is ``top_groute_congestion.png``: the load sits along the
+tiles' pin walls and beside the SRAM stack, and the tiles show as blocked.
+``top_place.png`` is the placed floorplan.
 
 Records:
 

@@ -9,14 +9,23 @@ the tiles replayed. The databases are placed, before the clock tree, with
 the placement wire estimate, so clock-tree power is not in these figures.
 SRAM power (8.9 mW in every run) is left out.
 
-===============================  ======  ======  =======
-Ratio to full load at 25%        tile    top     block
-===============================  ======  ======  =======
-banks per tile row (first run)   41.5%   89.5%   49.3%
-bank per tile, synthesized top   38.2%   72.8%   44.8%
-bank per tile, placed top        40.2%   87.3%   50.9%
-limit                                            45%
-===============================  ======  ======  =======
+=====================================  ======  ======  =======
+Ratio to full load at 25%              tile    top     block
+=====================================  ======  ======  =======
+banks per tile row (first run)         41.5%   89.5%   49.3%
+bank per tile, synthesized top         38.2%   72.8%   44.8%
+bank per tile, placed top, 12 tiles    40.2%   87.3%   50.9%
+same, 7efd902, sectors 0 and 5         48.8%   87.2%   56.8%
+limit                                                  45%
+=====================================  ======  ======  =======
+
+The third row simulated all twelve tiles (``--sectors all``, about 20
+minutes) on the placed databases of commit f33e998's sources. The fourth
+is the default run on the databases of commit 7efd902 (tile placed 20:58,
+top 21:25), which simulates sectors 0 and 5 and counts the ten others at
+the busier one's figure (sector 5, 4.87 mW at 25% against a spread of 2.8
+to 4.8 mW over the twelve), so it overstates the block's ratio. The
+all-sector figure, 50.9%, is the one carried in the README.
 
 The first run used the placed tile and the synthesized top without wires.
 A sector has a busy zone in about 68% of crossings at 25% zone occupancy,

@@ -11,8 +11,9 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 
 ![Placed top level](runs/top_place.png)
 
-The design is **not signed off**. Both levels are placed at full size, the
-tile is also routed, and the targets below say which figures hold.
+The design is **not signed off**. Both levels are placed and globally
+routed at full size, a trial of the tile was routed and run through the
+whole sign-off, and the targets below say which figures hold.
 
 ## Targets and results
 
@@ -21,21 +22,23 @@ Each figure names the commit of the sources and the run that made it.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| throughput | 26.5 cycles per crossing | 26.5 | 41c8937, bench `workload` |
-| latency, last input beat to output beat | at most 84 cycles, constant | 80, spread 0 in every run | 41c8937, all ten bench runs |
+| throughput | 26.5 cycles per crossing | 26.5 | 2a50685, bench `workload` |
+| latency, last input beat to output beat | at most 84 cycles, constant | 80, spread 0 in every run | 2a50685, all ten bench runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 27 / 19, tile 28 / 16 | 8840291, `build/mutants/*_final` |
 | line and branch coverage | 90% | 100% / 100% at both levels | 8840291, same runs |
-| tile placed timing at SS | WNS at least -47 ps | -10.5 ps, TNS -24.7 ps | 57a51ce, tile-b in `runs/` |
-| top placed timing at SS | WNS at least -47 ps | -22.1 ps, TNS -90.7 ps | 6de558b, top-d in `runs/` |
-| idle power | at most 15% of full load | 3.1% | 57a51ce, `make power` (placed, before the tree) |
-| 25% occupancy power | at most 45% of full load | **50.9%, missed** | 57a51ce, same run |
-| flops behind clock gates | at least 90% | tile 98.3%, top 97.9% | 57a51ce, same run |
-| SLVT share | at most 25% | 0% at both levels | 1a6a4d2, `make check-slvt` |
-| tile utilization | 58% | 51.3% placed | 57a51ce, `make check-utilization` |
-| top channels | at most 12 um | 2.16 um | 6de558b, `make check-channels` |
-| die outline | 1.5:1 | 303.7 x 453.6 um (1.49:1) | 6de558b, top floorplan |
-| static IR drop | tile 1%, top 2% | open | |
-| setup and hold after routing, both modes | no negative slack | open | |
+| tile placed timing at SS | WNS at least -47 ps | +0.6 ps, TNS 0 | ef65a16, tile-c in `runs/` |
+| top placed timing at SS | WNS at least -47 ps | -40.9 ps, TNS -102.8 ps | 7efd902, top-f in `runs/` |
+| top global route | no overflow, every tile pin reachable | 0 overflow, 0 pins without access | 7efd902, `make top-groute` |
+| idle power | at most 15% of full load | 3.1% | f33e998, `make power`, all 12 tiles (placed, before the tree) |
+| 25% occupancy power | at most 45% of full load | **50.9%, missed** | same run (56.8% in the two-sector run of 7efd902) |
+| flops behind clock gates | at least 90% | tile 98.3%, top 97.9% | 7efd902, `make power` |
+| SLVT share | at most 25% | 0% at both levels | 7efd902, `make check-slvt` |
+| tile utilization | 58% | 47.7% placed, 51.5% on the routed trial | 7efd902, `make check-utilization` |
+| top channels | at most 12 um | 2.16 um | 7efd902, `make check-channels` |
+| die outline | about 1.5:1 | 345.6 x 518.4 um (1.5:1) | 7efd902, top floorplan |
+| scan chains | every flop on a chain, shift and capture | 2 tile chains, 26 top chains pass | 2a50685, `make scan-sim-tile scan-sim-top` |
+| static IR drop | tile 1%, top 2% | tile 0.22% on the routed trial, top open | trial in `runs/tile_trial_signoff.rst` |
+| setup and hold after routing, both modes | no negative slack | tile trial +1.7 ps / +3.8 ps, top open | same trial |
 
 ## Status
 
@@ -51,19 +54,24 @@ pass.
 Open:
 
 - Power at 25% occupancy is 50.9% of full load against 45%
-  (`runs/power_banks.rst`). The spine's weight distribution toggles in
-  every round that any sector needs.
-- The top's global route, its congestion map and the tiles' pin access
-  with the 70 um spine are being run.
-- The tile's clock tree, routing and GDS, its views for the top and a
-  whole sign-off run are scripted (`Makefile.route`) and were run on an
-  earlier outline. The top has no clock tree or routing yet.
+  (`runs/power_banks.rst`, `signoff/pending`). The spine's weight
+  distribution toggles in every round that any sector needs, and each
+  tile's input register loads whenever its sector has a busy zone.
+- The tile's utilization ends near 51%, below the 58% target, because its
+  height follows from the die shape and the 129 um spine that routing needs
+  (`runs/tile_outline.rst`).
+- The tile's final routing, GDS and views for the top, the top's clock tree,
+  routing and GDS, whole sign-off runs of both levels, flat timing across
+  the hierarchy and RTL freeze. A trial of the tile passed every sign-off
+  check but structure, sdc and record (`runs/tile_trial_signoff.rst`); those
+  three were fixed in the flow since, and the trial is not repeated yet.
 - Scan chains 24 and 25 hold all 11,604 of the top's flops (5,802 each)
   while chains 0 to 23 each run through one tile chain of 1,863 flops, with
   no top flops and so no lockup latches. Balancing the chains is open.
+- The top's worst placed paths are the rank sorter's first stage (-40.9 ps)
+  and a sector front's early busy flag (-24.3 ps).
 - The mutant that holds `candidate_load` at 1 changes the tile's output only
   after the top has sampled it, and needs a bench at the tile's ports.
-- Flat timing across the hierarchy, the IR drop and RTL freeze are open.
 
 ## Tools
 
