@@ -44,5 +44,8 @@ cycles after the top has sampled it. The last one needs a bench at the
 tile's own ports to be caught; no such bench exists yet.
 
 These figures are from the RTL before commit 362f996 (the locking slot)
-and f33e998 (the front's data gating). CI runs the mutants and coverage
-again on every landing.
+and f33e998 (the front's data gating). On the RTL after them, a rehearsal
+of ``.ci/run`` on a clean clone of commit 4920f80 gave the top 26 of 30 and
+18 of 20 and the tile 28 of 30 and 16 of 20, with 100% of lines and
+branches at both levels; the top's new survivor holds ``reset_row[1]`` at
+1. CI runs the mutants and coverage again on every landing.

@@ -24,8 +24,8 @@ Each figure names the commit of the sources and the run that made it.
 |---|---|---|---|
 | throughput | 26.5 cycles per crossing | 26.5 | 2a50685, bench `workload` |
 | latency, last input beat to output beat | at most 84 cycles, constant | 80, spread 0 in every run | 2a50685, all ten bench runs |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 27 / 19, tile 28 / 16 | 8840291, `build/mutants/*_final` |
-| line and branch coverage | 90% | 100% / 100% at both levels | 8840291, same runs |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 26 / 18, tile 28 / 16 | 4920f80, `.ci/run` rehearsal on a clean clone |
+| line and branch coverage | 90% | 100% / 100% at both levels | 4920f80, same run |
 | tile placed timing at SS | WNS at least -47 ps | +0.6 ps, TNS 0 | ef65a16, tile-c in `runs/` |
 | top placed timing at SS | WNS at least -47 ps | -40.9 ps, TNS -102.8 ps | 7efd902, top-f in `runs/` |
 | top global route | no overflow, every tile pin reachable | 0 overflow, 0 pins without access | 7efd902, `make top-groute` |
