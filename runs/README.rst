@@ -54,3 +54,4 @@ Records:
 - ``power_banks.rst``: the power estimates and the bank per tile.
 - ``bench_mutants.rst``: mutants and coverage of the bench.
 - ``tile_trial_signoff.rst``: the whole sign-off run of the routed trial tile.
+- ``tile_signoff.rst``: the routed tile and its whole sign-off run.

@@ -5,24 +5,29 @@
 
 source flow/common.tcl
 
-# Master, place and nets of every instance
-proc instance_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+# Master and place of every instance, and the pins of every signal net
+proc layout_state {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  return $state
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
 }
 
 proc report_violations {stage} {
   set figures [list \
-    setup_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]] \
-    hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]] \
+    setup_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] \
+    hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] \
     slew_violations [sta::max_slew_violation_count] \
     capacitance_violations [sta::max_capacitance_violation_count]]
   set handle [open $::out/reports/${stage}_violations.txt w]
@@ -46,20 +51,21 @@ foreach corner {ss ff} {
   read_spef -corner $corner $out/7_route.spef
 }
 
+# Violations
 set found [report_violations 7_eco_before]
 if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0 && \
     [dict get $found slew_violations] == 0 && [dict get $found capacitance_violations] == 0} {
   file copy -force $out/7_route.odb $out/7_eco.odb
-  return
+  utl::report "eco: nothing to repair"
+  exit
 }
 
 # Repair
-# Buffer removal, pin swaps and cloning stay off, so that every change shows as a new or
-# resized instance and its nets can be found below.
-set before [instance_state]
+# Buffer removal, pin swaps and cloning stay off to keep the patch small.
+lassign [layout_state] cells_before nets_before
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $tree_setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $tree_hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 
 # Legalization
@@ -68,8 +74,8 @@ set block [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && \
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -81,10 +87,17 @@ foreach inst $locked {
 check_placement
 
 # Rerouting
-# Every net of a new, resized or moved instance loses its wires and is routed again.
+# A net loses its wires and is routed again when its pins changed, or when one of its cells
+# is new, resized or moved.
+lassign [layout_state] cells_after nets_after
 set touched {}
-dict for {name state} [instance_state] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+dict for {name state} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

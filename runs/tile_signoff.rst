@@ -1,0 +1,45 @@
+Tile: routed and run through the whole sign-off
+===============================================
+
+The tile at 98.064 x 82.080 um (sources of commit 1dddd4c, with the ECO
+stage of the next commit) was taken through ``make tile-gds
+tile-views-final`` and ``make signoff-tile`` (out folder
+``build/signoff_tile``).
+
+==================  ====================  ==========  ===============================
+Stage               SS setup WNS / TNS    FF hold     Other
+==================  ====================  ==========  ===============================
+5_cts, tree built   -66.4 ps / -3.9 ns    -33.2 ps
+5_cts, repaired     +10.4 ps / 0          +3.7 ps     skew 72.6 ps SS, 37.9 ps FF
+6_groute            +8.5 ps / 0           +1.4 ps     no overflow
+7_route             +3.9 ps / 0           +3.7 ps     0 DRC after 14 iterations
+8_final             +3.9 ps               +3.7 ps     GDS and SS, TT, FF views
+==================  ====================  ==========  ===============================
+
+The sign-off run passed every check but ``record``, which needs a first
+row in ``runs/signoff.csv``:
+
+==================================  ===============
+Figure                              Value
+==================================  ===============
+setup slack (func, SS)              +3.9 ps
+hold slack (FF)                     +1.85 ps
+placed cells, utilization           25,847, 51.3%
+static IR drop                      0.22% (limit 1%)
+DRC and router violations           0 and 0
+standard-cell power, workload       12.47 mW
+==================================  ===============
+
+Two fixes made this possible. Placement left the internal reset
+(``reset_n_reg``, about 2,800 flops and every clock-gate enable) as chains of
+slew buffers 17 deep, about 780 ps at SS, which after the tree gave -166.5
+ps; ``flow/cts.tcl`` now rebuilds it as a fanout-10 tree before repair. The
+tree's double-spacing rule on the ``clk`` pin net could not fit beside the
+neighbouring M4 pins and left one router violation, so that rule comes off
+that one net.
+
+Open: the hold margin is 1.85 ps against the 6 ps that the flow aims at,
+and flat timing at the top may read a few ps worse. The ECO stage passes a
+clean database straight through; its repair branch stopped once with
+DRT-1231 (a pin with no access point on a net that was not touched) and has
+not completed a round.

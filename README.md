@@ -37,8 +37,9 @@ Each figure names the commit of the sources and the run that made it.
 | top channels | at most 12 um | 2.16 um | 7efd902, `make check-channels` |
 | die outline | about 1.5:1 | 345.6 x 518.4 um (1.5:1) | 7efd902, top floorplan |
 | scan chains | every flop on a chain, shift and capture | 2 tile chains, 26 top chains pass | 2a50685, `make scan-sim-tile scan-sim-top` |
-| static IR drop | tile 1%, top 2% | tile 0.22% on the routed trial, top open | trial in `runs/tile_trial_signoff.rst` |
-| setup and hold after routing, both modes | no negative slack | tile trial +1.7 ps / +3.8 ps, top open | same trial |
+| static IR drop | tile 1%, top 2% | tile 0.22%, top open | tile sign-off run, `runs/tile_signoff.rst` |
+| setup and hold after routing, both modes | no negative slack | tile +3.9 ps / +1.85 ps, top open | same run |
+| tile sign-off | SIGNOFF PASS | every check passes but `record` | same run |
 
 ## Status
 
@@ -60,11 +61,10 @@ Open:
 - The tile's utilization ends near 51%, below the 58% target, because its
   height follows from the die shape and the 129 um spine that routing needs
   (`runs/tile_outline.rst`).
-- The tile's final routing, GDS and views for the top, the top's clock tree,
-  routing and GDS, whole sign-off runs of both levels, flat timing across
-  the hierarchy and RTL freeze. A trial of the tile passed every sign-off
-  check but structure, sdc and record (`runs/tile_trial_signoff.rst`); those
-  three were fixed in the flow since, and the trial is not repeated yet.
+- The tile is routed with GDS and final views, and its whole sign-off run
+  passes every check but `record` (`runs/tile_signoff.rst`); its hold
+  margin is 1.85 ps. Open: the top's clock tree, routing and GDS, the top's
+  whole sign-off run, flat timing across the hierarchy and RTL freeze.
 - Scan chains 24 and 25 hold all 11,604 of the top's flops (5,802 each)
   while chains 0 to 23 each run through one tile chain of 1,863 flops, with
   no top flops and so no lockup latches. Balancing the chains is open.
