@@ -16,8 +16,10 @@ Stage               SS setup WNS / TNS    FF hold     Other
 8_final             +3.9 ps               +3.7 ps     GDS and SS, TT, FF views
 ==================  ====================  ==========  ===============================
 
-The sign-off run passed every check but ``record``, which needs a first
-row in ``runs/signoff.csv``:
+The first sign-off run passed every check but ``record``, which needs a
+first row in ``runs/signoff.csv``. A second run with ``--record`` (out
+folder ``build/signoff_tile_record``) wrote that row and ended in SIGNOFF
+PASS, 26 checks passed and the rest not applicable:
 
 ==================================  ===============
 Figure                              Value

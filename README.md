@@ -39,7 +39,7 @@ Each figure names the commit of the sources and the run that made it.
 | scan chains | every flop on a chain, shift and capture | 2 tile chains, 26 top chains pass | 2a50685, `make scan-sim-tile scan-sim-top` |
 | static IR drop | tile 1%, top 2% | tile 0.22%, top open | tile sign-off run, `runs/tile_signoff.rst` |
 | setup and hold after routing, both modes | no negative slack | tile +3.9 ps / +1.85 ps, top open | same run |
-| tile sign-off | SIGNOFF PASS | every check passes but `record` | same run |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (26 checks passed, the rest not applicable) | fe04e7b, `signoff run signoff/harrier_tile.toml --record` |
 
 ## Status
 
@@ -61,9 +61,9 @@ Open:
 - The tile's utilization ends near 51%, below the 58% target, because its
   height follows from the die shape and the 129 um spine that routing needs
   (`runs/tile_outline.rst`).
-- The tile is routed with GDS and final views, and its whole sign-off run
-  passes every check but `record` (`runs/tile_signoff.rst`); its hold
-  margin is 1.85 ps. Open: the top's clock tree, routing and GDS, the top's
+- The tile is routed with GDS and final views and gives SIGNOFF PASS
+  (`runs/tile_signoff.rst`, figures in `runs/signoff.csv`); its hold
+  margin is 1.85 ps. The block as a whole is not signed off. Open: the top's clock tree, routing and GDS, the top's
   whole sign-off run, flat timing across the hierarchy and RTL freeze.
 - Scan chains 24 and 25 hold all 11,604 of the top's flops (5,802 each)
   while chains 0 to 23 each run through one tile chain of 1,863 flops, with
