@@ -4,7 +4,7 @@ ZONES   ?= 4
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all vectors vectors-check model-test unit bench bench-top bench-tile mutants power xcheck check-negative ci-checks help
+.PHONY: all vectors vectors-check model-test unit bench bench-top bench-tile mutants power xcheck check-negative ci-checks signoff help
 
 all: bench
 
@@ -72,6 +72,27 @@ check-negative: tile-place
 	else \
 	  tail -n 5 build/check_negative/check.log; echo "check_floorplan stopped without a FAIL line"; exit 1; \
 	fi
+
+# Whole build and sign-off
+# Both levels are rebuilt to GDS, each gets a whole run of the sign-off command, and the
+# project's own checks run on the final databases. Every step runs even after a failure,
+# and the target fails if any did.
+SIGNOFF_CHECKS := scan-sim-tile scan-sim-top scan-sim-negative xcheck power check-slvt check-utilization \
+    check-channels flat-timing flat-timing-negative clock-slew-tile clock-slew-top clock-slew-negative
+FINAL_DATABASES := CHECKS_TILE_DB=build/harrier_tile/8_final.odb CHECKS_TOP_DB=build/harrier_top/8_final.odb
+
+signoff:
+	@mkdir -p build/signoff_all
+	@status=0; failed=""; \
+	for target in tile-place tile-gds tile-views-final top-place top-gds signoff-tile signoff-top $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target $(FINAL_DATABASES) > build/signoff_all/$$target.log 2>&1; then \
+	    echo "PASS $$target"; \
+	  else \
+	    echo "FAIL $$target (build/signoff_all/$$target.log)"; status=1; failed="$$failed $$target"; \
+	  fi; \
+	done; \
+	grep -h "^SIGNOFF " build/signoff_all/signoff-tile.log build/signoff_all/signoff-top.log || true; \
+	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; fi; exit $$status
 
 # What CI runs after the model checks
 ci-checks: unit mutants tile-place check-negative early-tile early-top

@@ -125,7 +125,8 @@ placed design.
      - The layer-3 count with the argmax compare needed about 945 ps at SS
        against about 870 ps available.
      - minor
-     - The argmax has its own stage. Latency is 80 cycles.
+     - The argmax has its own stage. Latency was then 80 cycles; the sorter's
+       pair-order register (top placement) later made it 81.
      - placed timing at SS
    * - 15
      - The top's own registers, hold buffers and port buffers come to about

@@ -247,8 +247,8 @@ is clear or it has the swap flag. Its status field is filled in every case.
 Output beat
 -----------
 
-Crossing n's beat leaves in pin cycle S+87, where S is slot cycle 0 of slot
-n. That is 80 cycles after L = S+7, the cycle of the crossing's last input
+Crossing n's beat leaves in pin cycle S+88, where S is slot cycle 0 of slot
+n. That is 81 cycles after L = S+7, the cycle of the crossing's last input
 beat, for every crossing. ``out_valid`` is high for that one cycle.
 ``out_data`` keeps the last beat between beats and is zero after reset.
 

@@ -93,13 +93,16 @@ last layer-3 count registered                           R+69
 argmax registered                                       R+70
 sector arbiter, tile output register                    R+71
 spine candidate register                                R+72
-sorter stage 1                                          R+73
-sorter stage 2, ``out_*`` register                      R+74           L+80
+sorter stage 1, pair order                              R+73
+sorter stage 2, rank among the first four               R+74
+sorter stage 3, ``out_*`` register                      R+75           L+81
 ======================================================  =============  =========
 
-The latency from L to the output beat is 80 cycles for every crossing,
-against 84 allowed, which leaves 4 cycles for stages that timing closure
-may add. The popcount pipelines of layers 1 and 2 add no latency as long as
+The latency from L to the output beat is 81 cycles for every crossing,
+against 84 allowed, which leaves 3 cycles for stages that timing closure
+may add. One of the four that the first schedule left was spent on the
+sorter's pair-order register: comparing and counting in one cycle missed
+SS by 41 ps at the top's placement (run top-f in the run table). The popcount pipelines of layers 1 and 2 add no latency as long as
 a round and its pipeline end before the next round starts (16 plus the
 depth at most 26). Every stage of layer 3 and after adds one cycle.
 
@@ -291,8 +294,18 @@ Test
 
 Scan is full and mux-D on ``SDFHx1``, whose chains invert. The project's own
 scripts swap the flops after floorplan and stitch by placement after global
-placement. Each tile has two chains. The top has 26: chains 0 to 23 run
-through the tile chains (two per tile) and 24 and 25 through the rest of
-the top, with a lockup latch wherever a chain passes between the top and a
-tile. No chain ends on a synchronizer's first stage. Resets are held
-inactive during shift.
+placement. Each tile has two chains of 1,863 flops. The top has 26 chains
+of equal length. Chain 2s+i starts at ``scan_in[2s+i]``, runs through the
+top flops nearest to scan input i of the tile of sector s, then through a
+lockup latch (``DLLx1``, open while the clock is low, named
+``scan_lockup_N``) into that tile chain, and leaves the tile on
+``scan_out[2s+i]``. The top's share of each such chain brings it to the
+length of chains 24 and 25, which take the remaining top flops. The latch
+lets a tile's clock arrive up to half a cycle after the top's last flop
+without a shift hold race. The design has no synchronizer, so no chain can
+end on one. Resets are held inactive during shift.
+
+With 11,604 top flops and 12 tiles (synthesis of the commit that adds the
+pair-order register holds a few hundred more), the 26 chains come to about
+2,170 flops each, of which about 300 are top flops in chains 0 to 23. The
+placement stage writes the exact counts to its chain report.

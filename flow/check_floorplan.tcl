@@ -260,8 +260,10 @@ foreach net [$block getNets] {
 }
 
 # Scan chains
-# Each chain is followed from its scan_in port through SI and QN, and through a block
-# from its scan_in pin to the scan_out pin of the same index, to a scan_out port.
+# Each chain is followed from its scan_in port through SI and QN, through lockup latches
+# from D to Q, and through a block from its scan_in pin to the scan_out pin of the same
+# index, to a scan_out port. A chain that passes from a top flop into a block must do so
+# through a lockup latch.
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -295,6 +297,9 @@ proc next_hop {net} {
       if {$pin eq "SI"} {
         return [list flop $inst [[$inst findITerm QN] getNet]]
       }
+      if {$pin eq "D" && [string match DLL* $master]} {
+        return [list latch $inst [[$inst findITerm Q] getNet]]
+      }
       if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
         return [list block $inst [[$inst findITerm "scan_out\[$index\]"] getNet]]
       }
@@ -312,7 +317,9 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set length 0
   set blocks 0
+  set latches 0
   set ended ""
+  set last_kind port
   while {$net ne "NULL"} {
     set hop [next_hop $net]
     if {$hop eq ""} break
@@ -327,13 +334,19 @@ foreach bterm [$block getBTerms] {
       }
       dict set scan_flops [$inst getName] 1
       incr length
+    } elseif {$kind eq "latch"} {
+      incr latches
     } else {
+      if {$last_kind eq "flop"} {
+        fail "scan_in\[$index\] passes from a top flop into [$inst getName] without a lockup latch"
+      }
       incr blocks
     }
+    set last_kind $kind
   }
   if {$ended eq "scan_out\[$index\]"} {
     incr chains
-    puts $report "chain $index: $length flops, $blocks blocks"
+    puts $report "chain $index: $length flops, $latches lockup latches, $blocks blocks"
   } else {
     fail "scan_in\[$index\] ends after $length flops, not at scan_out\[$index\]"
   }

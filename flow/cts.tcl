@@ -106,10 +106,18 @@ repair_timing -setup -setup_margin $tree_setup_margin
 detailed_placement
 
 # Tree
+# A level's clock.tcl may define clock_tree_before and clock_tree_after for what its tree
+# needs around the builder.
 repair_clock_inverters
+if {[llength [info procs clock_tree_before]]} {
+  clock_tree_before
+}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter -repair_clock_nets
+if {[llength [info procs clock_tree_after]]} {
+  clock_tree_after
+}
 
 # The clock pin stands one M4 track from its neighbours on the east edge, so the net from
 # the pin to the root buffer can't keep the doubled spacing that the tree gives its root.

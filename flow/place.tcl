@@ -13,9 +13,10 @@ set_dont_use $dont_use_cells
 global_placement -timing_driven -skip_io -density $place_density
 
 # Scan chains
-stitch_scan_chains $scan_ports
 if {[llength $hard_blocks]} {
-  connect_block_chains $tile_sector_pattern
+  stitch_block_chains $tile_sector_pattern $block_chain_report $scan_ports
+} else {
+  stitch_scan_chains $scan_ports
 }
 
 # Repair

@@ -2,7 +2,7 @@
 // The spine registers every sector stream once, frames it with the slot timer and hands
 // it to the sector's tile. The weight sequencer broadcasts one weight row a cycle to all
 // tiles, and the two best candidates of every tile meet in the rank sorter, whose result
-// leaves on out_data 87 cycles after the crossing's first beat.
+// leaves on out_data 88 cycles after the crossing's first beat.
 module harrier_top (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,8 +1,8 @@
 // Best four of the 24 sector candidates of a crossing.
 // The candidate register takes both candidates of every tile once a slot and drops them
 // when the crossing's weights cannot be trusted. The first stage compares every pair and
-// registers each candidate's rank among the first four, and the second stage selects one
-// candidate per output position for the out register.
+// registers the order, the second counts each candidate's rank among the first four, and
+// the third selects one candidate per output position for the out register.
 module rank_sorter (
   input  logic              clk,
   input  logic              rst_n,
@@ -59,7 +59,7 @@ module rank_sorter (
     end
   end
 
-  // Stage 1: pairwise order and rank
+  // Stage 1: pairwise order
   // Candidate p is ahead of candidate q when its key is higher, or equal with p < q.
   logic [23:0][6:0] key;
   logic [23:0][23:0] ahead;
@@ -68,10 +68,37 @@ module rank_sorter (
     assign key[p] = {valid[p], quality[p]};
   end
 
+  // The order of each pair is registered, because comparing and counting together were
+  // 41 ps too long for one cycle at SS after placement. Only p < q is held; the other
+  // half is its complement.
+  logic compared;
+  logic order_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compared <= 1'b0;
+    end else begin
+      compared <= capture;
+    end
+  end
+
+  clock_gate u_order_gate (
+    .clk       (clk),
+    .enable    (compared),
+    .scan_en   (scan_en),
+    .gated_clk (order_clock)
+  );
+
   for (genvar p = 0; p < 24; p++) begin : g_row
     for (genvar q = 0; q < 24; q++) begin : g_column
       if (p < q) begin : g_upper
-        assign ahead[p][q] = (key[p] >= key[q]);
+        logic order;
+
+        always_ff @(posedge order_clock) begin
+          order <= (key[p] >= key[q]);
+        end
+
+        assign ahead[p][q] = order;
       end else if (p > q) begin : g_lower
         assign ahead[p][q] = ~ahead[q][p];
       end else begin : g_diagonal
@@ -85,7 +112,7 @@ module rank_sorter (
   logic [23:0]      top_next;
   logic [23:0][1:0] position_next;
 
-  // Rank among the first four
+  // Stage 2: rank among the first four
   // The number of candidates ahead is counted as a thermometer code that saturates at
   // four, because an adder tree over 23 bits is too deep for one cycle at SS.
   function automatic logic [4:1] merge(input logic [4:1] a, input logic [4:1] b);
@@ -122,7 +149,7 @@ module rank_sorter (
     if (!rst_n) begin
       ranked <= 1'b0;
     end else begin
-      ranked <= capture;
+      ranked <= compared;
     end
   end
 
@@ -147,7 +174,7 @@ module rank_sorter (
     assign position[8*g+7:8*g] = position_part;
   end
 
-  // Stage 2: one-hot select per output position
+  // Stage 3: one-hot select per output position
   for (genvar i = 0; i < 4; i++) begin : g_position
     logic [23:0] select;
     logic        best_valid;

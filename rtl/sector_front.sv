@@ -101,11 +101,17 @@ module sector_front (
   // Early busy flag
   // Beats 0 to 5 are enough, because a busy zone has hits in two stations and so one in
   // stations 0 to 2. The flag is complete in S+7 and holds until S+1 of the next slot.
+  // The data bits are reduced before the valid bit is applied, so that the valid bit,
+  // which also gates all 64 hit_data bits, enters the last gate only.
+  logic any_hit;
+
+  assign any_hit = beat_valid & (|{data_high, data_low});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_busy <= 1'b0;
     end else begin
-      early_busy <= (~hit_first & early_busy) | (early_open & (|hit_data));
+      early_busy <= (~hit_first & early_busy) | (early_open & any_hit);
     end
   end
 

@@ -1,6 +1,8 @@
 # Routed DEF to GDS, run as:
 #   klayout -b -r scripts/stream_gds.py -rd platform=DIR -rd def_file=FILE -rd top=NAME \
-#     -rd lefs="LEF ..." -rd gds="GDS ..." -rd out=FILE
+#     -rd lefs="LEF ..." -rd gds="GDS ..." -rd out=FILE [-rd empty="CELL ..."]
+# Cells named in empty are black boxes with no layout of their own (the SRAM views), and are
+# kept as empty cells; any other cell without layout stops the stream.
 
 import os
 import sys
@@ -8,7 +10,7 @@ import sys
 import pya
 
 
-def stream(platform, def_file, top_name, lef_files, gds_files, out_file):
+def stream(platform, def_file, top_name, lef_files, gds_files, out_file, empty_cells=()):
     # The platform's .lyt names its LEF relative to the DEF's folder, and a DEF read from
     # elsewhere then loses its vias with only a warning, so the LEF list is given in full.
     technology = pya.Technology()
@@ -39,7 +41,9 @@ def stream(platform, def_file, top_name, lef_files, gds_files, out_file):
 
     errors = 0
     for cell in final.each_cell():
-        if cell.is_empty():
+        if cell.is_empty() and cell.name in empty_cells:
+            print(f"[INFO] cell {cell.name} is a black box and stays empty")
+        elif cell.is_empty():
             print(f"[ERROR] cell {cell.name} has no layout in {' '.join(gds_files)}")
             errors += 1
         elif cell.cell_index() != final_top.cell_index() and cell.parent_cells() == 0:
@@ -61,4 +65,5 @@ def stream(platform, def_file, top_name, lef_files, gds_files, out_file):
     return 0
 
 
-sys.exit(stream(platform, def_file, top, lefs.split(), gds.split(), out))  # noqa: F821
+empty_cells = tuple(globals().get("empty", "").split())
+sys.exit(stream(platform, def_file, top, lefs.split(), gds.split(), out, empty_cells))  # noqa: F821

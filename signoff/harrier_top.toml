@@ -48,8 +48,14 @@ name = "harrier_tile"
 lef = "build/harrier_tile/harrier_tile.lef"
 gds = "build/harrier_tile/harrier_tile.gds"
 lib = { slow = "build/harrier_tile/harrier_tile_ss.lib", typical = "build/harrier_tile/harrier_tile_tt.lib", fast = "build/harrier_tile/harrier_tile_ff.lib" }
+report = "build/signoff_tile/report.json"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where chains 0 to 23 pass from the top's flops into a tile, open while the clock is low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

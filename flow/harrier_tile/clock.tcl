@@ -16,6 +16,7 @@ set fanout_roots {reset_n_reg/QN}
 set fanout_limit 10
 
 # Repair against the built tree (ps)
-# The hold margin covers the gap between this session's estimate and extracted timing at FF.
+# The hold margin covers the gap between this session's estimate and extracted timing at FF,
+# and leaves the 4 to 6 ps by which hold inside a block reads worse in flat timing at the top.
 set tree_setup_margin 10
-set tree_hold_margin 6
+set tree_hold_margin 12

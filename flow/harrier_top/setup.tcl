@@ -34,7 +34,8 @@ set macro_halo 2.0
 set tile_sector_pattern {g_sector\\?\[([0-9]+)\\?\]}
 set sram_order {u_wram_a.u_ram u_wram_b.u_ram u_wram_c.u_ram}
 set pin_rules {in_* west M6 out_* east M6 * south M5}
-set south_pin_order {scan_in* rst_n clk scan_en scan_out*}
+# rst_n stands at the east end, nearest to the out register, which takes it straight from the pin.
+set south_pin_order {scan_in* clk scan_en scan_out* rst_n}
 set top_supply_layer M9
 
 # Placement
@@ -42,6 +43,7 @@ set utilization_limit 0.60
 set place_density 0.50
 set scan_ports {{scan_in[24] scan_out[24]} {scan_in[25] scan_out[25]}}
 set block_chains 24
+set block_chain_report build/harrier_tile/reports/scan_chains.txt
 set signal_layers M2-M7
 set clock_layers M4-M7
 set setup_margin 0

@@ -347,4 +347,25 @@ dict for {base width} [bus_widths $outputs] {
   puts $setup "wire [range_of $width]$base;"
 }
 close $setup
+
+# Broken chain
+# For the negative test, the middle flop of one chain takes its scan input from its own
+# output once the bench has been set up for the intact chain, and the netlist is written again.
+if {[info exists ::env(SCAN_BREAK)] && $::env(SCAN_BREAK) ne ""} {
+  set broken ""
+  dict for {name entry} $position {
+    lassign $entry chain place
+    if {$chain == $::env(SCAN_BREAK) && $place == [lindex $lengths [lsearch $chains $chain]] / 2} {
+      set broken [$block findInst $name]
+    }
+  }
+  if {$broken eq ""} {
+    fail "chain $::env(SCAN_BREAK) has no flop of this level to break"
+  }
+  set si [$broken findITerm SI]
+  $si disconnect
+  $si connect [[$broken findITerm QN] getNet]
+  write_verilog -remove_cells $physical $out/$design.v
+  puts "scan: chain $::env(SCAN_BREAK) broken at [$broken getName]"
+}
 puts "scan: wrote $out/$design.v and the bench setup"

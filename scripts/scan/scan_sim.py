@@ -51,12 +51,13 @@ def run(command, log, env=None):
     return text
 
 
-def trace_chains(level, database, out, block_tables=()):
+def trace_chains(level, database, out, block_tables=(), broken=None):
     if not database.is_file():
         fail(f"cannot read {database}")
     print(f"{level}: database {database}")
     env = dict(os.environ, SCAN_DB=str(database), SCAN_OUT=str(out),
-               SCAN_BLOCK_CHAINS=" ".join(str(table) for table in block_tables))
+               SCAN_BLOCK_CHAINS=" ".join(str(table) for table in block_tables),
+               SCAN_BREAK="" if broken is None else str(broken))
     text = run(["openroad", "-no_init", "-no_splash", "-exit", str(HERE / "chains.tcl")],
                out / "chains.log", env)
     for line in text.splitlines():
@@ -114,6 +115,8 @@ def main():
     parser.add_argument("--tile", type=pathlib.Path,
                         help="tile database for the top, by default the tile's latest stage")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/checks/scan"))
+    parser.add_argument("--break-chain", type=int,
+                        help="cut this chain of the level after tracing it, for the negative test")
     arguments = parser.parse_args()
 
     tile_out = arguments.out / "harrier_tile"
@@ -122,7 +125,8 @@ def main():
     models = [arguments.out / "cells.v", arguments.out / "clock_gates.v"]
 
     if arguments.level == "harrier_tile":
-        trace_chains("harrier_tile", arguments.database or latest_database("harrier_tile"), tile_out)
+        trace_chains("harrier_tile", arguments.database or latest_database("harrier_tile"), tile_out,
+                     broken=arguments.break_chain)
         build_and_run(tile_out, [*models, tile_out / "harrier_tile.v", tile_out / "stubs.v"], tile_out, False)
         return
 
@@ -131,7 +135,8 @@ def main():
     trace_chains("harrier_tile", arguments.tile or latest_database("harrier_tile"), tile_out)
     top_out = arguments.out / "harrier_top"
     top_out.mkdir(parents=True, exist_ok=True)
-    trace_chains("harrier_top", top_database, top_out, [tile_out / "chains.txt"])
+    trace_chains("harrier_top", top_database, top_out, [tile_out / "chains.txt"],
+                 broken=arguments.break_chain)
     build_and_run(top_out, [*models, tile_out / "harrier_tile.v", top_out / "harrier_top.v",
                             top_out / "stubs.v"], top_out, True)
 

@@ -1,5 +1,5 @@
-# harrier_tile ECO on the routed database
-# Timing and electrical repair on extracted parasitics, for what the routed tile still misses.
+# ECO on the routed database
+# Timing and electrical repair on extracted parasitics, for what the routed level still misses.
 # Only new and changed cells move, and only their nets are routed again. A clean database
 # passes through unchanged.
 
@@ -52,11 +52,16 @@ foreach corner {ss ff} {
 }
 
 # Violations
+# Only setup and hold misses start a round. A round for three slew violations on the routed
+# tile moved cells into a flop's pin access, the router stopped with DRT-1231, and the route
+# after it ended with 313 violations, so slew and capacitance misses are left to sign-off's
+# list.
 set found [report_violations 7_eco_before]
-if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0 && \
-    [dict get $found slew_violations] == 0 && [dict get $found capacitance_violations] == 0} {
+if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0} {
   file copy -force $out/7_route.odb $out/7_eco.odb
-  utl::report "eco: nothing to repair"
+  file mtime $out/7_eco.odb [clock seconds]
+  utl::report "eco: no timing to repair, [dict get $found slew_violations] slew and\
+    [dict get $found capacitance_violations] capacitance violations left"
   exit
 }
 
@@ -113,7 +118,36 @@ dict for {name net} $touched {
 }
 utl::report "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $out/reports/7_eco_drc.rpt -verbose 1
+
+# Detailed route
+# The router can stop with DRT-1231 on a pin of a net that the patch did not touch. That
+# net loses its wires too and the route starts again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/7_eco_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt == 3 || ![llength $pins]} {
+    error "detailed route stopped: $message"
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, which is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set touched [$net getName] $net
+    utl::report "eco: $pin had no access point, [$net getName] is routed again"
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
 global_connect
 
 set violations 0

@@ -1,0 +1,82 @@
+Flat timing across the tile boundary
+====================================
+
+Sign-off times ``harrier_top`` with each ``harrier_tile`` as its Liberty
+model. The flat timing check is the project's own check, not one of the
+sign-off command's, and it times the chip with nothing abstracted. It reads
+the final netlists of both levels (``layout/final.v`` in
+``build/signoff_tile`` and ``build/signoff_top``), links the twelve tiles
+into the top from the tile netlist with the R and L standard cells and the
+SRAM's Liberty, and annotates every net from the sign-off SPEF files of both
+levels. The top's functional and shift SDCs are read with the clock
+propagated. Setup is checked at SS and hold at FF, each mode and corner in
+its own OpenSTA session, and the four sessions run in parallel. The check
+prints ``FLAT PASS`` only when every session ran, every driver with a load
+has a fully annotated net, and no setup or hold slack is negative. Anything
+else prints ``FLAT FAIL`` with the reasons and exits nonzero, and that
+includes a missing file, a link or SPEF error and a report line that
+the check cannot read. It is run with ``make -f Makefile.checks
+flat-timing`` after both sign-off runs, and ``FLAT_TILE_DIR`` or
+``FLAT_TOP_DIR`` point it at other sign-off folders. A functional session
+takes about 10 minutes and a shift session about 3.
+
+Parasitics
+----------
+
+Each tile instance is annotated with the tile's SPEF through ``read_spef
+-path``. A net that crosses a tile pin then has two halves, one in each
+file, but OpenSTA looks the parasitics up by the top-level net. A tile
+output would see no wire at all, and a top driver would miss the wire and
+the loads inside the tile. The check therefore joins both halves of every
+such net (``boundary_SS.spef`` and ``boundary_FF.spef``) and reads the
+result after the other files. Drivers without any load (clock load cells,
+unused SRAM outputs) have no wire and so no parasitics. They are counted as
+``unloaded_drivers`` and do not fail the check.
+
+Results
+-------
+
+Everything is written to ``build/checks/flat_timing/``.
+
+=================================  ==============================================
+File                               Contents
+=================================  ==============================================
+``summary.txt``                    one line per figure, then the verdict
+``MODE_CORNER.log``                the session's own output
+``MODE_CORNER/worst_paths.rpt``    the five worst paths of each path group
+``MODE_CORNER/class_*.rpt``        the worst path of each class below
+``MODE_CORNER/annotation.rpt``     drivers whose nets lack parasitics
+``MODE_CORNER/check_setup.rpt``    unconstrained endpoints and other gaps
+=================================  ==============================================
+
+The names in the summary begin with the mode and corner (``func_ss``,
+``func_ff``, ``shift_ss`` or ``shift_ff``), for example
+``func_ss_setup_wns_ps``. A path is sorted into a class by where it starts
+and ends.
+
+================  ==========================================
+Class             Path
+================  ==========================================
+``in_tile``       starts and ends in the same tile
+``tile_to_tile``  starts in one tile and ends in another
+``tile_to_top``   starts in a tile and ends in the top
+``top_to_tile``   starts in the top and ends in a tile
+``top_only``      starts and ends in the top
+================  ==========================================
+
+A class without any path reports ``none``. Unconstrained endpoints are
+reported but not judged.
+
+The SDCs set the port budgets against the register nearest the mean clock
+arrival (``at_mean_arrival``). In the flat netlist that mean is taken over
+the tiles' registers as well as the top's, so it differs from the one that
+sign-off uses, and the reference register may sit inside a tile.
+``port_reference`` and ``mean_clock_arrival_ps`` in the summary give the
+register and the mean.
+
+Negative test
+-------------
+
+``make -f Makefile.checks flat-timing-negative`` runs the shift session at
+SS with the clock period cut to a tenth in a copy of the SDC. It succeeds
+only when the check then fails on setup slack.

@@ -1,1 +1,0 @@
-# harrier_top fixes after repair

@@ -4,7 +4,7 @@ Harrier-MPC is the binary-neural-network muon classifier of a Level-1
 endcap trigger ASIC. At every bunch crossing it takes the hit bitmaps of
 the twelve 60-degree sectors of both endcaps, runs every busy zone through a
 three-layer XNOR-popcount network, and sends the best four muon candidates
-of the crossing on one 128-bit beat, 80 cycles after the crossing's last
+of the crossing on one 128-bit beat, 81 cycles after the crossing's last
 input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
 (`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
