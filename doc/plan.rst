@@ -282,12 +282,30 @@ route. The shift mode at 10 ns gives them their shift budgets.
 Clocking
 --------
 
-The clock enters at the south pin and runs up the spine as a trunk with
-one branch per tile row, serving both tile clock pins and the row's spine
-registers. Each tile's clock pin is served early by the tile's own
-insertion delay, so that tile and spine registers see the same mean
-arrival. The SRAM clock pins hang on the register tree, not on a tree of
-their own. Port buffers in the margins need no clock.
+The clock enters at the south pin. The tree builder serves the top's own
+registers and clock gates only, because with the tiles among its sinks it
+put the gates on the tiles' macro tree and balanced it against their
+insertion delay, which left the top's registers 1.2 ns behind the pin and
+the gated ones 200 ps early. It is also given the registers' clustering
+(20 sinks within 40 um) for the gates.
+
+The tiles get a trunk of their own up the centre line of the spine, one
+buffer per tile row, and one branch buffer per row that drives the row's
+two tile clock pins. Delay buffers ahead of the branch buffers bring the
+six rows to the latest one, and delay buffers ahead of whichever tree is
+early then line the tiles' registers up with the top's: a tile's registers
+follow its clock pin by the mean of its view's clock tree paths (265 ps at
+SS for the tile of this commit). The SRAM clock pins join the leaf net of
+the nearest ungated flop.
+
+Sign-off holds the registers on port paths within 5% of the period of the
+mean arrival. These are the sector fronts' beat registers, the out register
+and the chain ends, mostly behind clock gates of their own. Each group of
+them, the registers behind one gate or one leaf buffer, is moved toward the
+mean at SS, an early group by delay buffers ahead of its gate and a late
+one by moving the gate's clock pin one level up the tree. The inserted
+buffers are held against repair once placed. Port buffers in the margins
+need no clock.
 
 Test
 ----

@@ -2,8 +2,10 @@
 // context entry in S+2, and the entry reaches the last place in S+3 of the third slot
 // after, before the crossing's candidates are captured. Errors reach the sticky bits two
 // cycles after their pin cycle, so the copy taken in S+1 holds exactly the errors of the
-// pin cycles before the slot. The out register takes its reset from the pin so that no
-// beat leaves in the cycle after rst_n falls.
+// pin cycles before the slot. out_valid takes its reset from the pin so that no beat
+// leaves in the cycle after rst_n falls. The data bits take the registered reset, one
+// cycle later but still inside the reset, because the pin's route to them across the
+// spine missed SS by 136 ps after the clock tree.
 module out_beat (
   input  logic             clk,
   input  logic             rst_n,
@@ -131,13 +133,13 @@ module out_beat (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (beat_load | ~pin_rst_n),
+      .enable    (beat_load | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (beat_clock)
     );
 
     always_ff @(posedge beat_clock) begin
-      if (!pin_rst_n) begin
+      if (!rst_n) begin
         part <= 25'd0;
       end else begin
         part <= beat[25*g+24:25*g];

@@ -25,6 +25,10 @@ top-d, 70 um spine         6de558b   global route     -22.1     -90.7      -3.8 
 tile-c, 98 x 82 um         ef65a16   placement        0.6       0.0        21.9      0         --     3,791
 top-e, 129 um spine        ef65a16   placement        -51.1     -150.9     -5.5      --        --     8,239
 top-f, slew limit in SDC   7efd902   global route     -40.9     -102.8     -7.7      0         --     8,307
+top-g, sorter stage        9f9daa1   placement        -25.6     -73.7      -6.9      --        --     8,385
+top-g, tree trial 4        9f9daa1   clock tree       -130.9    -2,969.0   -38.0     --        --     --
+tile-d, hold margin 12 ps  9f9daa1   final            6.3       0.0        4.4       0         0      4,077
+top-h                      9f9daa1   placement        -25.6     -73.7      -6.9      --        --     8,385
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -46,6 +50,14 @@ congestion map is ``top_groute_congestion.png``: the load sits along the
 tiles' pin walls and beside the SRAM stack, and the tiles show as blocked.
 ``top_place.png`` is the placed floorplan.
 
+top-g ran in a scratch folder with four threads on the working tree just
+before 9f9daa1, with the tile views of e8f0565; its clock tree trials are in
+``top_clock_tree.rst``. tile-d is the tile rebuilt with eight threads and a
+hold margin of 12 ps. Its whole sign-off run fails only on three slew
+violations at SS (``tile_signoff.rst``). top-h is the top's placement with
+the final views of tile-d, and the rows that follow it come from the same
+build.
+
 Records:
 
 - ``tile_outline.rst``: the tile's outline and the spine width.
@@ -54,4 +66,5 @@ Records:
 - ``power_banks.rst``: the power estimates and the bank per tile.
 - ``bench_mutants.rst``: mutants and coverage of the bench.
 - ``tile_trial_signoff.rst``: the whole sign-off run of the routed trial tile.
-- ``tile_signoff.rst``: the routed tile and its whole sign-off run.
+- ``tile_signoff.rst``: the routed tile and its whole sign-off runs.
+- ``top_clock_tree.rst``: the top's clock tree trials.

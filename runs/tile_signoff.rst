@@ -45,3 +45,35 @@ and flat timing at the top may read a few ps worse. The ECO stage passes a
 clean database straight through; its repair branch stopped once with
 DRT-1231 (a pin with no access point on a net that was not touched) and has
 not completed a round.
+
+Rebuild with a 12 ps hold margin (tile-d)
+------------------------------------------
+
+The tile was rebuilt at 9f9daa1 with eight threads and a hold margin of
+12 ps, to leave the few ps by which hold inside a block reads worse in flat
+timing at the top. The routed database had three slew violations, so the
+ECO stage ran a round. Its router stopped with DRT-1231 on a flop's pin
+that the patch had crowded (``u_zones.bitmap[485]_reg/D``), and the route
+after the retry ended with 313 violations. That round was discarded, and
+the ECO stage now starts a round only for setup or hold misses.
+
+==================  ====================  ==========  ===============================
+Stage               SS setup WNS / TNS    FF hold     Other
+==================  ====================  ==========  ===============================
+5_cts, repaired     +10.4 ps / 0          +3.7 ps     (as tile-c)
+6_groute            +9.9 ps / 0           +4.7 ps     no overflow
+7_route, 8_final    +6.3 ps / 0           +4.4 ps     0 DRC, 3 slew violations
+==================  ====================  ==========  ===============================
+
+The whole run (``signoff run signoff/harrier_tile.toml --record``, out
+folder ``build/signoff_tile``) passed 25 checks and failed ``electrical``::
+
+    fail slew/func/SS: 3 pins over; worst _22133_/B 0.379 ns (at most 0.32), _22117_/B 0.3672 ns (at most 0.32)
+
+The three pins are AND gates at the tile's west side, each fed from a
+``BUFx2`` port buffer at the east edge through about 150 um of wire (31 fF).
+Global-route repair estimated them under the limit. A repair with a slew
+margin at global route would catch them, but it rebuilds the tile and so
+the top. Figures of this run: setup +6.3 ps (func, SS), hold +4.4 ps (FF),
+utilization 51.7%, IR drop 0.22%, mutants 28 of 30 and 16 of 20, coverage
+100%, 12.52 mW on the workload. ``runs/signoff.csv`` holds its figures.

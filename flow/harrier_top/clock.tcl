@@ -23,6 +23,24 @@ set fanout_limit 10
 set tree_setup_margin 10
 set tree_hold_margin 6
 
+# Hold repair at global route
+# With global-route parasitics the resizer routes every net that it changes again, and hold
+# repair on the top's 2,800 endpoints had not finished its first pass after 30 minutes. At
+# global route the top repairs hold on placement parasitics, and the stage estimates the
+# global-route ones again afterwards, so the routed database may keep a few misses for the ECO.
+if {[info commands ::repair_timing] ne "" && [info commands ::repair_timing_routed] eq ""} {
+  rename ::repair_timing ::repair_timing_routed
+  proc ::repair_timing {args} {
+    if {"-hold" in $args && [info exists ::env(FLOW_STEP)] && $::env(FLOW_STEP) eq "global"} {
+      estimate_parasitics -placement
+      ::repair_timing_routed {*}$args
+      estimate_parasitics -global_routing
+    } else {
+      ::repair_timing_routed {*}$args
+    }
+  }
+}
+
 # Macro clock pins
 # The builder puts the tiles and every clock gate on one macro tree and balances it against
 # the tiles' insertion delay, which put the top's registers 1.2 ns behind the clock port.

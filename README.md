@@ -11,9 +11,11 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 
 ![Placed top level](runs/top_place.png)
 
-The design is **not signed off**. Both levels are placed and globally
-routed at full size, a trial of the tile was routed and run through the
-whole sign-off, and the targets below say which figures hold.
+The design is **not signed off**. Both levels are built at full size. The
+tile is routed with GDS and final views, and its whole sign-off run fails
+on one item (three slew violations). The top is placed, its clock tree is
+built, and its routing and whole sign-off run are the next step. The
+targets below say which figures hold and which commit made them.
 
 ## Targets and results
 
@@ -22,24 +24,24 @@ Each figure names the commit of the sources and the run that made it.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| throughput | 26.5 cycles per crossing | 26.5 | 2a50685, bench `workload` |
-| latency, last input beat to output beat | at most 84 cycles, constant | 80, spread 0 in every run | 2a50685, all ten bench runs |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 26 / 18, tile 28 / 16 | 4920f80, `.ci/run` rehearsal on a clean clone |
-| line and branch coverage | 90% | 100% / 100% at both levels | 4920f80, same run |
-| tile placed timing at SS | WNS at least -47 ps | +0.6 ps, TNS 0 | ef65a16, tile-c in `runs/` |
-| top placed timing at SS | WNS at least -47 ps | -40.9 ps, TNS -102.8 ps | 7efd902, top-f in `runs/` |
-| top global route | no overflow, every tile pin reachable | 0 overflow, 0 pins without access | 7efd902, `make top-groute` |
+| throughput | 26.5 cycles per crossing | 26.5 | 9f9daa1, bench `workload` |
+| latency, last input beat to output beat | at most 84 cycles, constant | 81, spread 0 in every run | 9f9daa1, all ten bench runs |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 26 / 18, tile 28 / 16 | 9f9daa1, `make mutants` and the tile's sign-off run |
+| line and branch coverage | 90% | 100% / 100% at both levels | same runs |
+| tile timing after routing, both modes | no negative slack | setup +6.3 ps at SS, hold +4.4 ps at FF | 9f9daa1, `signoff run signoff/harrier_tile.toml` |
+| tile static IR drop | 1% | 0.22% | same run |
+| tile sign-off | SIGNOFF PASS | **FAIL: electrical**, 3 pins over the 320 ps slew limit (worst 379 ps) | same run, `runs/tile_signoff.rst` |
+| top placed timing at SS | WNS at least -47 ps | -25.6 ps (input `in_first[11]`) | 9f9daa1, top-h in `runs/` |
+| top clock tree | port registers within 5% of the period of the mean | 58 ps at SS before repair | 9f9daa1, `make top-cts`, `runs/top_clock_tree.rst` |
+| top routing, GDS and sign-off | SIGNOFF PASS | open | |
 | idle power | at most 15% of full load | 3.1% | f33e998, `make power`, all 12 tiles (placed, before the tree) |
-| 25% occupancy power | at most 45% of full load | **50.9%, missed** | same run (56.8% in the two-sector run of 7efd902) |
+| 25% occupancy power | at most 45% of full load | **50.9%, missed** | same run |
 | flops behind clock gates | at least 90% | tile 98.3%, top 97.9% | 7efd902, `make power` |
 | SLVT share | at most 25% | 0% at both levels | 7efd902, `make check-slvt` |
-| tile utilization | 58% | 47.7% placed, 51.5% on the routed trial | 7efd902, `make check-utilization` |
+| tile utilization | 58% | 51.7% routed | 9f9daa1, tile sign-off run |
 | top channels | at most 12 um | 2.16 um | 7efd902, `make check-channels` |
-| die outline | about 1.5:1 | 345.6 x 518.4 um (1.5:1) | 7efd902, top floorplan |
-| scan chains | every flop on a chain, shift and capture | 2 tile chains, 26 top chains pass | 2a50685, `make scan-sim-tile scan-sim-top` |
-| static IR drop | tile 1%, top 2% | tile 0.22%, top open | tile sign-off run, `runs/tile_signoff.rst` |
-| setup and hold after routing, both modes | no negative slack | tile +3.9 ps / +1.85 ps, top open | same run |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (26 checks passed, the rest not applicable) | fe04e7b, `signoff run signoff/harrier_tile.toml --record` |
+| die outline | about 1.5:1 | 345.6 x 518.4 um (1.5:1) | top floorplan |
+| scan chains | 26 balanced chains, lockup latches at the tiles | 24 x (314 top flops + latch + 1,863 in a tile), 2,173 and 2,172 | 9f9daa1, top placement chain report |
 
 ## Status
 
@@ -47,31 +49,33 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
 review table (`doc/design_review.rst`), the reference model with its ten
 bench runs, the RTL of both levels at full size (`ZONES` = 4), the
 self-checking testbench with mutants and coverage, constraints for both
-modes and levels, the flow from synthesis to global route at both levels,
-the scan swap and stitching with the scan shift simulation, the power and
-four-state reset scripts, and the early sign-off runs of both levels, which
-pass.
+modes and levels, the flow from synthesis to GDS for both levels, scan with
+balanced chains and lockup latches, the project's own checks (scan shift
+simulation with a broken-chain negative test, four-state reset, power,
+SLVT, utilization, channels, flat timing across the hierarchy, clock-tree
+slew), and `make signoff`.
 
 Open:
 
+- The top's routing, GDS and whole sign-off run, and the flat timing and
+  clock-tree slew checks on the final layout of both levels.
+- The tile's three slew violations (`signoff/pending`): port buffers drive
+  about 30 fF of wire across the tile. Global-route repair saw them under
+  the limit, and an ECO round for them broke the routing (DRT-1231, then
+  313 violations), so the ECO stage now repairs only timing.
 - Power at 25% occupancy is 50.9% of full load against 45%
   (`runs/power_banks.rst`, `signoff/pending`). The spine's weight
   distribution toggles in every round that any sector needs, and each
   tile's input register loads whenever its sector has a busy zone.
-- The tile's utilization ends near 51%, below the 58% target, because its
+- The tile's utilization ends near 52%, below the 58% target, because its
   height follows from the die shape and the 129 um spine that routing needs
   (`runs/tile_outline.rst`).
-- The tile is routed with GDS and final views and gives SIGNOFF PASS
-  (`runs/tile_signoff.rst`, figures in `runs/signoff.csv`); its hold
-  margin is 1.85 ps. The block as a whole is not signed off. Open: the top's clock tree, routing and GDS, the top's
-  whole sign-off run, flat timing across the hierarchy and RTL freeze.
-- Scan chains 24 and 25 hold all 11,604 of the top's flops (5,802 each)
-  while chains 0 to 23 each run through one tile chain of 1,863 flops, with
-  no top flops and so no lockup latches. Balancing the chains is open.
-- The top's worst placed paths are the rank sorter's first stage (-40.9 ps)
-  and a sector front's early busy flag (-24.3 ps).
-- The mutant that holds `candidate_load` at 1 changes the tile's output only
-  after the top has sampled it, and needs a bench at the tile's ports.
+- Mutant survivors, within the bars: `candidate_load` stuck at 1 in the
+  tile (needs a bench at the tile's ports), `reset_row[1]` stuck at 1 at the
+  top, and reset values of weight and threshold registers and of
+  `layer1_shift` and `slot_step`, which later loads overwrite before any
+  output depends on them.
+- RTL freeze.
 
 ## Tools
 
@@ -93,10 +97,16 @@ mutants and coverage at both levels, the tile's flow through placement
 with the floorplan and scan check (and that check failing on an unplaced
 database), and `signoff run --early` at both levels.
 
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off
+command on each, and runs the project's own checks on the final databases.
+It takes a few hours and runs outside CI.
+
 Other targets: `make vectors`, `make tile-place`, `make top-place`,
-`make top-groute`, `make tile-gds`, `make power`, `make xcheck`,
-`make scan-sim-tile`, `make scan-sim-top`, `make check-slvt`,
-`make check-utilization`, `make check-channels`.
+`make tile-gds`, `make top-gds`, `make signoff-tile`, `make signoff-top`,
+`make power`, `make xcheck`, `make scan-sim-tile`, `make scan-sim-top`,
+`make scan-sim-negative`, `make flat-timing`, `make clock-slew-tile`,
+`make clock-slew-top`, `make check-slvt`, `make check-utilization`,
+`make check-channels`.
 
 ## Layout
 
@@ -108,6 +118,6 @@ Other targets: `make vectors`, `make tile-place`, `make top-place`,
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow, with setup, floorplan, clock and ECO files per level |
-| `scripts/` | the project's own checks: power, scan, reset, SLVT, utilization, channels |
+| `scripts/` | the project's own checks: power, scan, reset, SLVT, utilization, channels, flat timing, clock-tree slew |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table and records |
