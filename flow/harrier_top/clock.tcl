@@ -28,12 +28,16 @@ set tree_hold_margin 6
 # repair on the top's 2,800 endpoints had not finished its first pass after 30 minutes. At
 # global route the top repairs hold on placement parasitics, and the stage estimates the
 # global-route ones again afterwards, so the routed database may keep a few misses for the ECO.
+# The hold buffers' nets then have no global route, on which the next incremental route
+# crashed (addDirtyNet), so the whole design is routed again first.
 if {[info commands ::repair_timing] ne "" && [info commands ::repair_timing_routed] eq ""} {
   rename ::repair_timing ::repair_timing_routed
   proc ::repair_timing {args} {
     if {"-hold" in $args && [info exists ::env(FLOW_STEP)] && $::env(FLOW_STEP) eq "global"} {
       estimate_parasitics -placement
       ::repair_timing_routed {*}$args
+      detailed_placement
+      global_route -allow_congestion
       estimate_parasitics -global_routing
     } else {
       ::repair_timing_routed {*}$args

@@ -24,9 +24,9 @@ Each figure names the commit of the sources and the run that made it.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| throughput | 26.5 cycles per crossing | 26.5 | 9f9daa1, bench `workload` |
-| latency, last input beat to output beat | at most 84 cycles, constant | 81, spread 0 in every run | 9f9daa1, all ten bench runs |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 26 / 18, tile 28 / 16 | 9f9daa1, `make mutants` and the tile's sign-off run |
+| throughput | 26.5 cycles per crossing | 26.5 | 982b39a, bench `workload` |
+| latency, last input beat to output beat | at most 84 cycles, constant | 81, spread 0 in every run | 982b39a, all ten bench runs |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 26 / 18, tile 28 / 16 | 982b39a (top), 9f9daa1 (tile), `signoff run --only ...,mutants,coverage` and the tile's whole run |
 | line and branch coverage | 90% | 100% / 100% at both levels | same runs |
 | tile timing after routing, both modes | no negative slack | setup +6.3 ps at SS, hold +4.4 ps at FF | 9f9daa1, `signoff run signoff/harrier_tile.toml` |
 | tile static IR drop | 1% | 0.22% | same run |
@@ -75,7 +75,14 @@ Open:
   top, and reset values of weight and threshold registers and of
   `layer1_shift` and `slot_step`, which later loads overwrite before any
   output depends on them.
-- RTL freeze.
+
+## RTL freeze
+
+The RTL is frozen at 982b39a, the sources of the routed tile (whose RTL
+has not changed since e8f0565) and of the top that the flow builds from it.
+A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded with it. CI runs the bench with mutants and line and
+branch coverage at both levels, and fails below 90% coverage.
 
 ## Tools
 
