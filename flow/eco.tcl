@@ -51,6 +51,19 @@ foreach corner {ss ff} {
   read_spef -corner $corner $out/7_route.spef
 }
 
+# Net names
+# Verilog gives instances and nets one name space, and the top's lockup latches share their
+# names with their output nets, so such nets are renamed before any netlist is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::report "eco: $renamed nets renamed"
+
 # Violations
 # Only setup and hold misses start a round. A round for three slew violations on the routed
 # tile moved cells into a flop's pin access, the router stopped with DRT-1231, and the route
@@ -58,8 +71,12 @@ foreach corner {ss ff} {
 # list.
 set found [report_violations 7_eco_before]
 if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0} {
-  file copy -force $out/7_route.odb $out/7_eco.odb
-  file mtime $out/7_eco.odb [clock seconds]
+  if {$renamed} {
+    write_db $out/7_eco.odb
+  } else {
+    file copy -force $out/7_route.odb $out/7_eco.odb
+    file mtime $out/7_eco.odb [clock seconds]
+  }
   utl::report "eco: no timing to repair, [dict get $found slew_violations] slew and\
     [dict get $found capacitance_violations] capacitance violations left"
   exit

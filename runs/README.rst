@@ -29,6 +29,9 @@ top-g, sorter stage        9f9daa1   placement        -25.6     -73.7      -6.9 
 top-g, tree trial 4        9f9daa1   clock tree       -130.9    -2,969.0   -38.0     --        --     --
 tile-d, hold margin 12 ps  9f9daa1   final            6.3       0.0        4.4       0         0      4,077
 top-h                      9f9daa1   placement        -25.6     -73.7      -6.9      --        --     8,385
+top-i                      2d91d83   placement        -21.6     -39.6      -7.5      --        --     --
+top-i                      2d91d83   clock tree       -82.9     -244.0     -16.8     --        --     --
+top-i                      2d91d83   global route     -165.2    -3,597.1   -63.3     0         --     --
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -55,8 +58,14 @@ before 9f9daa1, with the tile views of e8f0565; its clock tree trials are in
 ``top_clock_tree.rst``. tile-d is the tile rebuilt with eight threads and a
 hold margin of 12 ps. Its whole sign-off run fails only on three slew
 violations at SS (``tile_signoff.rst``). top-h is the top's placement with
-the final views of tile-d, and the rows that follow it come from the same
-build.
+the final views of tile-d; its clock tree missed setup by 136 ps on
+``rst_n``'s route to the out register, and its hold repair at global route
+(on global-route parasitics) had not finished a pass after 30 minutes, so
+it was stopped. top-i is the build of the sources of 2d91d83 (RTL of
+982b39a) with the same tile, and the rows after it come from that build.
+Hold at global route is read on global-route parasitics after a repair on
+placement parasitics, which is why it reads worse there than after the
+tree.
 
 Records:
 

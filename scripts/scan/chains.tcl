@@ -58,6 +58,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# A net that shares an instance's name (a lockup latch and its output) is renamed too,
+# since Verilog gives both one name space.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
