@@ -65,7 +65,9 @@ setup WNS SS ps          -301.1       -130.9
 hold WNS FF ps           -8.8         -38.0
 =======================  ===========  ===========
 
-Trial 4 is what the flow does from 9f9daa1 on. Its worst setup paths run
+Trial 4 is what the flow does from 9f9daa1 on. On the placement of top-i
+(2d91d83) the same procedure left the port registers 94.6 ps from the mean
+at SS after repair, because the group moves did not settle in six rounds. Its worst setup paths run
 from ``rst_n`` to the out register and its clock gates, which take the
 reset straight from the pin: about 400 ps of wire from the middle of the
 south edge to the out register level with tile row 4. The pin now stands

@@ -12,9 +12,11 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 ![Placed top level](runs/top_place.png)
 
 The design is **not signed off**. Both levels are built at full size. The
-tile is routed with GDS and final views, and its whole sign-off run fails
-on one item (three slew violations). The top is placed, its clock tree is
-built, and its routing and whole sign-off run are the next step. The
+tile is routed with GDS and final views, and its whole sign-off run is
+open on one item (three slew violations). The top is placed, clock-tree
+synthesized and globally routed without overflow on the sources of
+2d91d83; its detailed routing, GDS and whole sign-off run follow in the
+next landing, and its clock tree and hold are the main open items. The
 targets below say which figures hold and which commit made them.
 
 ## Targets and results
@@ -30,10 +32,12 @@ Each figure names the commit of the sources and the run that made it.
 | line and branch coverage | 90% | 100% / 100% at both levels | same runs |
 | tile timing after routing, both modes | no negative slack | setup +6.3 ps at SS, hold +4.4 ps at FF | 9f9daa1, `signoff run signoff/harrier_tile.toml` |
 | tile static IR drop | 1% | 0.22% | same run |
-| tile sign-off | SIGNOFF PASS | **FAIL: electrical**, 3 pins over the 320 ps slew limit (worst 379 ps) | same run, `runs/tile_signoff.rst` |
-| top placed timing at SS | WNS at least -47 ps | -25.6 ps (input `in_first[11]`) | 9f9daa1, top-h in `runs/` |
-| top clock tree | port registers within 5% of the period of the mean | 58 ps at SS before repair | 9f9daa1, `make top-cts`, `runs/top_clock_tree.rst` |
+| tile sign-off | SIGNOFF PASS | **OPEN: electrical** (pending), 3 pins over the 320 ps slew limit (worst 379 ps) | 982b39a, `signoff run signoff/harrier_tile.toml`, `runs/tile_signoff.rst` |
+| top placed timing at SS | WNS at least -47 ps | -21.6 ps, TNS -39.6 ps | 2d91d83, top-i in `runs/` |
+| top clock tree | port registers within 5% of the period of the mean | **94.6 ps** at SS, 53.4 ps at FF; skew 339 ps | 2d91d83, top-i, `runs/top_clock_tree.rst` |
+| top global route | no overflow | 0; setup -165.2 ps, hold -63.3 ps on global-route parasitics | 2d91d83, top-i |
 | top routing, GDS and sign-off | SIGNOFF PASS | open | |
+| control outputs known after reset (four-state) | none unknown | pass in every bench run | 982b39a, `make xcheck` |
 | idle power | at most 15% of full load | 3.1% | f33e998, `make power`, all 12 tiles (placed, before the tree) |
 | 25% occupancy power | at most 45% of full load | **50.9%, missed** | same run |
 | flops behind clock gates | at least 90% | tile 98.3%, top 97.9% | 7efd902, `make power` |
@@ -41,7 +45,7 @@ Each figure names the commit of the sources and the run that made it.
 | tile utilization | 58% | 51.7% routed | 9f9daa1, tile sign-off run |
 | top channels | at most 12 um | 2.16 um | 7efd902, `make check-channels` |
 | die outline | about 1.5:1 | 345.6 x 518.4 um (1.5:1) | top floorplan |
-| scan chains | 26 balanced chains, lockup latches at the tiles | 24 x (314 top flops + latch + 1,863 in a tile), 2,173 and 2,172 | 9f9daa1, top placement chain report |
+| scan chains | 26 balanced chains, lockup latches at the tiles | 24 x (314 top flops + latch + 1,863 in a tile), 2,173 and 2,172; shift and capture simulation passes all 26 (globally routed top) and both tile chains (routed tile), and fails a cut chain | 3f5fa59, `make scan-sim-top`, `scan-sim-tile`, `scan-sim-negative` |
 
 ## Status
 
@@ -57,8 +61,19 @@ slew), and `make signoff`.
 
 Open:
 
-- The top's routing, GDS and whole sign-off run, and the flat timing and
-  clock-tree slew checks on the final layout of both levels.
+- The top's detailed routing, GDS and whole sign-off run, and the flat
+  timing and clock-tree slew checks on the top's final layout (the tile's
+  clock-tree slew check passes at every corner and mode, worst 81.2 ps at
+  SS against 320 ps).
+- The top's clock tree: the builder gives the top's registers 339 ps of
+  skew at SS, and the port registers end up to 94.6 ps from the mean
+  against the 5% of the period that sign-off allows. The port register
+  alignment moves a group one tree level at a time and does not settle.
+  The tiles' clock arrives late at FF against the weight banks, so hold at
+  the tiles' inputs reads -63 ps at global route (`runs/top_clock_tree.rst`).
+- The top's inputs `in_valid` and `in_first` miss setup into the sector
+  fronts' alignment registers by up to 83 ps after the tree: the 470 ps
+  budget leaves little for the route across the western tile.
 - The tile's three slew violations (`signoff/pending`): port buffers drive
   about 30 fF of wire across the tile. Global-route repair saw them under
   the limit, and an ECO round for them broke the routing (DRT-1231, then
