@@ -48,10 +48,11 @@ use ideal clocks.
 
 The top-f global route had no overflow (M2 17%, M3 29%, M4 18%, M5 25%,
 M6 8%, M7 6% of the resources used), and pin access found every pin of the
-tiles and SRAMs reachable (``pins without access point 0``). Its
-congestion map is ``top_groute_congestion.png``: the load sits along the
-tiles' pin walls and beside the SRAM stack, and the tiles show as blocked.
-``top_place.png`` is the placed floorplan.
+tiles and SRAMs reachable (``pins without access point 0``). The load sat
+along the tiles' pin walls and beside the SRAM stack, and the tiles show as
+blocked. ``top_groute_congestion.png`` is now the congestion map of top-i
+(``top_route.rst``), which looks the same with more load south-east of the
+SRAMs. ``top_place.png`` is the placed floorplan.
 
 top-g ran in a scratch folder with four threads on the working tree just
 before 9f9daa1, with the tile views of e8f0565; its clock tree trials are in
@@ -77,3 +78,5 @@ Records:
 - ``tile_trial_signoff.rst``: the whole sign-off run of the routed trial tile.
 - ``tile_signoff.rst``: the routed tile and its whole sign-off runs.
 - ``top_clock_tree.rst``: the top's clock tree trials.
+- ``top_route.rst``: the top's clock tree and global route of top-i, and its
+  detailed route in progress.

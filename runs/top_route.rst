@@ -1,0 +1,60 @@
+Top: clock tree and global route of top-i
+=========================================
+
+The top at 345.6 x 518.4 um with twelve tiles of tile-d was built from the
+sources of 2d91d83 (RTL of 982b39a) with eight threads, through ``make
+top-gds`` in a second work tree whose build folder held a copy of the
+tile's. Its detailed route was still in its first pass when this record
+was written, so the top has no routed database, GDS or sign-off run yet.
+
+==================  ====================  ==========  ===============================
+Stage               SS setup WNS / TNS    FF hold     Other
+==================  ====================  ==========  ===============================
+3_place             -21.6 ps / -39.6 ps   -7.5 ps     40,122 cells, ideal clock
+5_cts, repaired     -82.9 ps / -244 ps    -16.8 ps    mean 714.6 ps, skew 339.1 ps SS
+6_groute            -165.2 ps / -3.6 ns   -63.3 ps    no overflow, 52,065 cells
+==================  ====================  ==========  ===============================
+
+Setup
+-----
+
+After the tree the worst paths run from ``in_valid`` and ``in_first`` into
+the sector fronts' ``hit_cancel`` and ``align_error`` registers (-82.9 ps
+for sector 1). The 470 ps input budget leaves about 400 ps for the route
+across the western tile and two gates, and the port register alignment
+moved some of these registers early. At global route the worst path was
+``g_sector[3].u_front.align_error_reg/D`` at -151.9 ps after repair.
+
+Hold
+----
+
+Repair after the tree left -16.8 ps at FF with 686 hold buffers more at
+global route. On global-route parasitics hold then reads -63.3 ps at FF
+(TNS -29.5 ns), mostly at the tiles' ``wt_data`` inputs from the weight
+banks. The tiles' trunk is aligned to the top's registers at SS only, and
+its long wires read slower at FF on global-route parasitics than on the
+placement estimate that the alignment used.
+
+Global route
+------------
+
+``top_groute_congestion.png`` is the congestion map after the final
+global route of top-i. The load lies along the tiles' pin walls on both
+sides of the spine, around the SRAM stack and south-east of it, where the
+sorter and the out register sit. No layer overflows::
+
+    [harrier_top] 6_groute done in 1432 s
+
+Detailed route
+--------------
+
+The router's first pass used 29 GB with eight threads and counted 11,878
+violations at 60% after 19 minutes, against 1,725 at 10%. On the tile
+the first pass ended near 300. Whether the spine's crowding along the
+tile pin walls or the hold buffers behind the tiles' inputs drive this is
+not known yet.
+
+Not run on the top: detailed route to the end, fill, GDS, the whole
+sign-off run, flat timing, the clock-tree slew check and power on the new
+netlists. SLVT and channels were measured on this database (0% SLVT,
+channels 2.16 um).
