@@ -36,6 +36,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# A lockup latch shares its name with its output net, which Verilog does not allow.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # Taps, fillers and other cells without logic are left out.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

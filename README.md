@@ -39,11 +39,11 @@ Each figure names the commit of the sources and the run that made it.
 | top routing, GDS and sign-off | SIGNOFF PASS | open | |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | 982b39a, `make xcheck` |
 | idle power | at most 15% of full load | 3.1% | f33e998, `make power`, all 12 tiles (placed, before the tree) |
-| 25% occupancy power | at most 45% of full load | **50.9%, missed** | same run |
-| flops behind clock gates | at least 90% | tile 98.3%, top 97.9% | 7efd902, `make power` |
-| SLVT share | at most 25% | 0% at both levels | 7efd902, `make check-slvt` |
+| 25% occupancy power | at most 45% of full load | **50.9%, missed**; 56.8% in the two-sector run on the placed netlists of 2d91d83 (overstated by counting ten tiles at the busier one's figure) | same run; 2d91d83, `make power` |
+| flops behind clock gates | at least 90% | tile 98.3%, top 98.0% | 2d91d83, `make power` |
+| SLVT share | at most 25% | 0% at both levels and in total | 2d91d83 (top-i at global route, tile-d), `make check-slvt` |
 | tile utilization | 58% | 51.7% routed | 9f9daa1, tile sign-off run |
-| top channels | at most 12 um | 2.16 um | 7efd902, `make check-channels` |
+| top channels | at most 12 um | 2.16 um | 2d91d83, top-i, `make check-channels` |
 | die outline | about 1.5:1 | 345.6 x 518.4 um (1.5:1) | top floorplan |
 | scan chains | 26 balanced chains, lockup latches at the tiles | 24 x (314 top flops + latch + 1,863 in a tile), 2,173 and 2,172; shift and capture simulation passes all 26 (globally routed top) and both tile chains (routed tile), and fails a cut chain | 3f5fa59, `make scan-sim-top`, `scan-sim-tile`, `scan-sim-negative` |
 
@@ -85,6 +85,10 @@ Open:
 - The tile's utilization ends near 52%, below the 58% target, because its
   height follows from the die shape and the 129 um spine that routing needs
   (`runs/tile_outline.rst`).
+- A lockup latch and its output net share a name (`scan_lockup_N`), which
+  Verilog forbids. The ECO stage, the scan simulation and the power script
+  each rename such nets; the stitching in `flow/scan.tcl` should name the
+  net differently at the next rebuild of the top.
 - Mutant survivors, within the bars: `candidate_load` stuck at 1 in the
   tile (needs a bench at the tile's ports), `reset_row[1]` stuck at 1 at the
   top, and reset values of weight and threshold registers and of
