@@ -4,8 +4,8 @@ Top: clock tree and global route of top-i
 The top at 345.6 x 518.4 um with twelve tiles of tile-d was built from the
 sources of 2d91d83 (RTL of 982b39a) with eight threads, through ``make
 top-gds`` in a second work tree whose build folder held a copy of the
-tile's. Its detailed route was still in its first pass when this record
-was written, so the top has no routed database, GDS or sign-off run yet.
+tile's. Its detailed route was stopped after the first pass, so the top has no
+routed database, GDS or sign-off run yet.
 
 ==================  ====================  ==========  ===============================
 Stage               SS setup WNS / TNS    FF hold     Other
@@ -48,11 +48,19 @@ sorter and the out register sit. No layer overflows::
 Detailed route
 --------------
 
-The router's first pass used 29 GB with eight threads and counted 11,878
-violations at 60% after 19 minutes, against 1,725 at 10%. On the tile
-the first pass ended near 300. Whether the spine's crowding along the
-tile pin walls or the hold buffers behind the tiles' inputs drive this is
-not known yet.
+The router's first pass took about 30 minutes with eight threads and 30 GB
+and ended with 17,279 violations; on the tile (tile-d) it ended with 4,444::
+
+    Completing 10% with 1725 violations.
+    Completing 60% with 11878 violations.
+    Completing 100% with 17279 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The run was stopped there, since the passes that remove violations would
+not have ended within the session. Whether the crowding along the tiles'
+pin walls (the map's hottest band) or the hold buffers behind the tiles'
+inputs drive the count is not known yet. Detailed routing of the top is
+therefore open, and with it everything after it.
 
 Not run on the top: detailed route to the end, fill, GDS, the whole
 sign-off run, flat timing, the clock-tree slew check and power on the new

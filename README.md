@@ -15,8 +15,9 @@ The design is **not signed off**. Both levels are built at full size. The
 tile is routed with GDS and final views, and its whole sign-off run is
 open on one item (three slew violations). The top is placed, clock-tree
 synthesized and globally routed without overflow on the sources of
-2d91d83; its detailed routing, GDS and whole sign-off run follow in the
-next landing, and its clock tree and hold are the main open items. The
+2d91d83. Its detailed route ended the first pass with 17,279 violations
+and was stopped, so the top has no routed database, GDS or whole sign-off
+run yet; its routing, clock tree and hold are the main open items. The
 targets below say which figures hold and which commit made them.
 
 ## Targets and results
@@ -61,8 +62,9 @@ slew), and `make signoff`.
 
 Open:
 
-- The top's detailed routing, GDS and whole sign-off run, and the flat
-  timing and clock-tree slew checks on the top's final layout (the tile's
+- The top's detailed routing (first pass: 17,279 violations,
+  `runs/top_route.rst`), GDS and whole sign-off run, and the flat timing and
+  clock-tree slew checks on the top's final layout (the tile's
   clock-tree slew check passes at every corner and mode, worst 81.2 ps at
   SS against 320 ps).
 - The top's clock tree: the builder gives the top's registers 339 ps of
