@@ -46,7 +46,7 @@ Each figure names the commit of the sources and the run that made it.
 | tile utilization | 58% | 51.7% routed | 9f9daa1, tile sign-off run |
 | top channels | at most 12 um | 2.16 um | 2d91d83, top-i, `make check-channels` |
 | die outline | about 1.5:1 | 345.6 x 518.4 um (1.5:1) | top floorplan |
-| scan chains | 26 balanced chains, lockup latches at the tiles | 24 x (314 top flops + latch + 1,863 in a tile), 2,173 and 2,172; shift and capture simulation passes all 26 (globally routed top) and both tile chains (routed tile), and fails a cut chain | 3f5fa59, `make scan-sim-top`, `scan-sim-tile`, `scan-sim-negative` |
+| scan chains | 26 balanced chains, lockup latches at the tiles | 24 x (314 top flops + latch + 1,863 in a tile), 2,173 and 2,172; shift and capture simulation passes all 26 (globally routed top) and both tile chains (routed tile), and fails a cut chain; the floorplan check fails a chain whose lockup latch is bypassed | 3f5fa59, `make scan-sim-top`, `scan-sim-tile`, `scan-sim-negative`; `make check-latch-negative` on top-i |
 
 ## Status
 
@@ -132,7 +132,7 @@ It takes a few hours and runs outside CI.
 Other targets: `make vectors`, `make tile-place`, `make top-place`,
 `make tile-gds`, `make top-gds`, `make signoff-tile`, `make signoff-top`,
 `make power`, `make xcheck`, `make scan-sim-tile`, `make scan-sim-top`,
-`make scan-sim-negative`, `make flat-timing`, `make clock-slew-tile`,
+`make scan-sim-negative`, `make check-latch-negative`, `make flat-timing`, `make clock-slew-tile`,
 `make clock-slew-top`, `make check-slvt`, `make check-utilization`,
 `make check-channels`.
 
