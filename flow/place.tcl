@@ -3,6 +3,46 @@
 source flow/common.tcl
 source flow/scan.tcl
 
+# Outputs held at a constant
+# Synthesis drives an output that the RTL holds at a constant from a tie cell through a
+# buffer, and the placer leaves both where the tie cell's neighbours pull them. The top's
+# out_data[100] to [127] were driven from the middle of the spine, 200 um from their pins,
+# with up to 2 ns of slew at the pin, and repair leaves constant nets alone. Such a driver,
+# with its tie cell, moves next to its pin before legalization.
+proc place_constant_outputs {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cells [list [$driver getInst]]
+    if {![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      set inputs {}
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} continue
+      set feed [[lindex $inputs 0] getNet]
+      set tie [$feed getFirstOutput]
+      if {$tie eq "NULL" || ![string match TIE* [[[$tie getInst] getMaster] getName]]} continue
+      if {[llength [$feed getITerms]] != 2} continue
+      lappend cells [$tie getInst]
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    foreach inst $cells {
+      $inst setLocation $x $y
+    }
+    incr moved
+  }
+  utl::report "place: $moved outputs held at a constant, driven from beside their pins"
+}
+
 load_design $out/2_floorplan.odb
 read_flow_constraints
 set_wire_parasitics
@@ -24,6 +64,7 @@ if {[llength $hard_blocks]} {
 # the long nets behind it. Setup is repaired at SS with the slow views; hold waits for the
 # clock tree.
 buffer_ports
+place_constant_outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

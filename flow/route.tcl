@@ -40,7 +40,10 @@ if {$step eq "global"} {
   report_corners 6_groute_routed
 
   # Repair with routed parasitics
-  repair_design
+  # Global-route parasitics read long wires lighter than extraction does: three tile pins
+  # that repair saw under the 320 ps limit here ended at up to 379 ps after routing, so slew
+  # and capacitance are repaired with a 20% margin.
+  repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   optimize_mirroring

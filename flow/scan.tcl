@@ -225,7 +225,7 @@ proc stitch_block_chains {pattern table top_chains} {
         set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$::primary_vt] "scan_lockup_$chain"]
         [$latch findITerm D] connect $last_net
         [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
-        set latch_net [odb::dbNet_create $block "scan_lockup_$chain"]
+        set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
         [$latch findITerm Q] connect $latch_net
         $tile_in connect $latch_net
         $latch setLocation [lindex $order end 1] [lindex $order end 2]

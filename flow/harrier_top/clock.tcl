@@ -210,16 +210,46 @@ proc clock_tree_after {} {
     }
   }
   set centre [expr {($west + $east) / 2}]
+
+  # The trunk climbs the spine's centre line from the clock port to the middle of the rows,
+  # one buffer about every row pitch, and there splits into a chain to the northern rows and
+  # one to the southern rows, so that the last row is half the die away from the split and
+  # not the whole die from the port. Each row's trunk buffer feeds the row's branch buffer
+  # and the next row's trunk buffer.
+  set ys [lsort -integer [dict keys $rows]]
+  set middle [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  set pitch [expr {([lindex $ys end] - [lindex $ys 0]) / max(1, [llength $ys] - 1)}]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set steps [expr {max(1, int(ceil(double(abs($middle - $port_y)) / $pitch)))}]
   set net $root
+  for {set step 1} {$step <= $steps} {incr step} {
+    set y [expr {$port_y + ($middle - $port_y) * $step / $steps}]
+    set net [clock_buffer tile_clock_trunk_$step $::tree_buffer_master $centre $y $net]
+  }
+  set ::tile_trunk_head tile_clock_trunk_1
+  set hub $net
   set branches {}
-  foreach y [lsort -integer [dict keys $rows]] {
-    set row [llength $branches]
-    set net [clock_buffer tile_clock_trunk_$row $::tree_buffer_master $centre $y $net]
-    set branch [clock_buffer tile_clock_branch_$row $::tree_buffer_master $centre $y $net]
-    foreach inst [dict get $rows $y] {
-      [$inst findITerm clk] connect $branch
+  set north {}
+  set south {}
+  foreach y $ys {
+    if {$y > $middle} {
+      lappend north $y
+    } else {
+      set south [linsert $south 0 $y]
     }
-    lappend branches [list [$block findInst tile_clock_branch_$row] [dict get $rows $y]]
+  }
+  foreach side {north south} chain [list $north $south] {
+    set net $hub
+    foreach y $chain {
+      set row [llength $branches]
+      set net [clock_buffer tile_clock_${side}_$row $::tree_buffer_master $centre $y $net]
+      set branch [clock_buffer tile_clock_branch_$row $::tree_buffer_master $centre $y $net]
+      foreach inst [dict get $rows $y] {
+        [$inst findITerm clk] connect $branch
+      }
+      lappend branches [list [$block findInst tile_clock_branch_$row] [dict get $rows $y]]
+    }
   }
   utl::report "clock: tile trunk of [llength $branches] rows on x [ord::dbu_to_microns $centre] um"
 
@@ -264,7 +294,7 @@ proc clock_tree_after {} {
       lappend tile_pins [dict get $sta_pins [string map {\\ ""} [$inst getName]]]
     }
   }
-  set tile_head [[$block findInst tile_clock_trunk_0] findITerm A]
+  set tile_head [[$block findInst $::tile_trunk_head] findITerm A]
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     lassign [::clock_arrival::measure clk] name pins means
