@@ -32,6 +32,10 @@ top-h                      9f9daa1   placement        -25.6     -73.7      -6.9 
 top-i                      2d91d83   placement        -21.6     -39.6      -7.5      --        --     --
 top-i                      2d91d83   clock tree       -82.9     -244.0     -16.8     --        --     --
 top-i                      2d91d83   global route     -165.2    -3,597.1   -63.3     0         --     --
+top-i                      2d91d83   detailed route   -141.2    -6,210.4   -75.4     0         0      9,662
+top-j, split tile trunk    b539f70   clock tree       --        --         --        --        --     --
+top-k, cell padding        b539f70   clock tree       -83.3     --         -39.1     --        --     --
+top-l, no BUFx16f, BUFx24  b539f70   placement        -21.6     -37.0      -7.2      --        --     8,043
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -68,6 +72,16 @@ Hold at global route is read on global-route parasitics after a repair on
 placement parasitics, which is why it reads worse there than after the
 tree.
 
+top-i's detailed route (2 h 13 min, eight threads) read its timing on the
+router's own extraction, so hold there is the worst of both corners (-75.4
+ps at SS, -72.0 ps at FF). top-j, top-k and top-l are trials in a scratch
+work tree on the sources of b539f70 with one file changed each, described
+in ``top_clock_tree.rst``: top-j splits the tile trunk at the middle of the
+rows (mean latency 664.6 ps against 714.6 ps, skew unchanged; its slack
+figures were not kept), top-k pads
+every cell by two sites at legalization, and top-l bars the two largest
+buffers from repair. Only top-j's change went into the flow.
+
 Records:
 
 - ``tile_outline.rst``: the tile's outline and the spine width.
@@ -78,5 +92,5 @@ Records:
 - ``tile_trial_signoff.rst``: the whole sign-off run of the routed trial tile.
 - ``tile_signoff.rst``: the routed tile and its whole sign-off runs.
 - ``top_clock_tree.rst``: the top's clock tree trials.
-- ``top_route.rst``: the top's clock tree and global route of top-i, and its
-  detailed route in progress.
+- ``top_route.rst``: the top's clock tree, global and detailed route and
+  ECO of top-i, and what the final stages and sign-off gave.

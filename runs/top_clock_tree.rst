@@ -74,3 +74,85 @@ south edge to the out register level with tile row 4. The pin now stands
 at the east end of the south pins. The port register alignment moves a
 group in steps of one tree level (about 35 ps) and so settles near 50 ps
 rather than inside the 30 ps it aims at.
+
+Where top-i's latency and skew come from
+----------------------------------------
+
+The clock paths of top-i's tree (``5_cts.odb``, placement parasitics, SS)
+were read with ``report_checks -format full_clock_expanded``. The register
+tree's root carries eleven delay buffers that the builder added to balance
+the ungated registers against the clock gates' branches (about 300 ps),
+and three more (``register_clock_delay_0_*``, about 120 ps) line the top's
+registers up with the tiles' registers behind the serial tile trunk. The
+registers' arrivals at SS, in 25 ps bins:
+
+=========  =========  =========  =========  =========  =========  =========
+< 650 ps   650-675    675-700    700-725    725-750    750-800    >= 800
+=========  =========  =========  =========  =========  =========  =========
+54         1,823      2,026      3,368      2,989      1,512      133
+=========  =========  =========  =========  =========  =========  =========
+
+The latest registers are ungated ones at the ends of long leaf wires
+(``u_weights.g_bank[11].control_load_reg`` at 975 ps) and those beside the
+SRAM stack (``ram_address``, the SRAM write and enable registers, 860 to
+916 ps). The gate groups spread from 646 to 838 ps: the builder balances
+the gates' branches coarsely, as it did in trial 4.
+
+Trial 5: the tile trunk split at the middle of the rows (top-j)
+---------------------------------------------------------------
+
+The serial trunk puts the northern row 256 ps behind the southern one. In
+trial 5 the trunk climbs from the clock pin to the middle of the rows and
+there splits into a northern and a southern chain. It ran in a scratch
+work tree on the sources of b539f70 with only ``flow/harrier_top/clock.tcl``
+changed, with eight threads; its placement ran again with the same figures
+as top-i's::
+
+    clock: round 0, tile rows 304.8 to 397.9 ps at SS, 8 delay buffers
+    clock: round 1, tile rows 392.7 to 402.6 ps at SS, 0 delay buffers
+    clock: round 0, top registers 619.9 ps, tile registers 660.4 ps at SS, 1 delay buffers
+
+=======================  ============  ==============
+After repair             top-i         trial 5
+=======================  ============  ==============
+mean latency SS ps       714.6         664.6
+skew SS ps               339.1         339.1
+port offset SS ps        94.6          94.6
+delay buffers on trunk   31 + 3        8 + 1
+=======================  ============  ==============
+
+A trial before it on the same placement gave each SRAM a clock buffer of
+its own beside its leaf buffer and called the builder with
+``-balance_levels``; every figure of the tree report came out as top-i's,
+to the tenth of a picosecond, so neither went into the flow.
+
+The split trunk takes 50 ps off every register's latency and 25 buffers off
+the trunk. Skew and the port register offset stay as they were, since they
+come from the register tree. This trunk is in the flow from the commit
+after this record; the routed top of this pass (top-i) still has the
+serial one.
+
+Two placement trials for the pin walls
+--------------------------------------
+
+The first detailed route spent most of its time along the tiles' pin walls
+(``top_route.rst``). In top-i's global-route database 372 of the 1,363
+occupied 5 x 5 um bins hold more than 50% cell area, and the two 5 um
+columns next to the walls are full from end to end. Those columns hold
+1,733 ``BUFx16f`` wire buffers of the weight broadcast (7,011 in the whole
+top; those read each drive two ``bank_data`` registers), 580 fanout and 462 hold
+buffers, slew buffers, the clock buffers of the weight banks' gates and the
+sector fronts' data registers. Two trials ran in the scratch work tree:
+
+- Two sites of legalization padding on each side of every cell
+  (``set_placement_padding -global -left 2 -right 2``): the cell area in
+  the densest bins fell only from 1.05 to 0.90 of the bin, 370 bins stayed
+  over 50%, hold after the tree read -39.1 ps against -16.8 ps, and the
+  first global route had not finished after 47 minutes, so it was stopped.
+- ``BUFx16f`` and ``BUFx24`` barred from repair: the placed cell area fell
+  4% (8,043 against 8,390 um2) at the same setup slack (-21.6 ps), and the
+  wall columns stayed full.
+
+Neither went into the flow. The walls are full because the banks'
+registers that drive the tiles' pins sit against the pins, with their
+repair buffers; the weight broadcast itself is the load.

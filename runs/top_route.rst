@@ -1,11 +1,13 @@
-Top: clock tree and global route of top-i
-=========================================
+Top: clock tree, global and detailed route of top-i
+===================================================
 
 The top at 345.6 x 518.4 um with twelve tiles of tile-d was built from the
 sources of 2d91d83 (RTL of 982b39a) with eight threads, through ``make
-top-gds`` in a second work tree whose build folder held a copy of the
-tile's. Its detailed route was stopped after the first pass, so the top has no
-routed database, GDS or sign-off run yet.
+top-gds``: placement, clock tree and global route in a second work tree
+whose build folder held a copy of the tile's, then detailed route, ECO and
+the final stages in the main build folder on the flow of b539f70, whose
+route, ECO and finish stages read the same inputs (the ECO stage there
+also renames the lockup latches' nets).
 
 ==================  ====================  ==========  ===============================
 Stage               SS setup WNS / TNS    FF hold     Other
@@ -48,21 +50,67 @@ sorter and the out register sit. No layer overflows::
 Detailed route
 --------------
 
-The router's first pass took about 30 minutes with eight threads and 30 GB
-and ended with 17,279 violations; on the tile (tile-d) it ended with 4,444::
+The first attempt was stopped after its first pass. The second, from the
+same global-route database, ran to the end in 2 h 13 min with eight
+threads and a peak of 36.7 GB, and ended with no violations::
 
-    Completing 10% with 1725 violations.
-    Completing 60% with 11878 violations.
-    Completing 100% with 17279 violations.
-    [INFO DRT-0195] Start 1st optimization iteration.
+    iteration   0       1      2      3     4    5 to 7    8
+    violations  24,444  4,223  3,415  196   25   3, 1, 1   0
 
-The run was stopped there, since the passes that remove violations would
-not have ended within the session. Whether the crowding along the tiles'
-pin walls (the map's hottest band) or the hold buffers behind the tiles'
-inputs drive the count is not known yet. Detailed routing of the top is
-therefore open, and with it everything after it.
+    [harrier_top] 7_route done in 8391 s
 
-Not run on the top: detailed route to the end, fill, GDS, the whole
-sign-off run, flat timing, the clock-tree slew check and power on the new
-netlists. SLVT and channels were measured on this database (0% SLVT,
-channels 2.16 um).
+The first three passes took 44, 52 and 22 minutes; most of that went to
+the crowded columns along the tiles' pin walls (``top_clock_tree.rst``,
+"Two placement trials for the pin walls"). 1,458 mm of wire and 639,702
+vias. On the router's extraction at 7_route:
+
+====================  ==================  ==================
+7_route               SS                  FF
+====================  ==================  ==================
+setup WNS / TNS       -141.2 / -6,210 ps  +72.9 ps
+hold WNS / TNS        -75.4 / -3,192 ps   -72.0 / -7,373 ps
+slew violations       371 (flow SDC)
+====================  ==================  ==================
+
+The worst setup endpoint is the tile of sector 0's ``scan_in[0]``: the
+flow leaves ``scan_en`` free, so the shift path from the lockup latch,
+which opens on the clock's low phase, is timed at the functional period.
+Sign-off holds ``scan_en`` at 0 in the functional mode.
+
+Outputs held at zero
+--------------------
+
+The worst slew violations at global route and after routing are the
+outputs ``out_data[100]`` to ``out_data[127]``, which the RTL holds at 0.
+Synthesis drives each from a ``TIELOx1`` through a ``BUFx2``, and
+placement left both in the middle of the spine, about 200 um from the
+pins on the east edge: up to 2.0 ns of slew at the pin, against 320 ps.
+The resizer leaves constant nets alone, so no repair stage touched them.
+The flow after this pass puts such a driver and its tie cell beside the
+pin at placement (``place_constant_outputs`` in ``flow/place.tcl``).
+
+ECO
+---
+
+The ECO stage repaired on the routed parasitics::
+
+    eco: 101 nets renamed
+    [INFO RSZ-0034] Found 187 slew violations.
+    [INFO RSZ-0038] Inserted 179 buffers in 185 nets.
+    [INFO RSZ-0094] Found 163 endpoints with setup violations.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 683 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 1761 hold buffers.
+    eco: 3602 nets routed again
+
+Setup stayed at -141.2 ps (the scan path above). Hold repair ended at
+-25.4 ps (TNS -444 ps) on the routed parasitics. Its detailed route
+passed 11,191 and then 1,796 violations in 73 minutes and stopped in its
+third pass with DRT-1231 on two scan inputs that the patch had crowded::
+
+    [ERROR DRT-1231] Pin u_sorter.g_sector\[8\].g_candidate\[1\].held_quality\[0\]_reg/SI does not have access point
+    [ERROR DRT-1231] Pin u_weights.g_bank\[0\].u_fields.row_in\[37\]_reg/SI does not have access point
+
+The stage then took those two nets' wires off too and started the route
+again, as it is written to.

@@ -13,12 +13,16 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 
 The design is **not signed off**. Both levels are built at full size. The
 tile is routed with GDS and final views, and its whole sign-off run is
-open on one item (three slew violations). The top is placed, clock-tree
-synthesized and globally routed without overflow on the sources of
-2d91d83. Its detailed route ended the first pass with 17,279 violations
-and was stopped, so the top has no routed database, GDS or whole sign-off
-run yet; its routing, clock tree and hold are the main open items. The
-targets below say which figures hold and which commit made them.
+open on one item (three slew violations). The top (top-i, sources of
+2d91d83) is placed, clock-tree synthesized, globally routed without
+overflow and detailed-routed with no violations (`runs/top_route.rst`),
+with setup at -141.2 ps and hold at -75.4 ps on the router's extraction.
+Its ECO round, final stages, GDS and whole sign-off run are not recorded
+yet; the rows below say which figures hold and which commit and run made
+them. The flow after this pass carries three
+changes that the top-i runs called for: a split tile clock trunk, outputs
+held at a constant driven from beside their pins, and a slew margin on the
+global-route repair.
 
 ## Targets and results
 
@@ -37,7 +41,8 @@ Each figure names the commit of the sources and the run that made it.
 | top placed timing at SS | WNS at least -47 ps | -21.6 ps, TNS -39.6 ps | 2d91d83, top-i in `runs/` |
 | top clock tree | port registers within 5% of the period of the mean | **94.6 ps** at SS, 53.4 ps at FF; skew 339 ps | 2d91d83, top-i, `runs/top_clock_tree.rst` |
 | top global route | no overflow | 0; setup -165.2 ps, hold -63.3 ps on global-route parasitics | 2d91d83, top-i |
-| top routing, GDS and sign-off | SIGNOFF PASS | open | |
+| top detailed route | no violations | 0 after nine passes (2 h 13 min, 8 threads); setup -141.2 ps, hold -75.4 ps, 371 slew violations on the router's extraction | 2d91d83 (route stage of b539f70), top-i, `runs/top_route.rst` |
+| top ECO, GDS and sign-off | SIGNOFF PASS | open: the ECO round (1,761 hold buffers, hold -25.4 ps on routed parasitics) was rerouting | top-i, `runs/top_route.rst` |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | 982b39a, `make xcheck` |
 | idle power | at most 15% of full load | 3.1% | f33e998, `make power`, all 12 tiles (placed, before the tree) |
 | 25% occupancy power | at most 45% of full load | **50.9%, missed**; 56.8% in the two-sector run on the placed netlists of 2d91d83 (overstated by counting ten tiles at the busier one's figure) | same run; 2d91d83, `make power` |
@@ -62,11 +67,25 @@ slew), and `make signoff`.
 
 Open:
 
-- The top's detailed routing (first pass: 17,279 violations,
-  `runs/top_route.rst`), GDS and whole sign-off run, and the flat timing and
-  clock-tree slew checks on the top's final layout (the tile's
-  clock-tree slew check passes at every corner and mode, worst 81.2 ps at
-  SS against 320 ps).
+- The top's ECO, GDS and whole sign-off run, and the flat timing and
+  clock-tree slew checks on its final layout (the tile's clock-tree slew
+  check passes at every corner and mode, worst 81.2 ps at SS against
+  320 ps). The ECO round's router stopped in its third pass with DRT-1231
+  on two scan inputs that the patch had crowded, and the stage routes
+  again from the start, which at this size takes over an hour a round.
+- Slew on constant nets, which the resizer leaves alone: the outputs
+  `out_data[100]` to `[127]`, which the RTL holds at 0, were driven from
+  the middle of the spine (up to 2.0 ns at the pin); the flow now drives
+  them from beside their pins (trial at placement: none left over the
+  limit). The tiles' `cand_data[13]` and `[27]`, which the SDC holds at 0
+  by case analysis, run unbuffered about 300 um to the sorter (777 ps at
+  7_route); the top could take 0 for those bits instead of the tile pins,
+  an RTL change with this report as its reason.
+- The first detailed route of the top spends most of its 2 h 13 min in
+  two 5 um columns along the tiles' pin walls, which legalization fills
+  with the weight broadcast's wire buffers, the banks' registers and hold
+  buffers (`runs/top_clock_tree.rst`); padding and smaller buffers did not
+  empty them.
 - The top's clock tree: the builder gives the top's registers 339 ps of
   skew at SS, and the port registers end up to 94.6 ps from the mean
   against the 5% of the period that sign-off allows. The port register
@@ -79,7 +98,10 @@ Open:
 - The tile's three slew violations (`signoff/pending`): port buffers drive
   about 30 fF of wire across the tile. Global-route repair saw them under
   the limit, and an ECO round for them broke the routing (DRT-1231, then
-  313 violations), so the ECO stage now repairs only timing.
+  313 violations), so the ECO stage now repairs only timing. The flow now
+  repairs slew and capacitance with a 20% margin at global route; on the
+  tile that added 80 cells at global route (setup +8.9 ps, hold +10.9 ps
+  there), and its effect after routing is not measured yet.
 - Power at 25% occupancy is 50.9% of full load against 45%
   (`runs/power_banks.rst`, `signoff/pending`). The spine's weight
   distribution toggles in every round that any sector needs, and each
@@ -87,10 +109,11 @@ Open:
 - The tile's utilization ends near 52%, below the 58% target, because its
   height follows from the die shape and the 129 um spine that routing needs
   (`runs/tile_outline.rst`).
-- A lockup latch and its output net share a name (`scan_lockup_N`), which
-  Verilog forbids. The ECO stage, the scan simulation and the power script
-  each rename such nets; the stitching in `flow/scan.tcl` should name the
-  net differently at the next rebuild of the top.
+- In top-i a lockup latch and its output net share a name
+  (`scan_lockup_N`), which Verilog forbids; the ECO stage, the scan
+  simulation and the power script each rename such nets. The stitching in
+  `flow/scan.tcl` now names the net `scan_lockup_N_q`, from the next
+  rebuild of the top.
 - Mutant survivors, within the bars: `candidate_load` stuck at 1 in the
   tile (needs a bench at the tile's ports), `reset_row[1]` stuck at 1 at the
   top, and reset values of weight and threshold registers and of
