@@ -36,6 +36,7 @@ top-i                      2d91d83   detailed route   -141.2    -6,210.4   -75.4
 top-j, split tile trunk    b539f70   clock tree       --        --         --        --        --     --
 top-k, cell padding        b539f70   clock tree       -83.3     --         -39.1     --        --     --
 top-l, no BUFx16f, BUFx24  b539f70   placement        -21.6     -37.0      -7.2      --        --     8,043
+tile-e, margin at groute   8e525c7   final            10.1      0.0        7.8       0         0      4,090
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -80,7 +81,10 @@ in ``top_clock_tree.rst``: top-j splits the tile trunk at the middle of the
 rows (mean latency 664.6 ps against 714.6 ps, skew unchanged; its slack
 figures were not kept), top-k pads
 every cell by two sites at legalization, and top-l bars the two largest
-buffers from repair. Only top-j's change went into the flow.
+buffers from repair. Only top-j's change went into the flow. tile-e is the
+tile rebuilt on the flow of c3d88fc in a scratch build folder; its whole
+sign-off run ended in SIGNOFF PASS (``tile_signoff.rst``, layout in
+``tile_final.png``).
 
 Records:
 

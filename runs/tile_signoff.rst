@@ -77,3 +77,61 @@ margin at global route would catch them, but it rebuilds the tile and so
 the top. Figures of this run: setup +6.3 ps (func, SS), hold +4.4 ps (FF),
 utilization 51.7%, IR drop 0.22%, mutants 28 of 30 and 16 of 20, coverage
 100%, 12.52 mW on the workload. ``runs/signoff.csv`` holds its figures.
+
+Rebuild on the flow of c3d88fc (tile-e)
+---------------------------------------
+
+The tile was rebuilt from floorplan to GDS and final views on the sources
+of 8e525c7 (RTL unchanged since e8f0565; flow of c3d88fc: outputs held at
+a constant driven from beside their pins, a 20% slew and capacitance
+margin in the global-route repair, lockup latch nets named apart), with
+eight threads in a scratch work tree whose build folder started from a
+copy of tile-d's.
+
+==================  ====================  ==========  ===============================
+Stage               SS setup WNS / TNS    FF hold     Other
+==================  ====================  ==========  ===============================
+3_place             +0.6 ps / 0           +21.9 ps    23,793 cells; 2 constant outputs moved
+5_cts, repaired     +10.4 ps / 0          +10.2 ps    skew 72.6 ps SS
+6_groute            +8.5 ps / 0           +6.9 ps     no overflow, 26,330 cells
+7_route             +10.1 ps / 0          +8.0 ps     0 DRC after 8 passes (2004 s), 0 slew
+8_final             ECO passed it through             GDS and SS, TT, FF views
+==================  ====================  ==========  ===============================
+
+The global-route repair with the margin added about 80 cells over tile-d
+and left no slew or capacitance violation after routing; the three pins
+over the limit in tile-d are gone.
+
+The whole run (``signoff run signoff/harrier_tile.toml -j 8 --record``,
+out folder ``build/signoff_tile`` of the scratch build) ended in SIGNOFF
+PASS, 26 checks passed and the rest not applicable; ``runs/signoff.csv``
+holds its figures. A first run made just before it failed only on the
+stale pending row for ``electrical`` ("nothing fails under the pending row
+harrier_tile:electrical: remove the row"), so the row was removed and the
+run made again::
+
+    PASS  electrical   13 of 13 items passed, 65 s
+    PASS  drc          3 of 3 items passed, 553 s
+    PASS  mutants      2 of 2 items passed, 614 s
+    SIGNOFF PASS harrier_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+==================================  ===============
+Figure                              Value
+==================================  ===============
+setup slack (func, SS)              +10.1 ps
+hold slack (FF, both modes)         +7.8 ps
+placed cells, utilization           26,332, 51.9%
+static IR drop                      0.22% (limit 1%)
+DRC and router violations           0 and 0
+standard-cell power, workload       12.52 mW
+mutants, all / control              93.3% / 80.0%
+line and branch coverage            100% / 100%
+==================================  ===============
+
+The project's own checks on the same final database: ``make
+clock-slew-tile`` CLOCK SLEW PASS (worst 80.6 ps at SS against 320 ps, every
+corner and mode), ``make scan-sim-tile`` SCAN PASS on both chains of 1,863
+flops, ``make check-utilization`` 51.5% against 58% (its own count of cell
+area, 4,090.3 um2 over 7,943.2 um2). ``tile_final.png`` is its final
+layout. The top of this pass (top-i) still holds tile-d, whose views and
+sign-off report stand in the main build folder.

@@ -113,4 +113,11 @@ third pass with DRT-1231 on two scan inputs that the patch had crowded::
     [ERROR DRT-1231] Pin u_weights.g_bank\[0\].u_fields.row_in\[37\]_reg/SI does not have access point
 
 The stage then took those two nets' wires off too and started the route
-again, as it is written to.
+again, as it is written to. That second route began with 27,002
+violations after its first pass (44 minutes) and was stopped in its second
+pass, since the final stages and the whole sign-off run could not have
+followed within the session; its cores went to the tile's rebuild on the
+new flow. The top therefore has a routed database (``7_route.odb``, no
+violations) but no ECO result, GDS or sign-off run yet. Its inputs stand
+in the build folder as the flow of b539f70 made them, so the ECO stage and
+everything after it can run there again on that flow.

@@ -12,14 +12,15 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 ![Placed top level](runs/top_place.png)
 
 The design is **not signed off**. Both levels are built at full size. The
-tile is routed with GDS and final views, and its whole sign-off run is
-open on one item (three slew violations). The top (top-i, sources of
+tile, rebuilt on the flow of c3d88fc (tile-e), is routed with GDS and
+final views and signed off: its whole sign-off run ends in SIGNOFF PASS
+(`runs/tile_signoff.rst`). The top (top-i, sources of
 2d91d83) is placed, clock-tree synthesized, globally routed without
 overflow and detailed-routed with no violations (`runs/top_route.rst`),
 with setup at -141.2 ps and hold at -75.4 ps on the router's extraction.
-Its ECO round, final stages, GDS and whole sign-off run are not recorded
-yet; the rows below say which figures hold and which commit and run made
-them. The flow after this pass carries three
+Its ECO round was stopped in its second route, so it has no GDS or whole
+sign-off run yet; the rows below say which figures hold and which commit
+and run made them. The flow after this pass carries three
 changes that the top-i runs called for: a split tile clock trunk, outputs
 held at a constant driven from beside their pins, and a slew margin on the
 global-route repair.
@@ -33,22 +34,22 @@ Each figure names the commit of the sources and the run that made it.
 |---|---|---|---|
 | throughput | 26.5 cycles per crossing | 26.5 | 982b39a, bench `workload` |
 | latency, last input beat to output beat | at most 84 cycles, constant | 81, spread 0 in every run | 982b39a, all ten bench runs |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 26 / 18, tile 28 / 16 | 982b39a (top), 9f9daa1 (tile), `signoff run --only ...,mutants,coverage` and the tile's whole run |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 26 / 18, tile 28 / 16 | 982b39a (top), 8e525c7 (tile-e), `signoff run --only ...,mutants,coverage` and the tile's whole run |
 | line and branch coverage | 90% | 100% / 100% at both levels | same runs |
-| tile timing after routing, both modes | no negative slack | setup +6.3 ps at SS, hold +4.4 ps at FF | 9f9daa1, `signoff run signoff/harrier_tile.toml` |
+| tile timing after routing, both modes | no negative slack | setup +10.1 ps at SS, hold +7.8 ps at FF | 8e525c7 (tile-e), `signoff run signoff/harrier_tile.toml --record` |
 | tile static IR drop | 1% | 0.22% | same run |
-| tile sign-off | SIGNOFF PASS | **OPEN: electrical** (pending), 3 pins over the 320 ps slew limit (worst 379 ps) | 982b39a, `signoff run signoff/harrier_tile.toml`, `runs/tile_signoff.rst` |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable | same run, `runs/tile_signoff.rst`; tile-d inside top-i (9f9daa1) was open on 3 slew violations |
 | top placed timing at SS | WNS at least -47 ps | -21.6 ps, TNS -39.6 ps | 2d91d83, top-i in `runs/` |
 | top clock tree | port registers within 5% of the period of the mean | **94.6 ps** at SS, 53.4 ps at FF; skew 339 ps | 2d91d83, top-i, `runs/top_clock_tree.rst` |
 | top global route | no overflow | 0; setup -165.2 ps, hold -63.3 ps on global-route parasitics | 2d91d83, top-i |
 | top detailed route | no violations | 0 after nine passes (2 h 13 min, 8 threads); setup -141.2 ps, hold -75.4 ps, 371 slew violations on the router's extraction | 2d91d83 (route stage of b539f70), top-i, `runs/top_route.rst` |
-| top ECO, GDS and sign-off | SIGNOFF PASS | open: the ECO round (1,761 hold buffers, hold -25.4 ps on routed parasitics) was rerouting | top-i, `runs/top_route.rst` |
+| top ECO, GDS and sign-off | SIGNOFF PASS | open: the ECO round (1,761 hold buffers, hold -25.4 ps on routed parasitics) was stopped in its second route | top-i, `runs/top_route.rst` |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | 982b39a, `make xcheck` |
 | idle power | at most 15% of full load | 3.1% | f33e998, `make power`, all 12 tiles (placed, before the tree) |
 | 25% occupancy power | at most 45% of full load | **50.9%, missed**; 56.8% in the two-sector run on the placed netlists of 2d91d83 (overstated by counting ten tiles at the busier one's figure) | same run; 2d91d83, `make power` |
 | flops behind clock gates | at least 90% | tile 98.3%, top 98.0% | 2d91d83, `make power` |
 | SLVT share | at most 25% | 0% at both levels and in total | 2d91d83 (top-i at global route, tile-d), `make check-slvt` |
-| tile utilization | 58% | 51.7% routed | 9f9daa1, tile sign-off run |
+| tile utilization | 58% | 51.9% routed (sign-off's count), 51.5% (`make check-utilization`) | 8e525c7 (tile-e), tile sign-off run |
 | top channels | at most 12 um | 2.16 um | 2d91d83, top-i, `make check-channels` |
 | die outline | about 1.5:1 | 345.6 x 518.4 um (1.5:1) | top floorplan |
 | scan chains | 26 balanced chains, lockup latches at the tiles | 24 x (314 top flops + latch + 1,863 in a tile), 2,173 and 2,172; shift and capture simulation passes all 26 (globally routed top) and both tile chains (routed tile), and fails a cut chain; the floorplan check fails a chain whose lockup latch is bypassed | 3f5fa59, `make scan-sim-top`, `scan-sim-tile`, `scan-sim-negative`; `make check-latch-negative` on top-i |
@@ -63,7 +64,8 @@ modes and levels, the flow from synthesis to GDS for both levels, scan with
 balanced chains and lockup latches, the project's own checks (scan shift
 simulation with a broken-chain negative test, four-state reset, power,
 SLVT, utilization, channels, flat timing across the hierarchy, clock-tree
-slew), and `make signoff`.
+slew), `make signoff`, and the tile's sign-off (tile-e, SIGNOFF PASS on
+the sources of 8e525c7, `runs/tile_signoff.rst`).
 
 Open:
 
@@ -72,7 +74,9 @@ Open:
   check passes at every corner and mode, worst 81.2 ps at SS against
   320 ps). The ECO round's router stopped in its third pass with DRT-1231
   on two scan inputs that the patch had crowded, and the stage routes
-  again from the start, which at this size takes over an hour a round.
+  again from the start, which at this size takes over an hour a round;
+  the second route was stopped. top-i's routed database and stage inputs
+  stand in the build folder as the flow of b539f70 made them.
 - Slew on constant nets, which the resizer leaves alone: the outputs
   `out_data[100]` to `[127]`, which the RTL holds at 0, were driven from
   the middle of the spine (up to 2.0 ns at the pin); the flow now drives
@@ -95,13 +99,9 @@ Open:
 - The top's inputs `in_valid` and `in_first` miss setup into the sector
   fronts' alignment registers by up to 83 ps after the tree: the 470 ps
   budget leaves little for the route across the western tile.
-- The tile's three slew violations (`signoff/pending`): port buffers drive
-  about 30 fF of wire across the tile. Global-route repair saw them under
-  the limit, and an ECO round for them broke the routing (DRT-1231, then
-  313 violations), so the ECO stage now repairs only timing. The flow now
-  repairs slew and capacitance with a 20% margin at global route; on the
-  tile that added 80 cells at global route (setup +8.9 ps, hold +10.9 ps
-  there), and its effect after routing is not measured yet.
+- top-i holds tile-d, whose whole run was open on three slew violations
+  at SS; tile-e, on the flow that repairs with a 20% slew margin at global
+  route, has none and passes. The top has not been built with tile-e yet.
 - Power at 25% occupancy is 50.9% of full load against 45%
   (`runs/power_banks.rst`, `signoff/pending`). The spine's weight
   distribution toggles in every round that any sector needs, and each
