@@ -13,6 +13,15 @@ import pya
 def stream(platform, def_file, top_name, lef_files, gds_files, out_file, empty_cells=()):
     # The platform's .lyt names its LEF relative to the DEF's folder, and a DEF read from
     # elsewhere then loses its vias with only a warning, so the LEF list is given in full.
+    # KLayout takes a relative LEF path from the DEF's folder too, and a macro whose LEF it
+    # does not find becomes a dummy whose origin is not the LEF's, so every path is made
+    # absolute and must exist.
+    lef_files = [os.path.abspath(path) for path in lef_files]
+    gds_files = [os.path.abspath(path) for path in gds_files]
+    missing = [path for path in lef_files + gds_files if not os.path.isfile(path)]
+    if missing:
+        print(f"[ERROR] missing input: {' '.join(missing)}")
+        return 1
     technology = pya.Technology()
     technology.load(f"{platform}/KLayout/asap7.lyt")
     options = technology.load_layout_options
