@@ -319,10 +319,55 @@ proc clock_tree_after {} {
   }
 
   align_port_registers $root
+  remove_open_buffers
 
   # Repair must not size or remove these, so they are held once their supplies are joined.
   global_connect
   set_dont_touch [get_cells $::inserted_clock_buffers]
+}
+
+# Buffers that drive nothing
+# A port register group that was delayed in one round and moved up in a later one leaves its
+# delay buffer without a load, and taking the tiles' clock pins off the net can do the same
+# to a buffer that repair put there before the tree. Such buffers have no parasitics in the
+# routed SPEF, so the clock slew check stops on them (seven in top-i). They go, along with
+# any buffer that drove only them. The tree builder's load cells keep their open outputs.
+proc remove_open_buffers {} {
+  set block [ord::get_db_block]
+  set removed {}
+  while 1 {
+    set open {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} continue
+        set sinks 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr sinks
+          }
+        }
+        if {$sinks} continue
+      }
+      lappend open $inst
+    }
+    if {![llength $open]} break
+    foreach inst $open {
+      set name [$inst getName]
+      lappend removed $name
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+      set index [lsearch -exact $::inserted_clock_buffers $name]
+      if {$index >= 0} {
+        set ::inserted_clock_buffers [lreplace $::inserted_clock_buffers $index $index]
+      }
+    }
+  }
+  utl::report "clock: [llength $removed] buffers without a load removed: [lrange $removed 0 9]"
 }
 
 # Port registers
