@@ -416,7 +416,10 @@ proc clock_handle {inst_name} {
 proc align_port_registers {root} {
   set block [ord::get_db_block]
   set tolerance [expr {$::port_register_tolerance_ps * 1e-12}]
-  for {set round 0} {$round < 6} {incr round} {
+  # Moving a group changes the load on the net above it and so the others' arrivals: on the
+  # placement of 7cf1b3e the worst group went 134, 173, 154, 170, 92 and 66 ps from the mean
+  # in six rounds and was still moving, so the alignment takes up to twelve.
+  for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     lassign [::clock_arrival::measure clk] name pins means
     set mean [dict get $means ss]

@@ -107,7 +107,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_vt -endcap_maste
 # M1 and M2 rails and M5 straps in the spine and margins as in the tile, under M8 and M9
 # straps. M8 lands on the M5 straps and on the tiles' M5 pins, and each SRAM gets M5 straps
 # over its M4 stripes. The cut pitches keep the V6 and V8 arrays at the spacing of the
-# kit's rule deck, which pdngen's default arrays break.
+# kit's rule deck, which pdngen's default arrays break. Across a 1.6 um M8 strap the M5 to
+# M8 stack had 20 rows of V5 and V6 and 21 of V7, so its M6 pads were 1.54 um tall (M6.W.2
+# allows 0.64) and the end cuts of V7 stood outside the M7 pads (V7.M7.EN.1): top-i's
+# sign-off deck found 885 and 209. At six rows the pads are 0.44 um and every stack has as
+# many V7 rows as V6 rows.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -120,16 +124,16 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name tiles -macro -cells harrier_tile -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 define_pdn_grid -name srams -macro -cells fakeram7_64x256 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
