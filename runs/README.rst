@@ -37,6 +37,11 @@ top-j, split tile trunk    b539f70   clock tree       --        --         --   
 top-k, cell padding        b539f70   clock tree       -83.3     --         -39.1     --        --     --
 top-l, no BUFx16f, BUFx24  b539f70   placement        -21.6     -37.0      -7.2      --        --     8,043
 tile-e, margin at groute   8e525c7   final            10.1      0.0        7.8       0         0      4,090
+top-i, finished            2d91d83   final            -138.1    -2,260.2   -65.4     0         0      9,662
+top-i, sign-off run        7cf1b3e   sign-off         -182.1    -6,544.0   -65.4     --        --     9,664
+top-m, tile-e inside       db4a100   clock tree       -77.1     --         -16.8     --        --     --
+top-m, tile-e inside       db4a100   global route     -173.0    --         -45.4     0         --     --
+top-n, six-row via stacks  8473f5f   clock tree       -33.5     --         -11.2     --        --     --
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -86,6 +91,18 @@ tile rebuilt on the flow of c3d88fc in a scratch build folder; its whole
 sign-off run ended in SIGNOFF PASS (``tile_signoff.rst``, layout in
 ``tile_final.png``).
 
+top-i was then finished from its routed database without the ECO round and
+run through the whole sign-off (``top_signoff.rst``, layout in
+``top_final.png``); its "sign-off" row gives the command's own slack on its
+own extraction (TNS is the command's sum over failing endpoints at SS).
+top-m is the top rebuilt from floorplan on the sources of db4a100 with
+twelve instances of tile-e; it was stopped after global route to leave the
+memory to the sign-off run. top-n is the top rebuilt on 8473f5f, whose
+floorplan caps the M5 to M8 via stacks at six rows and whose clock stage
+removes buffers without a load and aligns the port registers in up to
+twelve rounds: port registers 75.5 ps from the mean at SS after the tree
+(94.4 ps in top-m), skew 297.0 ps (338.7 ps).
+
 Records:
 
 - ``tile_outline.rst``: the tile's outline and the spine width.
@@ -98,3 +115,5 @@ Records:
 - ``top_clock_tree.rst``: the top's clock tree trials.
 - ``top_route.rst``: the top's clock tree, global and detailed route and
   ECO of top-i, and what the final stages and sign-off gave.
+- ``top_signoff.rst``: top-i finished, streamed and run through the whole
+  sign-off, with the project's own checks on its final database.

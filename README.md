@@ -11,19 +11,19 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 
 ![Placed top level](runs/top_place.png)
 
-The design is **not signed off**. Both levels are built at full size. The
-tile, rebuilt on the flow of c3d88fc (tile-e), is routed with GDS and
-final views and signed off: its whole sign-off run ends in SIGNOFF PASS
-(`runs/tile_signoff.rst`). The top (top-i, sources of
-2d91d83) is placed, clock-tree synthesized, globally routed without
-overflow and detailed-routed with no violations (`runs/top_route.rst`),
-with setup at -141.2 ps and hold at -75.4 ps on the router's extraction.
-Its ECO round was stopped in its second route, so it has no GDS or whole
-sign-off run yet; the rows below say which figures hold and which commit
-and run made them. The flow after this pass carries three
-changes that the top-i runs called for: a split tile clock trunk, outputs
-held at a constant driven from beside their pins, and a slew margin on the
-global-route repair.
+The design is **not signed off**. Both levels are built at full size, to
+GDS, and each has a recorded whole sign-off run. The tile, rebuilt on the
+flow of c3d88fc (tile-e), is signed off: its whole run ends in SIGNOFF
+PASS (`runs/tile_signoff.rst`). The top's recorded run is of top-i (sources
+of 2d91d83, twelve instances of the older tile-d, routed on the flow of
+b539f70 and finished from its routed database without an ECO round): it
+ends in SIGNOFF FAIL with 23 checks passed and `slack`, `clocks`,
+`electrical`, `drc` and `ir` failed (`runs/top_signoff.rst`); every miss
+stands in `signoff/pending`. The flow after that run carries the fixes that
+it called for (GDS stream paths, M5 to M8 via stacks, clock buffers without
+a load, more rounds of port register alignment); the top has been rebuilt
+on it through the clock tree (top-n, `runs/README.rst`), not yet through
+sign-off.
 
 ## Targets and results
 
@@ -40,19 +40,21 @@ Each figure names the commit of the sources and the run that made it.
 | tile static IR drop | 1% | 0.22% | same run |
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable | same run, `runs/tile_signoff.rst`; tile-d inside top-i (9f9daa1) was open on 3 slew violations |
 | top placed timing at SS | WNS at least -47 ps | -21.6 ps, TNS -39.6 ps | 2d91d83, top-i in `runs/` |
-| top clock tree | port registers within 5% of the period of the mean | **94.6 ps** at SS, 53.4 ps at FF; skew 339 ps | 2d91d83, top-i, `runs/top_clock_tree.rst` |
+| top clock tree | port registers within 5% of the period of the mean | top-i: 94.6 ps at SS after the tree, **117.5 ps** at sign-off (72 of 1,023 over); top-n: 75.5 ps at SS after the tree, skew 297.0 ps | 2d91d83, top-i, `runs/top_clock_tree.rst`, `runs/top_signoff.rst`; 8473f5f, top-n, `runs/README.rst` |
 | top global route | no overflow | 0; setup -165.2 ps, hold -63.3 ps on global-route parasitics | 2d91d83, top-i |
 | top detailed route | no violations | 0 after nine passes (2 h 13 min, 8 threads); setup -141.2 ps, hold -75.4 ps, 371 slew violations on the router's extraction | 2d91d83 (route stage of b539f70), top-i, `runs/top_route.rst` |
-| top ECO, GDS and sign-off | SIGNOFF PASS | open: the ECO round (1,761 hold buffers, hold -25.4 ps on routed parasitics) was stopped in its second route | top-i, `runs/top_route.rst` |
+| top ECO, GDS and sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks passed; setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the M5 to M8 via stacks, IR 2.02% / 2.13% against 2%; the ECO round was not run | top-i (2d91d83, tile-d), configuration of 7cf1b3e, `runs/top_signoff.rst` |
+| flat timing across the hierarchy | no negative slack | func setup -213.3 ps, hold -80.8 ps at FF, shift hold -75.9 ps | top-i with tile-d, `make flat-timing` |
+| clock-tree slew at every pin | SDC limit | tile: 81.2 ps worst against 320 ps; top-i: the check stops on 7 clock buffers without a load (no parasitics), removed by the flow of 3b28bba | tile-e; top-i, `make clock-slew-top` |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | 982b39a, `make xcheck` |
 | idle power | at most 15% of full load | 3.1% | f33e998, `make power`, all 12 tiles (placed, before the tree) |
 | 25% occupancy power | at most 45% of full load | **50.9%, missed**; 56.8% in the two-sector run on the placed netlists of 2d91d83 (overstated by counting ten tiles at the busier one's figure) | same run; 2d91d83, `make power` |
 | flops behind clock gates | at least 90% | tile 98.3%, top 98.0% | 2d91d83, `make power` |
-| SLVT share | at most 25% | 0% at both levels and in total | 2d91d83 (top-i at global route, tile-d), `make check-slvt` |
+| SLVT share | at most 25% | 0% at both levels and in total | top-i final database with tile-d, `make check-slvt` |
 | tile utilization | 58% | 51.9% routed (sign-off's count), 51.5% (`make check-utilization`) | 8e525c7 (tile-e), tile sign-off run |
-| top channels | at most 12 um | 2.16 um | 2d91d83, top-i, `make check-channels` |
+| top channels | at most 12 um | 2.16 um | top-i final database, `make check-channels` |
 | die outline | about 1.5:1 | 345.6 x 518.4 um (1.5:1) | top floorplan |
-| scan chains | 26 balanced chains, lockup latches at the tiles | 24 x (314 top flops + latch + 1,863 in a tile), 2,173 and 2,172; shift and capture simulation passes all 26 (globally routed top) and both tile chains (routed tile), and fails a cut chain; the floorplan check fails a chain whose lockup latch is bypassed | 3f5fa59, `make scan-sim-top`, `scan-sim-tile`, `scan-sim-negative`; `make check-latch-negative` on top-i |
+| scan chains | 26 balanced chains, lockup latches at the tiles | 24 x (314 top flops + latch + 1,863 in a tile), 2,173 and 2,172; shift and capture simulation passes all 26 (top-i final database) and both tile chains (routed tile), and fails a cut chain; the floorplan check fails a chain whose lockup latch is bypassed | 3f5fa59, `make scan-sim-top`, `scan-sim-tile`, `scan-sim-negative`; `make check-latch-negative` on top-i |
 
 ## Status
 
@@ -64,44 +66,52 @@ modes and levels, the flow from synthesis to GDS for both levels, scan with
 balanced chains and lockup latches, the project's own checks (scan shift
 simulation with a broken-chain negative test, four-state reset, power,
 SLVT, utilization, channels, flat timing across the hierarchy, clock-tree
-slew), `make signoff`, and the tile's sign-off (tile-e, SIGNOFF PASS on
-the sources of 8e525c7, `runs/tile_signoff.rst`).
+slew), `make signoff`, the tile's sign-off (tile-e, SIGNOFF PASS on
+the sources of 8e525c7, `runs/tile_signoff.rst`), and a GDS and a recorded
+whole sign-off run of the top (top-i, SIGNOFF FAIL with every miss listed,
+`runs/top_signoff.rst`).
 
 Open:
 
-- The top's ECO, GDS and whole sign-off run, and the flat timing and
-  clock-tree slew checks on its final layout (the tile's clock-tree slew
-  check passes at every corner and mode, worst 81.2 ps at SS against
-  320 ps). The ECO round's router stopped in its third pass with DRT-1231
-  on two scan inputs that the patch had crowded, and the stage routes
-  again from the start, which at this size takes over an hour a round;
-  the second route was stopped. top-i's routed database and stage inputs
-  stand in the build folder as the flow of b539f70 made them.
-- Slew on constant nets, which the resizer leaves alone: the outputs
-  `out_data[100]` to `[127]`, which the RTL holds at 0, were driven from
-  the middle of the spine (up to 2.0 ns at the pin); the flow now drives
-  them from beside their pins (trial at placement: none left over the
-  limit). The tiles' `cand_data[13]` and `[27]`, which the SDC holds at 0
-  by case analysis, run unbuffered about 300 um to the sorter (777 ps at
-  7_route); the top could take 0 for those bits instead of the tile pins,
-  an RTL change with this report as its reason.
+- The top's sign-off. top-i's whole run (`runs/top_signoff.rst`) fails
+  `slack` (setup -182.1 ps from `in_valid[3]`, hold -65.4 ps at FF on 1,092
+  endpoints), `clocks` (port registers 117.5 ps from the mean against
+  47.2 ps; clock slew at TT over 60 ps at 153 pins), `electrical` (371 slew
+  violations, the worst the zero outputs `out_data[127:100]`), `drc` (885
+  M6.W.2 and 209 V7.M7.EN.1 markers at the M5 to M8 via stacks) and `ir`
+  (2.02% and 2.13% against 2%), and is open on `levels` (tile-d inside).
+  The flow of 8473f5f holds the fixes for the slew on the zero outputs, the
+  via stacks and the buffers without a load, and top-n runs on it; none of
+  them has been through sign-off yet. Fewer cuts per stack may raise the
+  drop.
+- The top's ECO round. Its repair after routing (1,761 hold buffers on
+  top-i) reroutes most of the spine, and its router stopped in its third
+  pass with DRT-1231 on two scan inputs that the patch had crowded; the
+  second route, from 27,002 violations, was stopped. top-i was finished
+  without it.
+- Flat timing across the hierarchy on top-i: func setup -213.3 ps, hold
+  -80.8 ps at FF from the top into the tiles; the tile's own paths read
+  -1.1 ps setup flat against +6.3 ps alone.
+- Slew on constant nets, which the resizer leaves alone: the tiles'
+  `cand_data[13]` and `[27]`, which the SDC holds at 0 by case analysis,
+  run unbuffered about 300 um to the sorter (777 ps at 7_route); the top
+  could take 0 for those bits instead of the tile pins, an RTL change with
+  this report as its reason.
 - The first detailed route of the top spends most of its 2 h 13 min in
   two 5 um columns along the tiles' pin walls, which legalization fills
   with the weight broadcast's wire buffers, the banks' registers and hold
   buffers (`runs/top_clock_tree.rst`); padding and smaller buffers did not
-  empty them.
-- The top's clock tree: the builder gives the top's registers 339 ps of
-  skew at SS, and the port registers end up to 94.6 ps from the mean
-  against the 5% of the period that sign-off allows. The port register
-  alignment moves a group one tree level at a time and does not settle.
-  The tiles' clock arrives late at FF against the weight banks, so hold at
-  the tiles' inputs reads -63 ps at global route (`runs/top_clock_tree.rst`).
+  empty them. top-i's worst IR drop points lie in the western column.
+- The top's clock tree: the builder gives the top's registers about 300 ps
+  of skew at SS; the port register alignment moves a group one tree level
+  at a time, and a move changes the others' arrivals, so it does not settle
+  (top-n: 32 ps in its tenth round, 69.6 ps in its twelfth, 75.5 ps at the
+  worst register after repair). The tiles' clock arrives late at FF against
+  the weight banks, so hold at the tiles' inputs misses.
 - The top's inputs `in_valid` and `in_first` miss setup into the sector
-  fronts' alignment registers by up to 83 ps after the tree: the 470 ps
-  budget leaves little for the route across the western tile.
-- top-i holds tile-d, whose whole run was open on three slew violations
-  at SS; tile-e, on the flow that repairs with a 20% slew margin at global
-  route, has none and passes. The top has not been built with tile-e yet.
+  fronts' alignment registers: the 470 ps budget counts from the registers'
+  mean, the alignment leaves those registers early, and the route crosses
+  the western tile.
 - Power at 25% occupancy is 50.9% of full load against 45%
   (`runs/power_banks.rst`, `signoff/pending`). The spine's weight
   distribution toggles in every round that any sector needs, and each
@@ -109,11 +119,6 @@ Open:
 - The tile's utilization ends near 52%, below the 58% target, because its
   height follows from the die shape and the 129 um spine that routing needs
   (`runs/tile_outline.rst`).
-- In top-i a lockup latch and its output net share a name
-  (`scan_lockup_N`), which Verilog forbids; the ECO stage, the scan
-  simulation and the power script each rename such nets. The stitching in
-  `flow/scan.tcl` now names the net `scan_lockup_N_q`, from the next
-  rebuild of the top.
 - Mutant survivors, within the bars: `candidate_load` stuck at 1 in the
   tile (needs a bench at the tile's ports), `reset_row[1]` stuck at 1 at the
   top, and reset values of weight and threshold registers and of
