@@ -21,13 +21,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # scan_en sits at 0 for as long as the functional mode lasts.
 set_case_analysis 0 [get_ports scan_en]
 
-# Tile outputs
-# With ZONES at 4 every tile ties bit 2 of both zone fields (cand_data[13] and [27]) low,
-# so its timing model has no arc to those pins. They are held at 0 here, which leaves the
-# sorter's copies of the bits constant instead of unconstrained. This must go if ZONES
-# rises above 4.
-set_case_analysis 0 [get_pins {g_sector*.u_tile/cand_data[13] g_sector*.u_tile/cand_data[27]}]
-
 # Boundary cells
 set sector_inputs [get_ports {in_data* in_valid* in_first*}]
 set beat_outputs [get_ports {out_data* out_valid}]

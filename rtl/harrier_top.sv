@@ -102,6 +102,7 @@ module harrier_top (
 
     logic [63:0] hit_data;
     logic        hit_first;
+    logic [27:0] tile_candidates;
 
     sector_front u_front (
       .clk            (clk),
@@ -138,8 +139,12 @@ module harrier_top (
       .wt_row     (bank_row[s]),
       .wt_valid   (bank_valid[s]),
       .wt_en      (bank_enable[s]),
-      .cand_data  (cand_data[s])
+      .cand_data  (tile_candidates)
     );
+
+    // Zones 0 to 3 leave bit 2 of both zone fields at 0 in the tile. The sorter takes a
+    // constant there instead of the tile pin, whose long net repair cannot buffer.
+    assign cand_data[s] = {1'b0, tile_candidates[26:14], 1'b0, tile_candidates[12:0]};
   end
 
   // Configuration
