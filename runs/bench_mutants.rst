@@ -14,10 +14,13 @@ tile   first               27 of 30   16 of 20 mutants/tile --      --
 top    with new scenarios  27 of 30   19 of 20 top_final    100%    100%
 tile   with new scenarios  28 of 30   16 of 20 tile_final   100%    100%
 top    717e391             26 of 30   18 of 20 mut_top      100%    100%
+top    5a3915a             26 of 30   18 of 20 mut_top      100%    100%
 =====  ==================  =========  =======  ===========  ======  ========
 
 The bars are 26 of 30 and 14 of 20. The first four out folders are under
-``build/mutants``, and ``mut_top`` is ``build/mut_top`` of the run's work tree.
+``build/mutants``, and ``mut_top`` is ``build/mut_top`` of each run's work tree.
+The run on 5a3915a, whose sorter takes 0 for the zone fields' bit 2
+(e493913), left the same six survivors.
 
 Each survivor of the first run got a scenario in the generator, whose
 expected beats the model computes:

@@ -93,10 +93,10 @@ Open:
   -80.8 ps at FF from the top into the tiles; the tile's own paths read
   -1.1 ps setup flat against +6.3 ps alone.
 - Slew on constant nets, which the resizer leaves alone: the tiles'
-  `cand_data[13]` and `[27]`, which the SDC holds at 0 by case analysis,
-  run unbuffered about 300 um to the sorter (777 ps at 7_route); the top
-  could take 0 for those bits instead of the tile pins, an RTL change with
-  this report as its reason.
+  `cand_data[13]` and `[27]`, which the SDC held at 0 by case analysis, ran
+  unbuffered about 300 um to the sorter (777 ps at 7_route on top-i). Since
+  e493913 the top feeds the sorter 0 for those bits and leaves the tile
+  pins open; no top has been built from that RTL yet.
 - The first detailed route of the top spends most of its 2 h 13 min in
   two 5 um columns along the tiles' pin walls, which legalization fills
   with the weight broadcast's wire buffers, the banks' registers and hold
@@ -130,7 +130,11 @@ Open:
 The RTL is frozen at 982b39a, the sources of the routed tile (whose RTL
 has not changed since e8f0565) and of the top that the flow builds from it.
 A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded with it. CI runs the bench with mutants and line and
+test, and is recorded with it.
+
+| Commit | Change | Reason |
+|---|---|---|
+| e493913 | the sorter takes 0 for bit 2 of both zone fields, the tile pins `cand_data[13]` and `[27]` stay open, and their case analysis leaves the SDCs | top-i's 7_route slew report: 777 ps at `held_zone[2]`'s D pin, on nets that repair leaves alone because the SDC holds them constant | CI runs the bench with mutants and line and
 branch coverage at both levels, and fails below 90% coverage.
 
 ## Tools
