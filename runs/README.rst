@@ -42,6 +42,9 @@ top-i, sign-off run        7cf1b3e   sign-off         -182.1    -6,544.0   -65.4
 top-m, tile-e inside       db4a100   clock tree       -77.1     --         -16.8     --        --     --
 top-m, tile-e inside       db4a100   global route     -173.0    --         -45.4     0         --     --
 top-n, six-row via stacks  8473f5f   clock tree       -33.5     --         -11.2     --        --     --
+top-n, six-row via stacks  8473f5f   global route     -68.6     --         -73.5     0         --     --
+top-n, six-row via stacks  8473f5f   detailed route   -126.1    --         -78.9     0         0      --
+top-n, finished            8473f5f   final            -57.4     -516.4     -71.3     0         0      --
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -101,7 +104,9 @@ memory to the sign-off run. top-n is the top rebuilt on 8473f5f, whose
 floorplan caps the M5 to M8 via stacks at six rows and whose clock stage
 removes buffers without a load and aligns the port registers in up to
 twelve rounds: port registers 75.5 ps from the mean at SS after the tree
-(94.4 ps in top-m), skew 297.0 ps (338.7 ps).
+(94.4 ps in top-m), skew 297.0 ps (338.7 ps). It was detailed-routed by make
+(2 h 7 min, no violations), stopped before the ECO round, and a copy was
+finished as top-i was (``top_signoff.rst``).
 
 Records:
 

@@ -150,3 +150,46 @@ Run in the work tree of this build, with ``CHECKS_TOP_DB`` and
   the five named among them.
 
 Layout picture: ``top_final.png`` (the final database).
+
+Rebuild on the flow of 8473f5f (top-n)
+--------------------------------------
+
+top-n is the top rebuilt with ``make top-gds`` on the sources of 8473f5f
+(RTL of 982b39a) with twelve instances of tile-e, eight threads. Its
+floorplan caps the M5 to M8 via stacks at six rows, its clock stage removes
+buffers without a load and aligns the port registers in up to twelve
+rounds, and its placement drives the zero outputs from beside their pins.
+Make was stopped before the ECO round, and a copy of the routed database
+was finished and streamed as top-i's was (only the ECO stage's net
+renaming, 48 nets, then ``flow/finish.tcl`` and ``scripts/stream_gds.py``).
+
+==================  ====================  ==========  ===============================
+Stage               SS setup WNS / TNS    FF hold     Other
+==================  ====================  ==========  ===============================
+5_cts, repaired     -33.5 ps              -11.2 ps    port registers 75.5 ps from the
+                                                      mean at SS, skew 297.0 ps
+6_groute            -68.6 ps              -73.5 ps    no overflow
+7_route             -126.1 ps             -76.3 ps    0 router violations after six
+                                                      passes (2 h 7 min); SS hold
+                                                      -78.9 ps
+8_final             -57.4 ps / -0.5 ns    -71.3 ps    50,620 cells, mean latency
+                                                      618.3 ps, skew 246.4 ps at SS
+==================  ====================  ==========  ===============================
+
+Against top-i at the same stage, setup at the final stage is 80.7 ps better
+and the TNS a fifth; hold is no better, since the ECO round that would
+repair it was not run in either.
+
+``make clock-slew-top`` on its final database now runs in every mode and
+corner (the buffers without a load are gone) and fails on five pins at SS
+and two at TT and FF::
+
+    u_wram_c.u_ram/clk        sink   428.6   415.2   227.0   -201.6
+    u_wram_b.u_ram/clk        sink   374.4   360.3   227.0   -147.4
+    u_slot_timer.reference_count[4]_reg/CLK   sink   336.3   314.5   320.0   -16.3
+
+The SRAMs' clock pins hang on the leaf net of the nearest ungated flop, so
+that leaf buffer also drives the wire to the SRAM's pin, and the SRAM's
+Liberty allows only 227 ps there. A buffer of its own beside each SRAM clock
+pin is the next fix. The other three pins over at SS are the slot timer's
+``reference_count`` flops, 16 ps over 320 ps; their leaf was not examined.

@@ -21,9 +21,10 @@ ends in SIGNOFF FAIL with 23 checks passed and `slack`, `clocks`,
 `electrical`, `drc` and `ir` failed (`runs/top_signoff.rst`); every miss
 stands in `signoff/pending`. The flow after that run carries the fixes that
 it called for (GDS stream paths, M5 to M8 via stacks, clock buffers without
-a load, more rounds of port register alignment); the top has been rebuilt
-on it through the clock tree (top-n, `runs/README.rst`), not yet through
-sign-off.
+a load, more rounds of port register alignment). The top rebuilt on it
+(top-n, tile-e inside) is detailed-routed with no violations and finished
+without an ECO round, with setup at -57.4 ps and hold at -78.9 ps on the
+flow's extraction; it has no whole sign-off run yet (`runs/top_signoff.rst`).
 
 ## Targets and results
 
@@ -43,9 +44,10 @@ Each figure names the commit of the sources and the run that made it.
 | top clock tree | port registers within 5% of the period of the mean | top-i: 94.6 ps at SS after the tree, **117.5 ps** at sign-off (72 of 1,023 over); top-n: 75.5 ps at SS after the tree, skew 297.0 ps | 2d91d83, top-i, `runs/top_clock_tree.rst`, `runs/top_signoff.rst`; 8473f5f, top-n, `runs/README.rst` |
 | top global route | no overflow | 0; setup -165.2 ps, hold -63.3 ps on global-route parasitics | 2d91d83, top-i |
 | top detailed route | no violations | 0 after nine passes (2 h 13 min, 8 threads); setup -141.2 ps, hold -75.4 ps, 371 slew violations on the router's extraction | 2d91d83 (route stage of b539f70), top-i, `runs/top_route.rst` |
+| top detailed route, rebuilt | no violations | 0 after six passes (2 h 7 min, 8 threads); setup -126.1 ps, hold -78.9 ps on the router's extraction; -57.4 ps and -78.9 ps after the final stage | 8473f5f, top-n, `runs/top_signoff.rst` |
 | top ECO, GDS and sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks passed; setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the M5 to M8 via stacks, IR 2.02% / 2.13% against 2%; the ECO round was not run | top-i (2d91d83, tile-d), configuration of 7cf1b3e, `runs/top_signoff.rst` |
 | flat timing across the hierarchy | no negative slack | func setup -213.3 ps, hold -80.8 ps at FF, shift hold -75.9 ps | top-i with tile-d, `make flat-timing` |
-| clock-tree slew at every pin | SDC limit | tile: 81.2 ps worst against 320 ps; top-i: the check stops on 7 clock buffers without a load (no parasitics), removed by the flow of 3b28bba | tile-e; top-i, `make clock-slew-top` |
+| clock-tree slew at every pin | SDC and Liberty limits | tile: 81.2 ps worst against 320 ps; top-i: the check stops on 7 clock buffers without a load; top-n: **5 pins over** at SS, worst the SRAM clock pin `u_wram_c.u_ram/clk` at 428.6 ps against 227 ps | tile-e; top-i; top-n (8473f5f), `make clock-slew-top` |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | 982b39a, `make xcheck` |
 | idle power | at most 15% of full load | 3.1% | f33e998, `make power`, all 12 tiles (placed, before the tree) |
 | 25% occupancy power | at most 45% of full load | **50.9%, missed**; 56.8% in the two-sector run on the placed netlists of 2d91d83 (overstated by counting ten tiles at the busier one's figure) | same run; 2d91d83, `make power` |
