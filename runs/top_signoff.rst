@@ -193,3 +193,22 @@ that leaf buffer also drives the wire to the SRAM's pin, and the SRAM's
 Liberty allows only 227 ps there. A buffer of its own beside each SRAM clock
 pin is the next fix. The other three pins over at SS are the slot timer's
 ``reference_count`` flops, 16 ps over 320 ps; their leaf was not examined.
+
+A sign-off run of part of the checks on top-n (``signoff run
+signoff/harrier_top.toml -j 6 --only lock,design,drc,ir,clocks,electrical,slack,placement,grid,parasitics``,
+out folder ``build/signoff_top_partial``, configuration of e58955f) gave,
+by the time the records were written (31 minutes in)::
+
+    PASS  grid, placement, parasitics
+    OPEN  electrical   fail slew/func/SS: 71 pins over; worst u_sorter.g_sector[0].g_candidate[1].held_zone[2]_reg/D 0.7563 ns (at most 0.32)
+    OPEN  slack        fail setup/func/SS: -0.10255 ns, in_valid[3] to g_sector[3].u_front.align_error_reg/D; 96 of 34571 endpoints miss
+                       fail hold/func/SS: -0.078869 ns, g_sector[2].u_front.hit_cancel_reg/QN to g_sector[2].u_front.early_open_reg/SI; 63 endpoints miss
+                       fail hold/func/FF: -0.071255 ns, u_weights.g_bank[0].u_fields.g_group[10].u_gate.enable_reg/QN to bank_data[671]_reg/SI; 414 endpoints miss
+
+Against top-i: setup -102.6 ps against -182.1 ps, output setup now met, 71
+slew violations against 371 (the zero outputs are gone from the list, and
+the worst are now the ``held_zone[2]`` pins that e493913 removes), hold at
+FF on 414 endpoints against 1,092. ``drc``, ``clocks`` and ``ir`` had not
+finished and are not recorded; the via stack fix has no sign-off figure
+yet. This is not a whole run, so ``runs/signoff.csv`` keeps top-i's
+figures.

@@ -83,9 +83,14 @@ Open:
   M6.W.2 and 209 V7.M7.EN.1 markers at the M5 to M8 via stacks) and `ir`
   (2.02% and 2.13% against 2%), and is open on `levels` (tile-d inside).
   The flow of 8473f5f holds the fixes for the slew on the zero outputs, the
-  via stacks and the buffers without a load, and top-n runs on it; none of
-  them has been through sign-off yet. Fewer cuts per stack may raise the
-  drop.
+  via stacks and the buffers without a load. top-n, built on it, reads in a
+  sign-off run of part of the checks setup -102.6 ps, hold -71.3 ps at FF on
+  414 endpoints and 71 slew violations; its `drc`, `clocks` and `ir`
+  results were not reached, so the via stack fix is unconfirmed and fewer
+  cuts per stack may raise the drop.
+- The SRAMs' clock pins: on top-n they reach 428.6 ps of slew at SS against
+  the SRAM's 227 ps (`make clock-slew-top`). They hang on a leaf net of the
+  register tree; a buffer of their own is the next fix.
 - The top's ECO round. Its repair after routing (1,761 hold buffers on
   top-i) reroutes most of the spine, and its router stopped in its third
   pass with DRT-1231 on two scan inputs that the patch had crowded; the
