@@ -196,7 +196,7 @@ pin is the next fix. The other three pins over at SS are the slot timer's
 
 A sign-off run of part of the checks on top-n (``signoff run
 signoff/harrier_top.toml -j 6 --only lock,design,drc,ir,clocks,electrical,slack,placement,grid,parasitics``,
-out folder ``build/signoff_top_partial``, configuration of e58955f) gave,
+out folder ``build/signoff_top_partial``, configuration of 717e391) gave,
 by the time the records were written (31 minutes in)::
 
     PASS  grid, placement, parasitics
