@@ -6,9 +6,11 @@ it: ordinary operation, limits, errors and mode changes, and the budgets.
 Each row gives the failing case found in the plan as it then stood, its
 severity, the fix now in the plan and the specification, and the test or
 run that covers it. Bench runs are named as in the testbench (``+test=``).
-Rows 18 to 21 come from a second reading of the fixed plan, and rows 22
+Rows 18 to 21 come from a second reading of the fixed plan, rows 22
 and 23 from the first power estimate and the first global route of the
-placed design.
+placed design, and rows 24 to 28 from a reading of the changes made after
+the first full pass (weight banks removed, input registers, the top's
+clock structure).
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +200,67 @@ placed design.
      - The spine is 128.7 um, with 98 x 82 um tiles for a 1.5:1 die. It
        routed globally with no overflow and every tile pin reachable.
      - the top's global route and pin-access report
+   * - 24
+     - Without the banks a row travels about 330 um from the SRAM output
+       register to row 0's western tile. At the 1.6 ps/um measured across
+       the western tile it arrives near 670 ps, while the tile was closed
+       with 420 ps of input delay on ``wt_*``, and ``wt_en`` and
+       ``wt_valid`` run through gates into the tile's clock-gate latches,
+       which are clocked early.
+     - serious
+     - The tile's ``wt_data`` budget follows the measured spine delay (about
+       650 ps) and the tile keeps its input register and gates at the pin
+       edge. ``wt_en``, ``wt_valid`` and ``wt_row`` are registered per tile
+       beside the pins. If rows 0 and 5 still miss after the clock tree, two
+       copies of the SRAM output register at the stack's ends serve the
+       north and south halves.
+     - top placement and clock-tree timing from the SRAM output register to
+       every tile's ``wt_*`` pins, and the tile's sign-off at its new budget
+   * - 25
+     - The distribution's 16 mW toggles in both loads, so the block reaches
+       at best (47.5 + 16) / (118.2 + 16) = 47.3% at 25% occupancy. Without
+       the banks every tile's pins and input register D pins would also
+       toggle in every round, one crossing in three of which its sector is
+       empty.
+     - serious
+     - The last stage before each tile is an AND gate per bit, enabled per
+       layer field by the tile's registered ``wt_en``. The tiles must come
+       down to about 35% of their full load, planned by group on a routed
+       database with the clock tree.
+     - power of the three loads by group after the clock tree and on the
+       routed databases
+   * - 26
+     - With the port register exactly at the mean, ``in_valid[3]`` into
+       sector 3's front still misses SS by about 65 ps (182.1 ps on top-i,
+       with the register 117.5 ps early), because the pin feeds logic before
+       the register and the route crosses the western tile. The port target
+       still lets a register be 47.2 ps early.
+     - serious
+     - Every ``in_*`` pin of both sectors of a row meets a flop with no
+       logic in front, placed at the spine's west edge. ``align_error`` is
+       derived one cycle later, ``hit_cancel`` takes the flag of beat 7
+       through one gate, and the error snapshot takes the alignment bits one
+       cycle later, so the ports see no change.
+     - top setup at SS on every ``in_*`` path, and bench ``align``,
+       ``packet`` and ``workload`` after the change
+   * - 27
+     - The SRAM needs 50 ps of hold on address, enable and data (55 ps with
+       the typical view's derate, plus 8 ps of uncertainty). Clocked at the
+       launching registers' arrival, each of up to 792 pins misses by about
+       33 ps at FF, and about 45 ps with a buffer of its own beside the pin.
+     - serious
+     - Each SRAM clock pin has its own buffer, taken from an earlier point
+       of its tap's tree, about 60 ps ahead of the launching registers at
+       FF.
+     - hold at FF on the SRAM pins after the clock tree, without hold
+       buffers on them
+   * - 28
+     - A symmetric tree brings every tap to the farthest one, about 390 ps,
+       and the tile adds about 265 ps, so the mean latency stays near
+       650 ps. Well under half the period cannot be met, and the derate on
+       that latency costs about 33 ps on each input path.
+     - minor
+     - The latency target is dropped. Budgets across the spine count the
+       derate on the unshared branches, with common path pessimism removed.
+     - the clock stage's report per tap, and the input and broadcast paths
+       at SS

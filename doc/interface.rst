@@ -318,8 +318,10 @@ Tile ports
 ----------
 
 ``harrier_tile`` has one parameter, ``ZONES``. All ports except ``scan_en``
-and ``clk`` are registered inside the tile, and the top drives and samples
-them from registers in the spine.
+and ``clk`` are registered inside the tile. The top samples ``cand_data``
+in spine registers and drives the inputs from spine registers, through at
+most one gate: the beat gate on ``hit_data`` and ``hit_cancel`` and the
+field gates on ``wt_data``.
 
 =================  =====  =====  =================================================
 Port               Dir    Width  Use
@@ -333,7 +335,8 @@ Port               Dir    Width  Use
 ``hit_valid``      in     1      high with beats 0 to 7 of every slot
 ``hit_first``      in     1      high with beat 0 of every slot
 ``hit_cancel``     in     1      with beat 7: the crossing is not accepted
-``wt_data``        in     726    one weight row, layout below
+``wt_data``        in     726    one weight row, layout below; zero in fields
+                                 that ``wt_en`` does not enable
 ``wt_row``         in     4      row index k
 ``wt_valid``       in     1      a row of the current round is on ``wt_data``
 ``wt_en``          in     3      bit l-1: the layer-l fields are meant for this tile

@@ -82,10 +82,10 @@ tile input register holds beat 7                        S+9            L+2
 bitmap complete                                         S+10           L+3
 zone occupancy registered                               S+11           L+4
 read decision registered                                S+8            L+1
-row 0 address and enable at the SRAMs                   S+9            L+2
-row 0 out of the SRAMs                                  S+10           L+3
-row 0 in the SRAM output register                       S+11           L+4
-row 0 in the row banks                                  S+12           L+5
+round start registered                                  S+9            L+2
+row 0 address and enable at the SRAMs                   S+10           L+3
+row 0 out of the SRAMs                                  S+11           L+4
+row 0 in the SRAM output register                       S+12           L+5
 row 0 in the tile input register (R), layer-1 round     S+13           L+6
 layer-2 round of the crossing starts                    R+26 or R+27
 layer-3 round starts                                    R+53
@@ -107,8 +107,8 @@ a round and its pipeline end before the next round starts (16 plus the
 depth at most 26). Every stage of layer 3 and after adds one cycle.
 
 The top decides in L+1 whether a round reads at all. Exact occupancy is
-known only in L+4, one cycle after row 0 has left the SRAMs, so the
-decision uses a superset known at L: the round is read if any sector had a
+known only in L+4, when row 0 leaves the SRAMs, so the decision uses a
+superset known at L: the round is read if any sector had a
 hit in beats 0 to 5 of crossing n, n-1 or n-2 (the early busy flags). A
 zone with hits in two stations always has one in stations 0 to 2, so a busy
 round is never skipped, and an idle load with no hits gates everything off.
@@ -116,16 +116,21 @@ round is never skipped, and an idle load with no hits gates everything off.
 Weight broadcast
 ----------------
 
-The broadcast is three registers deep for every tile: the SRAM output
-register, one bank per tile fed directly from it, and the tile input
-register. A row carries 726 bits (512 layer-1
+The broadcast is two registers deep for every tile: the SRAM output
+register and the tile input register. The SRAM output register drives all
+twelve tiles through a repeater tree in the spine, designed for one cycle
+at SS, whose last stage before each tile is an AND gate per bit, enabled
+per layer field by that tile's registered ``wt_en``. A tile's pins and its
+input register's D pins therefore hold still while its sector needs no
+field. The per-tile ``wt_en``, ``wt_valid`` and ``wt_row`` flops stand in
+the spine beside the tile's pins. A row carries 726 bits (512 layer-1
 weights, 128 layer-2, 32 layer-3, 36 layer-1 and 18 layer-2 threshold bits)
 with the row index, a row-valid bit and three layer enables. The row
 layout and the SRAM word layout are given in the interface specification,
 section Weight memories.
 
-Each SRAM read of a round falls in slot cycles S+10 to S+25, with address
-and enable in S+9 to S+24. The other 10 or 11 cycles of a slot are free for
+Each SRAM read of a round falls in slot cycles S+11 to S+26, with address
+and enable in S+10 to S+25. The other 10 or 11 cycles of a slot are free for
 the one row write that a slot may carry. The macro has no write mask, so a
 row is always written whole. Reads of ``u_wram_a`` and ``u_wram_b`` are
 enabled only when some sector may need layer 1.
@@ -173,9 +178,9 @@ At least 90% of the flops of each level sit behind ``clock_gate`` instances.
 Broadcast power must follow occupancy, because at 25% occupancy some zone is
 busy in almost every round:
 
-- every spine bank serves one tile and is gated per layer field from the
-  early flags of that tile's sector, and the same enables travel to the
-  tile as ``wt_en``;
+- the broadcast's last stage before every tile is an AND gate per bit,
+  enabled per layer field from the early flags of that tile's sector, and
+  the same enables travel to the tile as ``wt_en``;
 - every tile input register is gated per layer from ``wt_en`` and
   ``wt_valid``;
 - inside the tile the weights are isolated per zone (ANDed with the zone's

@@ -67,10 +67,14 @@ module config_decoder (
     .gated_clk (flag_clock)
   );
 
+  logic beat_first;
+
   always_ff @(posedge flag_clock) begin
     beat_valid <= in_valid;
-    beat_flag <= in_valid & in_first;
+    beat_first <= in_first;
   end
+
+  assign beat_flag = beat_valid & beat_first;
 
   // Sector-0 acceptance
   // The last framed beat of the slot carries the verdict on sector 0's crossing.

@@ -83,14 +83,14 @@ module harrier_top (
   );
 
   // Weight broadcast, filled in by the weight sequencer
-  logic [11:0][725:0] bank_data;
-  logic [11:0][3:0]   bank_row;
-  logic [11:0]        bank_valid;
-  logic [11:0][2:0]   bank_enable;
+  logic [11:0][725:0] tile_data;
+  logic [11:0][3:0]   tile_row;
+  logic [11:0]        tile_valid;
+  logic [11:0][2:0]   tile_enable;
 
   // Sectors
   // Tile row r holds sector 2r in the west column and 2r+1 in the east column, and every
-  // tile takes its weights from its own bank.
+  // tile takes its weights from the broadcast through its own field gates.
   logic [11:0]       early_busy;
   logic [11:0]       align_error;
   logic [11:0]       hit_valid;
@@ -135,10 +135,10 @@ module harrier_top (
       .hit_valid  (hit_valid[s]),
       .hit_first  (hit_first),
       .hit_cancel (hit_cancel[s]),
-      .wt_data    (bank_data[s]),
-      .wt_row     (bank_row[s]),
-      .wt_valid   (bank_valid[s]),
-      .wt_en      (bank_enable[s]),
+      .wt_data    (tile_data[s]),
+      .wt_row     (tile_row[s]),
+      .wt_valid   (tile_valid[s]),
+      .wt_en      (tile_enable[s]),
       .cand_data  (tile_candidates)
     );
 
@@ -223,10 +223,10 @@ module harrier_top (
     .slot_valid    (slot_valid),
     .slot_set      (slot_set),
     .swap_taken    (swap_taken),
-    .bank_data     (bank_data),
-    .bank_row      (bank_row),
-    .bank_valid    (bank_valid),
-    .bank_enable   (bank_enable)
+    .tile_data     (tile_data),
+    .tile_row      (tile_row),
+    .tile_valid    (tile_valid),
+    .tile_enable   (tile_enable)
   );
 
   weight_ram u_wram_a (

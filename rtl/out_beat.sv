@@ -1,8 +1,9 @@
 // Crossing context, sticky error bits and the out_* register. Each slot pushes one
 // context entry in S+2, and the entry reaches the last place in S+3 of the third slot
-// after, before the crossing's candidates are captured. Errors reach the sticky bits two
-// cycles after their pin cycle, so the copy taken in S+1 holds exactly the errors of the
-// pin cycles before the slot. out_valid takes its reset from the pin so that no beat
+// after, before the crossing's candidates are captured. Alignment errors reach their
+// sticky bits three cycles after their pin cycle and configuration errors two, so the
+// entry takes the alignment bits in S+2 and the configuration bit from a copy taken in
+// S+1, and both hold exactly the errors of the pin cycles before the slot. out_valid takes its reset from the pin so that no beat
 // leaves in the cycle after rst_n falls. The data bits take the registered reset, one
 // cycle later but still inside the reset, because the pin's route to them across the
 // spine missed SS by 136 ps after the clock tree.
@@ -40,9 +41,9 @@ module out_beat (
     end
   end
 
-  // Error snapshot of the newest crossing
-  logic [12:0] snapshot;
-  logic        snapshot_clock;
+  // Configuration error snapshot of the newest crossing
+  logic config_snapshot;
+  logic snapshot_clock;
 
   clock_gate u_snapshot_gate (
     .clk       (clk),
@@ -53,9 +54,9 @@ module out_beat (
 
   always_ff @(posedge snapshot_clock) begin
     if (!rst_n) begin
-      snapshot <= 13'd0;
+      config_snapshot <= 1'b0;
     end else begin
-      snapshot <= {align_sticky, config_sticky};
+      config_snapshot <= config_sticky;
     end
   end
 
@@ -99,7 +100,7 @@ module out_beat (
       errors <= '0;
     end else begin
       swapped <= {swapped[2], swapped[1] | swap_taken, swap_taken};
-      errors <= {errors[2:1], snapshot};
+      errors <= {errors[2:1], {align_sticky, config_snapshot}};
     end
   end
 

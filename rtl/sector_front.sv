@@ -1,7 +1,8 @@
-// Spine register of one sector stream. Each pin beat is registered once and drives the
-// tile's hit ports, framed by the slot timer rather than by the sender's flags, and the
-// crossing is judged from the pin flags so that hit_cancel leaves with beat 7. The front
-// also raises the sector's alignment error events and its early busy flag.
+// Spine register of one sector stream. Each pin goes straight into a register, and the
+// beat then drives the tile's hit ports, framed by the slot timer rather than by the
+// sender's flags. The crossing is judged from the registered flags so that hit_cancel
+// still leaves with beat 7, and the front raises the sector's alignment error events and
+// its early busy flag.
 module sector_front (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,32 +24,24 @@ module sector_front (
   output logic        align_error
 );
 
-  // Pin cycle framing
-  logic start_now;
-  logic beat_now;
-  logic early_now;
-  logic active_now;
-  logic flag;
-
-  assign start_now = slot_start;
-  assign beat_now = slot_beat;
-  assign early_now = slot_early;
-  assign active_now = slot_locked;
-  assign flag = in_valid & in_first;
-
-  // Beat register
-  // The data pins go straight into the register and the valid bit is applied after it,
-  // so that in_valid, which crosses the western tile to reach an eastern sector's front,
-  // drives a few gates only. The gate is open in slot cycles 0 to 8 and while the timer
-  // is unlocked, so the valid bit clears after beat 7 and hit_data is zero in the window.
-  logic        first_seen;
-  logic        extra_seen;
-  logic        early_open;
-  logic        beat_valid;
+  // Pin registers
+  // Every input pin meets a flop first, with nothing in front, because an eastern
+  // sector's pins reach the spine only across the western tile. The flags are taken
+  // every cycle and the data only in the cycles that the timer frames.
+  logic        pin_valid;
+  logic        pin_first;
+  logic        pin_flag;
   logic [31:0] data_low;
   logic [31:0] data_high;
   logic        low_clock;
   logic        high_clock;
+
+  always_ff @(posedge clk) begin
+    pin_valid <= in_valid;
+    pin_first <= in_first;
+  end
+
+  assign pin_flag = pin_valid & pin_first;
 
   clock_gate u_low_gate (
     .clk       (clk),
@@ -64,39 +57,68 @@ module sector_front (
     .gated_clk (high_clock)
   );
 
+  // Beat
+  // The data gate is open in slot cycles 0 to 8 and while the timer is unlocked, so the
+  // beat flag clears after beat 7 and hit_data is zero in the window.
+  logic beat_open;
+  logic early_open;
+  logic beat_valid;
+
   always_ff @(posedge low_clock) begin
     data_low <= in_data[31:0];
-    beat_valid <= in_valid & beat_now;
-    first_seen <= start_now ? flag : first_seen;
-    extra_seen <= ~start_now & (extra_seen | flag);
+    beat_open <= slot_beat;
   end
 
   always_ff @(posedge high_clock) begin
     data_high <= in_data[63:32];
-    early_open <= early_now;
+    early_open <= slot_early;
   end
 
+  assign beat_valid = pin_valid & beat_open;
   assign hit_data = {data_high, data_low} & {64{beat_valid}};
 
   // Framing and acceptance
-  // An alignment error is a flag outside slot cycle 0 or a missing one in it.
-  logic accepted_now;
+  // The slot state is delayed by one cycle to meet the registered flags. A crossing is
+  // accepted with a flag in slot cycle 0 and none in cycles 1 to 7. hit_cancel goes with
+  // beat 7, so the flag of cycle 7 reaches it through a single gate, and the verdict on
+  // cycles 0 to 6 is registered beside it.
+  logic start_late;
+  logic locked_late;
+  logic last_late;
+  logic first_seen;
+  logic extra_seen;
+  logic first_next;
+  logic extra_next;
+  logic rejected;
 
-  assign accepted_now = first_seen & ~extra_seen & ~flag;
+  assign first_next = start_late ? pin_flag : first_seen;
+  assign extra_next = ~start_late & (extra_seen | pin_flag);
+
+  always_ff @(posedge clk) begin
+    start_late <= slot_start;
+    first_seen <= first_next;
+    extra_seen <= extra_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
       hit_first <= 1'b0;
-      hit_cancel <= 1'b0;
+      last_late <= 1'b0;
+      locked_late <= 1'b0;
+      rejected <= 1'b0;
       align_error <= 1'b0;
     end else begin
-      hit_valid <= beat_now;
-      hit_first <= start_now;
-      hit_cancel <= slot_last_beat & ~accepted_now;
-      align_error <= active_now & (flag ^ start_now);
+      hit_valid <= slot_beat;
+      hit_first <= slot_start;
+      last_late <= slot_last_beat;
+      locked_late <= slot_locked;
+      rejected <= slot_last_beat & ~(first_next & ~extra_next);
+      align_error <= locked_late & (pin_flag ^ start_late);
     end
   end
+
+  assign hit_cancel = rejected | (last_late & pin_flag);
 
   // Early busy flag
   // Beats 0 to 5 are enough, because a busy zone has hits in two stations and so one in

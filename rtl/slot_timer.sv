@@ -42,22 +42,24 @@ module slot_timer (
   logic       slot_long;
 
   // Acquisition
-  // The sector-0 flag is registered first, because its pins lie at the far north end of
-  // the west edge. The acquisition then runs one cycle behind the pins: the timer leaves
-  // reset in pin cycle 1, so arm_count reaches four in cycle 5, when the register holds
-  // the flag of pin cycle 4, and a lock seen in cycle t+1 makes t+2 slot cycle 2.
+  // The sector-0 pins are registered first, because they lie at the far north end of the
+  // west edge. The acquisition then runs one cycle behind the pins: the timer leaves
+  // reset in pin cycle 1, so arm_count reaches four in cycle 5, when the registers hold
+  // the flag of pin cycle 4, and a lock seen in cycle t+1 makes t+2 slot cycle 2. The
+  // flag of the cycle before the reset ends is never used, since the timer is not armed.
+  logic pin_valid;
+  logic pin_first;
   logic flag0;
   logic armed;
   logic lock_now;
   logic slot_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flag0 <= 1'b0;
-    end else begin
-      flag0 <= sector0_valid & sector0_first;
-    end
+    pin_valid <= sector0_valid;
+    pin_first <= sector0_first;
   end
+
+  assign flag0 = pin_valid & pin_first;
 
   assign armed = arm_count[2];
   assign lock_now = lock_armed & flag0;

@@ -1,9 +1,9 @@
 // Weight sets, SRAM access and the weight broadcast to the tiles. A round reads rows 0 to
-// 15 of the active set, with addresses in S+9 to S+24, when some sector had early hits in
+// 15 of the active set, with addresses in S+10 to S+25, when some sector had early hits in
 // one of the three crossings that the round serves. A staged row write takes the first
-// cycle in which its memory is not read. Every row then passes three registers on its way
-// into a tile (SRAM output, the tile's own bank, tile input), and each bank loads only the
-// layer fields that its sector can use.
+// cycle in which its memory is not read. The SRAM output register drives every tile's
+// weight pins through one AND gate per bit, which passes only the layer fields that the
+// tile's sector needs, and the tile's input register is the row's second register.
 module weight_sequencer (
   input  logic                clk,
   input  logic                rst_n,
@@ -30,10 +30,10 @@ module weight_sequencer (
   output logic                slot_valid,
   output logic                slot_set,
   output logic                swap_taken,
-  output logic [11:0][725:0]  bank_data,
-  output logic [11:0][3:0]    bank_row,
-  output logic [11:0]         bank_valid,
-  output logic [11:0][2:0]    bank_enable
+  output logic [11:0][725:0]  tile_data,
+  output logic [11:0][3:0]    tile_row,
+  output logic [11:0]         tile_valid,
+  output logic [11:0][2:0]    tile_enable
 );
 
   // Weight sets and swap
@@ -88,22 +88,30 @@ module weight_sequencer (
   end
 
   // Round start
-  // Memories a and b hold only layer-1 weights, so they are read only for crossing n.
+  // Memories a and b hold only layer-1 weights, so they are read only for crossing n. The
+  // decision is registered in S+8 and the reads start one cycle later, so that a row
+  // leaves the SRAM output register straight for the tiles and still reaches them in L+6.
+  logic decide_ab;
+  logic decide_c;
   logic start_ab;
   logic start_c;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      decide_ab <= 1'b0;
+      decide_c <= 1'b0;
       start_ab <= 1'b0;
       start_c <= 1'b0;
     end else begin
-      start_ab <= decide_strobe & (|early_busy);
-      start_c <= decide_strobe & ((|early_busy) | (|need_now) | (|need_last));
+      decide_ab <= decide_strobe & (|early_busy);
+      decide_c <= decide_strobe & ((|early_busy) | (|need_now) | (|need_last));
+      start_ab <= decide_ab;
+      start_c <= decide_c;
     end
   end
 
   // Address stage
-  // A staged write completes by S+1 at the latest and a round reads from S+9 to S+24,
+  // A staged write completes by S+1 at the latest and a round reads from S+10 to S+25,
   // so the write always lands before the next round's first read.
   logic       read_ab;
   logic       read_c;
@@ -185,10 +193,8 @@ module weight_sequencer (
 
   // SRAM output register
   // The layer-1 thresholds come from memory c but load only with the reads of a and b,
-  // like the rest of layer 1, because no bank takes them after a c-only read.
+  // like the rest of layer 1, because no tile takes them after a c-only read.
   logic [725:0] sram_data;
-  logic         sram_valid;
-  logic [3:0]   sram_row;
 
   weight_row_register u_sram (
     .clk        (clk),
@@ -198,61 +204,23 @@ module weight_sequencer (
     .row_out    (sram_data)
   );
 
+  // Tile control
+  // Each tile's row valid, row index and layer enables are loaded together with the SRAM
+  // output register and stand beside the tile's pins. The gate also passes the cycle
+  // after a round, so that row valid clears, and the row's reset opens it.
+  logic control_load;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sram_valid <= 1'b0;
+      control_load <= 1'b0;
     end else begin
-      sram_valid <= data_c;
+      control_load <= read_c | data_c;
     end
   end
 
-  always_ff @(posedge clk) begin
-    sram_row <= data_row;
-  end
-
-  // Row banks, one per tile
-  for (genvar s = 0; s < 12; s++) begin : g_bank
+  for (genvar s = 0; s < 12; s++) begin : g_tile
     localparam int ROW = s / 2;
 
-    // Field enables
-    // Layer 1 has two copies of its enable to keep the fanout at 9 and 8 gates.
-    logic [3:0] field_load;
-    logic       control_load;
-
-    for (genvar copy = 0; copy < 2; copy++) begin : g_layer1_load
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          field_load[copy] <= 1'b0;
-        end else begin
-          field_load[copy] <= data_ab[copy] & need_now[s];
-        end
-      end
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        field_load[3:2] <= 2'd0;
-        control_load <= 1'b0;
-      end else begin
-        field_load[3:2] <= {data_c & need_oldest[s], data_c & need_last[s]};
-        control_load <= data_c | sram_valid;
-      end
-    end
-
-    // Weights and thresholds
-    weight_row_register u_fields (
-      .clk        (clk),
-      .scan_en    (scan_en),
-      .field_load (field_load),
-      .row_in     (sram_data),
-      .row_out    (bank_data[s])
-    );
-
-    // Row index, row valid and layer enables
-    // The control group is clocked one cycle after the round so that row valid clears,
-    // and the row's reset opens its gate.
     logic       control_clock;
     logic       row_valid;
     logic [2:0] layer_enable;
@@ -270,18 +238,25 @@ module weight_sequencer (
         row_valid <= 1'b0;
         layer_enable <= 3'd0;
       end else begin
-        row_valid <= sram_valid;
-        layer_enable <= {3{sram_valid}} & {need_oldest[s], need_last[s], need_now[s]};
+        row_valid <= data_c;
+        layer_enable <= {3{data_c}} & {need_oldest[s], need_last[s], need_now[s]};
       end
     end
 
     always_ff @(posedge control_clock) begin
-      row_index <= sram_row;
+      row_index <= data_row;
     end
 
-    assign bank_row[s] = row_index;
-    assign bank_valid[s] = row_valid;
-    assign bank_enable[s] = layer_enable;
+    // Field gates
+    // A tile's pins hold still while its sector needs none of the row's fields.
+    logic [725:0] field_mask;
+
+    assign field_mask = {{18{layer_enable[1]}}, {36{layer_enable[0]}}, {32{layer_enable[2]}},
+                         {128{layer_enable[1]}}, {512{layer_enable[0]}}};
+    assign tile_data[s] = sram_data & field_mask;
+    assign tile_row[s] = row_index;
+    assign tile_valid[s] = row_valid;
+    assign tile_enable[s] = layer_enable;
   end
 
 endmodule
