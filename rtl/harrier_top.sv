@@ -275,7 +275,6 @@ module harrier_top (
   out_beat u_out (
     .clk             (clk),
     .rst_n           (reset_top),
-    .pin_rst_n       (rst_n),
     .scan_en         (scan_en),
     .snapshot_strobe (snapshot_strobe),
     .slot_strobe     (slot_strobe),

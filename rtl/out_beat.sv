@@ -3,14 +3,12 @@
 // after, before the crossing's candidates are captured. Alignment errors reach their
 // sticky bits three cycles after their pin cycle and configuration errors two, so the
 // entry takes the alignment bits in S+2 and the configuration bit from a copy taken in
-// S+1, and both hold exactly the errors of the pin cycles before the slot. out_valid takes its reset from the pin so that no beat
-// leaves in the cycle after rst_n falls. The data bits take the registered reset, one
-// cycle later but still inside the reset, because the pin's route to them across the
-// spine missed SS by 136 ps after the clock tree.
+// S+1, and both hold exactly the errors of the pin cycles before the slot. The out_*
+// register takes the registered reset, one cycle after the pin, because the pin lies at
+// the south end and the register beside tile row 4; no beat is due that early in a reset.
 module out_beat (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             pin_rst_n,
   input  logic             scan_en,
   input  logic             snapshot_strobe,
   input  logic             slot_strobe,
@@ -121,7 +119,7 @@ module out_beat (
   end
 
   always_ff @(posedge clk) begin
-    if (!pin_rst_n) begin
+    if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= beat_load;
