@@ -221,10 +221,13 @@ module weight_sequencer (
   for (genvar s = 0; s < 12; s++) begin : g_tile
     localparam int ROW = s / 2;
 
+    logic [2:0] need;
     logic       control_clock;
     logic       row_valid;
     logic [2:0] layer_enable;
     logic [3:0] row_index;
+
+    assign need = {need_oldest[s], need_last[s], need_now[s]};
 
     clock_gate u_control_gate (
       .clk       (clk),
@@ -239,7 +242,7 @@ module weight_sequencer (
         layer_enable <= 3'd0;
       end else begin
         row_valid <= data_c;
-        layer_enable <= {3{data_c}} & {need_oldest[s], need_last[s], need_now[s]};
+        layer_enable <= {3{data_c}} & need;
       end
     end
 
@@ -248,12 +251,28 @@ module weight_sequencer (
     end
 
     // Field gates
-    // A tile's pins hold still while its sector needs none of the row's fields.
-    logic [725:0] field_mask;
+    // A tile's pins hold still while its sector needs none of the row's fields. Each
+    // 32-bit field group has its own copy of the layer enable, which keeps an enable flop
+    // at about 32 gates where a single one took a chain of 15 buffers to reach 548.
+    for (genvar group = 0; group < 23; group++) begin : g_field
+      localparam int LOW = (group < 21) ? 32 * group : ((group == 21) ? 672 : 708);
+      localparam int WIDTH = (group < 21) ? 32 : ((group == 21) ? 36 : 18);
+      localparam int LAYER = (group < 16 || group == 21) ? 0 : ((group == 20) ? 2 : 1);
 
-    assign field_mask = {{18{layer_enable[1]}}, {36{layer_enable[0]}}, {32{layer_enable[2]}},
-                         {128{layer_enable[1]}}, {512{layer_enable[0]}}};
-    assign tile_data[s] = sram_data & field_mask;
+      logic field_enable;
+
+      (* keep *)
+      always_ff @(posedge control_clock) begin
+        if (!row_rst_n[ROW]) begin
+          field_enable <= 1'b0;
+        end else begin
+          field_enable <= data_c & need[LAYER];
+        end
+      end
+
+      assign tile_data[s][LOW +: WIDTH] = sram_data[LOW +: WIDTH] & {WIDTH{field_enable}};
+    end
+
     assign tile_row[s] = row_index;
     assign tile_valid[s] = row_valid;
     assign tile_enable[s] = layer_enable;
