@@ -8,9 +8,9 @@
 #
 # W is rounded up to 0.432 um and H to 2.16 um, the steps of the tile itself. Where the
 # tiles make H / 1.5 the larger width, the spine takes the extra width, so that the outline
-# stays 1.5 times as tall as wide. With the 98.064 x 82.08 um tile that gives H = 518.4 um,
-# W = 345.6 um and a spine of 128.7 um. A 106.272 x 71.28 um tile makes the 70 um spine
-# bind instead (H = 453.6 um, W = 303.696 um).
+# stays 1.5 times as tall as wide. With the 91.152 x 77.76 um tile that gives H = 492.48 um,
+# W = 328.32 um (161,692 um2) and a spine of 125.28 um. A 106.272 x 71.28 um tile makes the
+# 70 um spine bind instead (H = 453.6 um, W = 303.696 um).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -104,36 +104,66 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_vt -endcap_maste
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Power grid
-# M1 and M2 rails and M5 straps in the spine and margins as in the tile, under M8 and M9
-# straps. M8 lands on the M5 straps and on the tiles' M5 pins, and each SRAM gets M5 straps
-# over its M4 stripes. The cut pitches keep the V6 and V8 arrays at the spacing of the
-# kit's rule deck, which pdngen's default arrays break. Across a 1.6 um M8 strap the M5 to
-# M8 stack had 20 rows of V5 and V6 and 21 of V7, so its M6 pads were 1.54 um tall (M6.W.2
-# allows 0.64) and the end cuts of V7 stood outside the M7 pads (V7.M7.EN.1): top-i's
-# sign-off deck found 885 and 209. At six rows the pads are 0.44 um and every stack has as
-# many V7 rows as V6 rows.
+# M1 and M2 rails under M5 straps at 5.4 um, as in the tile, then M8 straps at 5.4 um and M9
+# straps at 21.6 um, which are the supply pins. M8 lands on the M5 straps, on the tiles' M5
+# pins and on M5 straps over each SRAM's M4 stripes.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The M5 offset is picked on the 48 nm grid so that every row span (margins, spine and the
+# spine beside the SRAMs) ends as near a strap pair as it can. A rail end fed from one side
+# carries four times the drop of a span fed from both, and in the first pass the 9.4 um
+# stub along the west tiles' pin edge was the worst point of the die.
+set strap_pitch 5.4
+set strap_pair [expr {2 * 0.12 + 0.072}]
+set row_spans {}
+foreach row [$block getRows] {
+  lappend row_spans [list [ord::dbu_to_microns [[$row getBBox] xMin]] [ord::dbu_to_microns [[$row getBBox] xMax]]]
+}
+set best_stub $strap_pitch
+set strap_offset 0.0
+for {set step 0} {$step * 0.048 < $strap_pitch} {incr step} {
+  set offset [expr {$step * 0.048}]
+  set stub 0.0
+  foreach span [lsort -unique $row_spans] {
+    lassign $span low high
+    set first [expr {$offset + ceil(($low - $offset) / $strap_pitch - 1e-6) * $strap_pitch}]
+    set last [expr {$offset + floor(($high - $strap_pair - $offset) / $strap_pitch + 1e-6) * $strap_pitch + $strap_pair}]
+    set stub [expr {max($stub, $first - $low, $high - $last)}]
+  }
+  if {$stub < $best_stub} {
+    set best_stub $stub
+    set strap_offset $offset
+  }
+}
+utl::report [format "grid: M5 straps from %.3f um, rows end at most %.3f um from a strap pair" $strap_offset $best_stub]
+
+# Via stacks
+# Each M5 to M8 stack is one column under a 1.6 um M8 strap. Eight rows at the 78 nm pitch
+# make 0.6 um tall M6 pads, under the deck's 0.64 um (M6.W.2), and give V7 as many rows as
+# V6, so that every V7 sits on its M7 pad (V7.M7.EN.1). Unbounded, pdngen drew 20 rows.
+# The cut pitches keep V6, V7 and V8 at the deck's spacing. The M8 offset leaves a strap of
+# each supply over the short rows of the north margin; at 1.0 and 2.0 um pdngen could not
+# join the VSS rails there (PDN-0179).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name tiles -macro -cells harrier_tile -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 define_pdn_grid -name srams -macro -cells fakeram7_64x256 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
