@@ -43,14 +43,59 @@ proc place_constant_outputs {} {
   utl::report "place: $moved outputs held at a constant, driven from beside their pins"
 }
 
+# Each seeded group's distance from its aim, from the nearest point of each cell's outline,
+# and how far legalization and repair moved it from its seed, in um
+proc report_seeds {file} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach seed $::seeds {
+    lassign $seed group name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    lassign [dict get $::seed_places $name] seed_x seed_y
+    set moved [expr {abs([$box xMin] - $seed_x) + abs([$box yMin] - $seed_y)}]
+    dict lappend groups $group [list [ord::dbu_to_microns [expr {$dx + $dy}]] [ord::dbu_to_microns $moved]]
+  }
+  set handle [open $file w]
+  dict for {group entries} $groups {
+    set line [format "%-16s cells %4d" $group [llength $entries]]
+    foreach index {0 1} label {from_aim moved} {
+      set values [lmap entry $entries {lindex $entry $index}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      append line [format "  %s mean %.2f max %.2f" $label $mean [tcl::mathfunc::max {*}$values]]
+    }
+    puts $handle $line
+    utl::report "place: $line"
+  }
+  close $handle
+}
+
 load_design $out/2_floorplan.odb
 read_flow_constraints
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Level placement
+# A level's own script may seed cells ahead of global placement, each as {group name x y}
+# with the point it aims at. Seeds stay fixed while the placer spreads the rest around
+# them, and are released for repair.
+set seeds {}
+if {[file exists flow/$design/place.tcl]} {
+  source flow/$design/place.tcl
+}
+
 # Global placement
 global_placement -timing_driven -skip_io -density $place_density
+set seed_places [dict create]
+foreach seed $seeds {
+  set inst [[ord::get_db_block] findInst [lindex $seed 1]]
+  dict set seed_places [lindex $seed 1] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  $inst setPlacementStatus PLACED
+}
 
 # Scan chains
 if {[llength $hard_blocks]} {
@@ -71,10 +116,24 @@ repair_timing -setup -setup_margin $setup_margin
 global_connect
 
 # Legalization
+# Seeds that repair left at their size hold their place, so that legalization makes room
+# around them instead of shifting a whole band (2.1 um on average when they were free).
+set held {}
+dict for {name place} $seed_places {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq [lindex $place 2]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 optimize_mirroring
 check_placement
 estimate_parasitics -placement
+report_seeds $out/reports/3_place_seeds.txt
 
 check_supplies 3_place
 report_stage 3_place

@@ -41,6 +41,7 @@ set top_supply_layer M9
 # Placement
 set utilization_limit 0.60
 set place_density 0.50
+set weight_band_density 0.6
 set scan_ports {{scan_in[24] scan_out[24]} {scan_in[25] scan_out[25]}}
 set block_chains 24
 set block_chain_report build/harrier_tile/reports/scan_chains.txt

@@ -1,0 +1,207 @@
+# harrier_top boundary cells, seeded before global placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set halo [ord::microns_to_dbu $macro_halo]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Free space
+# Each row keeps its segments and the spans already taken, first by the fixed taps and end
+# caps, then by every cell seeded here.
+set row_segments [dict create]
+set row_orients [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set row_orients [$box yMin] [$row getOrient]
+}
+set row_taken [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isFixed]} continue
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_pitch} {
+    dict lappend row_taken $y [list [$box xMin] [$box xMax]]
+  }
+}
+
+# The first free span of the given width in row y, walking from edge into the band and no
+# further than limit. Direction 1 walks east, -1 west, and x is the span's edge on the walking side.
+proc free_span {y edge limit direction width} {
+  global row_segments row_taken site_width
+  if {![dict exists $row_segments $y]} { return "" }
+  set taken [expr {[dict exists $row_taken $y] ? [dict get $row_taken $y] : {}}]
+  foreach segment [dict get $row_segments $y] {
+    lassign $segment low high
+    if {$direction > 0} {
+      set x [expr {max($edge, $low)}]
+      set x [expr {$low + (($x - $low + $site_width - 1) / $site_width) * $site_width}]
+      while {$x + $width <= min($high, $limit)} {
+        set clash ""
+        foreach span $taken {
+          if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} { set clash [lindex $span 1] }
+        }
+        if {$clash eq ""} { return $x }
+        set x [expr {$low + (($clash - $low + $site_width - 1) / $site_width) * $site_width}]
+      }
+    } else {
+      set x [expr {min($edge, $high) - $width}]
+      set x [expr {$low + (($x - $low) / $site_width) * $site_width}]
+      while {$x >= max($low, $limit)} {
+        set clash ""
+        foreach span $taken {
+          if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} { set clash [lindex $span 0] }
+        }
+        if {$clash eq ""} { return $x }
+        set x [expr {$low + (($clash - $width - $low) / $site_width) * $site_width}]
+      }
+    }
+  }
+  return ""
+}
+
+# Cells go to the free row nearest their target height, in a band that starts at edge and
+# is depth wide. A row of the band takes cells up to density times the depth.
+proc seed_band {group cells edge direction depth density {target_x ""}} {
+  global block core row_pitch row_taken seeds
+  if {$target_x eq ""} { set target_x $edge }
+  set used [dict create]
+  set far $edge
+  set limit [expr {$edge + $direction * $depth}]
+  set placed 0
+  foreach cell [lsort -integer -index 1 $cells] {
+    lassign $cell name target_y
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set home [expr {[$core yMin] + (($target_y - [$core yMin]) / $row_pitch) * $row_pitch}]
+    for {set step 0} {$step < 400} {incr step} {
+      set y [expr {$home + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $row_pitch}]
+      set filled [expr {[dict exists $used $y] ? [dict get $used $y] : 0}]
+      if {$filled + $width > $density * $depth} continue
+      set x [free_span $y $edge $limit $direction $width]
+      if {$x eq ""} continue
+      $inst setOrient [dict get $::row_orients $y]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend row_taken $y [list $x [expr {$x + $width}]]
+      dict incr used $y $width
+      lappend seeds [list $group $name $target_x $target_y]
+      set far [expr {$direction > 0 ? max($far, $x + $width) : min($far, $x)}]
+      incr placed
+      break
+    }
+  }
+  utl::report "place: $group, $placed of [llength $cells] cells seeded"
+  return $far
+}
+
+proc pin_height {object} {
+  set box [$object getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc is_register {inst} {
+  return [expr {[$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential]}]
+}
+
+# Tiles
+set west_tiles {}
+set east_tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "harrier_tile"} continue
+  regexp $tile_sector_pattern [$inst getName] -> sector
+  if {$sector % 2 == 0} {
+    lappend west_tiles [list [expr {$sector / 2}] $inst]
+  } else {
+    lappend east_tiles [list [expr {$sector / 2}] $inst]
+  }
+}
+
+# Weight broadcast's last stage
+# The cell that drives each wt_data pin of a tile stands in a band along the tile's pin
+# edge, in pin order and at most weight_band_density full, so that the pin wall keeps
+# room for routing and buffers.
+set band_edge [dict create]
+foreach side {west east} {
+  foreach entry [set ${side}_tiles] {
+    lassign $entry row tile
+    set drivers {}
+    set area 0
+    set widest 0
+    foreach iterm [$tile getITerms] {
+      if {![string match wt_data* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      lappend drivers [list [$cell getName] [pin_height $iterm]]
+      incr area [[$cell getMaster] getWidth]
+      set widest [expr {max($widest, [[$cell getMaster] getWidth])}]
+    }
+    # The band spans the pins' rows. Its depth holds the cells at the density on average,
+    # and a row may take one cell more, so that the pin order spills little.
+    set heights [lsort -integer -index 1 $drivers]
+    set rows [expr {([lindex $heights end 1] - [lindex $heights 0 1]) / $row_pitch + 1}]
+    set depth [expr {int(ceil(double($area) / ($weight_band_density * $rows) / $site_width)) * $site_width}]
+    set depth [expr {$depth + int(ceil(double($widest) / $weight_band_density))}]
+    set box [$tile getBBox]
+    if {$side eq "west"} {
+      set edge [expr {[$box xMax] + $halo}]
+      dict set band_edge $row [seed_band weight_band $drivers $edge 1 $depth $weight_band_density]
+    } else {
+      seed_band weight_band $drivers [expr {[$box xMin] - $halo}] -1 $depth $weight_band_density
+    }
+    utl::report [format "place: %s band %.3f um deep over %d rows" [$tile getName] [ord::dbu_to_microns $depth] $rows]
+  }
+}
+
+# Input registers
+# Both sectors of a tile row enter on the west edge and cross the western tile, so their
+# registers form one column just east of that tile's band, level with their pins.
+set column_depth [ord::microns_to_dbu 4.0]
+set inputs [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^in_(data|valid|first)\[([0-9]+)\]$} [$bterm getName] -> kind index]} continue
+  if {[$bterm getNet] eq "NULL"} continue
+  set sector [expr {$kind eq "data" ? $index / 64 : $index}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [is_register [$iterm getInst]]} {
+      dict lappend inputs [expr {$sector / 2}] [list [[$iterm getInst] getName] [pin_height $bterm]]
+    }
+  }
+}
+dict for {row cells} $inputs {
+  seed_band input_registers $cells [expr {[dict get $band_edge $row] + $site_width}] 1 $column_depth 1.0
+}
+
+# Output register
+# Each out_* pin is driven by a register, or by one inverter or buffer after it.
+set outputs {}
+foreach bterm [$block getBTerms] {
+  if {![string match out_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set cell [$driver getInst]
+  if {![is_register $cell]} {
+    set inputs_of_cell {}
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs_of_cell $iterm }
+    }
+    if {[llength $inputs_of_cell] != 1} continue
+    set driver [[[lindex $inputs_of_cell 0] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_register [$driver getInst]]} continue
+    set cell [$driver getInst]
+  }
+  lappend outputs [list [$cell getName] [pin_height $bterm]]
+}
+seed_band output_register $outputs [$core xMax] -1 [ord::microns_to_dbu 6.0] 1.0
+
+# Reset
+set reset_pin [$block findBTerm rst_n]
+set reset_x [expr {([[$reset_pin getBBox] xMin] + [[$reset_pin getBBox] xMax]) / 2}]
+set reset_cells {}
+foreach iterm [[$reset_pin getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "D" && [is_register [$iterm getInst]]} {
+    lappend reset_cells [list [[$iterm getInst] getName] [expr {[$core yMin] + $row_pitch / 2}]]
+  }
+}
+seed_band reset_register $reset_cells [expr {$reset_x + [ord::microns_to_dbu 2.0]}] -1 [ord::microns_to_dbu 4.0] 1.0 $reset_x
