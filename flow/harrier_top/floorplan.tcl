@@ -160,8 +160,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells harrier_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
+# The core straps stop half a halo above and below each SRAM. Cut at the full halo they
+# ended 18 nm past the first rail, whose stacks pdngen then dropped (PDN-0195), and the
+# rail along the stack's end was fed only from beyond the SRAM's width.
 define_pdn_grid -name srams -macro -cells fakeram7_64x256 -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo [expr {$macro_halo / 2}] $macro_halo [expr {$macro_halo / 2}]]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
