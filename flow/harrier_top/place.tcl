@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The first free span of the given width in row y, walking from edge into the band and no
-# further than limit. Direction 1 walks east, -1 west, and x is the span's edge on the walking side.
+# The west end of the first free span of the given width in row y, walking from edge into
+# the band and no further than limit. Direction 1 walks east, -1 west.
 proc free_span {y edge limit direction width} {
   global row_segments row_taken site_width
   if {![dict exists $row_segments $y]} { return "" }
@@ -61,7 +61,8 @@ proc free_span {y edge limit direction width} {
 }
 
 # Cells go to the free row nearest their target height, in a band that starts at edge and
-# is depth wide. A row of the band takes cells up to density times the depth.
+# is depth wide. A row of the band takes cells up to density times the depth. A cell that
+# is already fixed (seeded for another pin) stays where it is.
 proc seed_band {group cells edge direction depth density {target_x ""}} {
   global block core row_pitch row_taken seeds
   if {$target_x eq ""} { set target_x $edge }
@@ -72,6 +73,7 @@ proc seed_band {group cells edge direction depth density {target_x ""}} {
   foreach cell [lsort -integer -index 1 $cells] {
     lassign $cell name target_y
     set inst [$block findInst $name]
+    if {[$inst isFixed]} continue
     set width [[$inst getMaster] getWidth]
     set home [expr {[$core yMin] + (($target_y - [$core yMin]) / $row_pitch) * $row_pitch}]
     for {set step 0} {$step < 400} {incr step} {
@@ -101,7 +103,7 @@ proc pin_height {object} {
 }
 
 proc is_register {inst} {
-  return [expr {[$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential]}]
+  return [[$inst getMaster] isSequential]
 }
 
 # Tiles
