@@ -81,7 +81,7 @@ spine sector register holds beat 7 (``hit_cancel``)     S+8            L+1
 tile input register holds beat 7                        S+9            L+2
 bitmap complete                                         S+10           L+3
 zone occupancy registered                               S+11           L+4
-read decision registered                                S+8            L+1
+early flags in the read decision's registers            S+8            L+1
 round start registered                                  S+9            L+2
 row 0 address and enable at the SRAMs                   S+10           L+3
 row 0 out of the SRAMs                                  S+11           L+4
@@ -207,46 +207,52 @@ M6 to reach the spine, which is 132 wires a row. West tiles are placed R0
 with their pins on the east edge, east tiles MY.
 
 The three SRAMs stand stacked in the spine beside tile rows 2 and 3, placed
-MY so that their pins face east. East of the stack sit the sequencer, the
-SRAM output register and the east banks of rows 2 and 3. A strip west of
-the stack holds the west banks of rows 2 and 3, fed across the SRAMs on
-M6. Elsewhere each row's two banks and port registers sit between the two
-tiles of the row. The rank sorter and ``out_beat`` sit beside tile row 4, level
-with the ``out_*`` pins. Clock, reset and scan enter at the south end of the
-spine.
+MY so that their pins face east. East of the stack sit the sequencer and
+the SRAM output register. The broadcast runs north and south from there on
+M5 and M7, with a tap level with each tile row that drives the two tiles'
+pins on M6 and M4. The last stage before each tile, an AND gate per bit,
+and the tile's control flops are placed by script in a band along the
+tile's pin edge, in pin order and at most about 60% dense, so the pin walls
+stay routable. Every ``in_*`` pin meets a flop at the spine's west edge,
+level with its tile row, where the eastern sector's wires leave the
+western tile. The rank sorter and ``out_beat`` sit beside tile row 4, level
+with the ``out_*`` pins. Clock, reset and scan enter at the south end of
+the spine, and the reset register stands at its pin.
 
 The sizes come from the first synthesis at ``ZONES`` = 4. The tile
 synthesizes to 21,973 cells and 3,327 um2 with 3,726 flops, 3,599 um2 once
-every flop is a scan flop. ``ZONES`` = 4 is kept, because 3 and 5 give
-18,265 and 28,962 cells against the estimate of 26,000.
+every flop is a scan flop, and places at 23,793 cells (tile-e).
+``ZONES`` = 4 is kept because its placed count is the nearest to the
+330,000 cells of the requirements: twelve tiles and the top's own placed
+cells come to about 326,000. With the same growth from synthesis to
+placement (1.083), ``ZONES`` = 3 and 5 would place about 19,800 and 31,400
+cells a tile, about 278,000 and 417,000 in all.
 
-The outline is set by the spine and the die's shape more than by the
-tile's area. The spine must hold the SRAM stack with a strip on each side
-for the SRAMs' 1,560 pins, the SRAM output register and the banks of rows
-2 and 3. A 70 um spine (with a 106 x 71 um tile) overflowed in global
-routing in those strips (28,826 in total), while a spine of 129 um routed
-with no overflow. With 98 um tiles a 1.5:1 die then needs tile rows of
-82.08 um, which is also what the tile's area gives with the top of ASAP7's
-growth range (1.24 from the scan netlist). The tree trial measured a growth
-of 1.12, so the routed tile ends near 51% utilization, below the 58%
-target. A narrower tile of about 90 x 78 um would reach 58% with the same
-spine and shape.
+The spine must hold the SRAM stack with a strip on each side for the
+SRAMs' 1,560 pins and the SRAM output register. A 70 um spine (with a
+106 x 71 um tile and a bank per tile) overflowed in global routing in those
+strips (28,826 in total), while a spine of 129 um routed with no overflow.
+The tile is sized for 58% utilization: it routed at 4,090 um2 of cells in
+the first pass (tile-e), so its core is about 7,050 um2, 91.152 x 77.76 um.
+A 1.5:1 die then needs a spine of 125.28 um. The next tile height,
+79.92 um, would need a spine of about 140 um and a die of 170,300 um2,
+above the 168,000 um2 goal, so the tile row stays at 77.76 um.
 
 ==========================================  ==========================
 Item                                        Size
 ==========================================  ==========================
 tile cells, synthesized / placed            21,973 / about 23,800
-tile outline                                98.064 x 82.080 um
-top cells of its own, synthesized           29,632 (11,604 flops)
-spine width                                 128.7 um
-west and east margins                       10.368 um, port buffers only
+tile outline                                91.152 x 77.760 um
+top cells of its own, synthesized           20,088 (3,372 flops)
+spine width                                 125.28 um
+west and east margins                       10.368 um, port flops only
 channels between tile rows                  2.16 um, no cells
-die                                         345.600 x 518.400 um
+die                                         328.320 x 492.480 um
 ==========================================  ==========================
 
-The top has more cells than the 20,000 to 23,000 first planned because
-every tile has its own weight bank (see the power plan above). The placed
-top adds about 10,800 repeaters on the spine's weight distribution.
+The first pass gave every tile a weight bank of its own, 8,712 flops in
+the spine and 29,767 synthesized top cells. The banks are gone, and the
+placed top's cells are mostly the broadcast's repeaters and AND gates.
 
 The tile's spine-facing edge carries about 830 pins on M4, 49% of its
 1,710 tracks. Tiles route on M1 to M5 and have their supply pins on M5. The

@@ -89,24 +89,23 @@ module weight_sequencer (
 
   // Round start
   // Memories a and b hold only layer-1 weights, so they are read only for crossing n. The
-  // decision is registered in S+8 and the reads start one cycle later, so that a row
-  // leaves the SRAM output register straight for the tiles and still reaches them in L+6.
-  logic decide_ab;
-  logic decide_c;
+  // early flags reach the need registers in S+8 and the reads start one cycle later, so
+  // that a row leaves the SRAM output register straight for the tiles and still reaches
+  // them in L+6. The flags cross the spine flop to flop, and only the local need
+  // registers feed the reduction.
+  logic deciding;
   logic start_ab;
   logic start_c;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      decide_ab <= 1'b0;
-      decide_c <= 1'b0;
+      deciding <= 1'b0;
       start_ab <= 1'b0;
       start_c <= 1'b0;
     end else begin
-      decide_ab <= decide_strobe & (|early_busy);
-      decide_c <= decide_strobe & ((|early_busy) | (|need_now) | (|need_last));
-      start_ab <= decide_ab;
-      start_c <= decide_c;
+      deciding <= decide_strobe;
+      start_ab <= deciding & (|need_now);
+      start_c <= deciding & (|{need_now, need_last, need_oldest});
     end
   end
 
