@@ -224,7 +224,7 @@ synthesizes to 21,973 cells and 3,327 um2 with 3,726 flops, 3,599 um2 once
 every flop is a scan flop, and places at 23,793 cells (tile-e).
 ``ZONES`` = 4 is kept because its placed count is the nearest to the
 330,000 cells of the requirements: twelve tiles and the top's own placed
-cells come to about 326,000. With the same growth from synthesis to
+cells (41,330 in top-o3) come to about 327,000. With the same growth from synthesis to
 placement (1.083), ``ZONES`` = 3 and 5 would place about 19,800 and 31,400
 cells a tile, about 278,000 and 417,000 in all.
 

@@ -45,6 +45,9 @@ top-n, six-row via stacks  8473f5f   clock tree       -33.5     --         -11.2
 top-n, six-row via stacks  8473f5f   global route     -68.6     --         -73.5     0         --     --
 top-n, six-row via stacks  8473f5f   detailed route   -126.1    --         -78.9     0         0      --
 top-n, finished            8473f5f   final            -57.4     -516.4     -71.3     0         0      --
+top-o, no weight banks     858f7f4   placement        -13.8     -330.6     -7.2      --        --     5,009
+top-o2, enable copies      26f1c84   placement        -20.6     -20.6      -7.0      --        --     5,148
+top-o3, local decision     c69c1af   placement        -3.5      -3.5       -7.1      --        --     5,164
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
