@@ -13,11 +13,14 @@ threads. Figures are from ``reports/3_place_figures.txt`` and
 =========  ==========  ==========  =========  ========  ========
 Run        top cells   flops       WNS ps     TNS ps    hold ps
 =========  ==========  ==========  =========  ========  ========
-top-n      50,620      11,6xx      see runs/README.rst
+top-n (1)  50,620      11,604      --         --        --
 top-o      40,749      3,108       -13.8      -330.6    -7.2
 top-o2     41,291      3,372       -20.6      -20.6     -7.0
 top-o3     41,330      3,371       -3.5       -3.5      -7.1
 =========  ==========  ==========  =========  ========  ========
+
+(1) top-n's cells are those of its finished database (with banks); its
+flop count is the synthesized one.
 
 top-o missed on one path type only: each tile's single layer-1 enable flop
 reached its 548 AND gates through a chain of 15 buffers that repair built
