@@ -100,3 +100,4 @@ ci-checks: unit mutants tile-place check-negative early-tile early-top
 -include Makefile.flow
 -include Makefile.route
 -include Makefile.checks
+-include Makefile.handoff
