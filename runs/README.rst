@@ -122,3 +122,4 @@ Records:
   ECO of top-i, and what the final stages and sign-off gave.
 - ``top_signoff.rst``: top-i finished, streamed and run through the whole
   sign-off, with the project's own checks on its final database.
+- ``handoff.rst``: the hand-off views of top-n and tile-e and their checks.

@@ -1,0 +1,377 @@
+Harrier-MPC integration notes
+=============================
+
+``harrier_top`` is placed once on the chip. It is a hard block of
+345.6 x 518.4 um on ASAP7 with one clock, ``clk``, at 1.06 GHz (943.4 ps),
+one synchronous reset, ``rst_n``, and 26 scan chains. Inside it twelve
+``harrier_tile`` blocks stand in two columns of six on either side of a
+spine that holds the top logic and three ``fakeram7_64x256`` weight SRAMs.
+The sector streams enter on the west edge, the candidate beat leaves on the
+east edge, and clock, reset and scan enter on the south edge. The block
+routes signals on M1 to M7 and has its supply grid on M8 and M9. What the
+ports carry is specified in the interface specification (``doc/interface.rst``),
+and this page gives what the chip top level needs to place, connect, clock,
+test and configure the block.
+
+Figures on this page name the run that made them. Those marked with top-n
+come from the top of commit 8473f5f with twelve instances of tile-e (see
+``runs/README.rst``), whose views were written and checked as recorded in
+``runs/handoff.rst``. That top is not signed off, and the figures will
+change with the final closure run.
+
+Views
+-----
+
+``make handoff`` writes every view from the final databases of both levels
+(``build/harrier_tile`` and ``build/harrier_top``) into ``build/handoff``
+and then checks them. ``HANDOFF_TILE`` and ``HANDOFF_TOP`` name other build
+folders.
+
+==================================  ==========================================================
+File                                Content
+==================================  ==========================================================
+``harrier_top.gds``                 the block's layout with the twelve tiles inside; the SRAMs
+                                    are empty cells (see the last section)
+``harrier_tile.gds``                the tile's layout, the same cell as inside the top
+``harrier_top.lef``                 block abstract: outline, signal pins, supply pins on M9,
+                                    obstructions on M1 to M8 over the whole outline
+``harrier_top_ss.lib``,             timing models at SS (0.63 V, 100 C) and FF, with the port
+``harrier_top_ff.lib``              capacitances and the outline as area
+``harrier_top.v``,                  gate netlists of both levels, without fill and tap cells;
+``harrier_tile.v``                  the top instantiates ``harrier_tile`` and
+                                    ``fakeram7_64x256``
+``harrier_top_ss.spef``, ...        parasitics of each level for each corner
+``harrier_top_func_ss.sdc``, ...    constraints of the ``func`` and ``shift`` modes for each
+                                    corner, with the port delays counted from the ``clk`` pin
+==================================  ==========================================================
+
+The kit has one set of extraction rules, so the SS and FF SPEF files of a
+level hold the same extraction. A net that crosses a tile pin has one half
+in each level's SPEF. Flat timing with both netlists must join the halves,
+as the project's flat timing check does (``doc/flat_timing.rst``).
+
+Pins
+----
+
+Every signal pin is a 0.24 um stub on the die edge, on one layer per edge.
+The LEF gives each position, and the tables below give the arrangement on
+top-n.
+
+=======  =====  ===================================================  =====
+Edge     Layer  Ports                                                Pins
+=======  =====  ===================================================  =====
+west     M6     ``in_data``, ``in_valid``, ``in_first``              792
+east     M6     ``out_data``, ``out_valid``                          129
+south    M5     ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        55
+                ``scan_out``
+top      M9     ``VDD``, ``VSS``, 16 straps each                     32
+=======  =====  ===================================================  =====
+
+On the west edge each sector's 66 pins (``in_data[64s+63:64s]``,
+``in_valid[s]``, ``in_first[s]``) share a band about 40 um tall, level with
+that sector's tile. Sector 0 is northmost (y = 473.4 to 513.0 um) and
+sector 11 southmost (y = 11.9 to 51.5 um). The east pins lie between
+y = 96.1 and 176.1 um, level with tile row 4. On the south edge the pins
+run from west to east in the order ``scan_in[0]`` to ``scan_in[25]``
+(x = 110.4 to 168.2 um), ``clk`` (170.5 um), ``scan_en`` (172.8 um),
+``scan_out[0]`` to ``scan_out[25]`` (175.1 to 232.8 um) and ``rst_n``
+(235.2 um).
+
+Port timing
+-----------
+
+The block's budgets count from the clock at its own registers, and the
+outside registers are assumed to be clocked at the same instant. An input
+must be at its pin no later than the input delay after that clock edge and
+must not change before it. An output is valid at its pin the output delay
+before the next edge and holds until the edge itself.
+
+==============================  ===============  ===============  ===============
+Ports                           ``func`` input   ``func`` output  ``shift``, both
+==============================  ===============  ===============  ===============
+``in_data``, ``in_valid``,      0 to 470 ps                       0 to 4,000 ps
+``in_first``
+``rst_n``, ``scan_en``          0 to 470 ps                       0 to 4,000 ps
+``scan_in``                     0 to 100 ps                       0 to 4,000 ps
+``out_data``, ``out_valid``                      0 to 380 ps      0 to 4,000 ps
+``scan_out``                                     0 to 100 ps      0 to 4,000 ps
+==============================  ===============  ===============  ===============
+
+The block was built with a ``BUFx4_ASAP7_75t_R`` driving every input and a
+10 fF load on every output, and every net is held to 320 ps of slew. A data
+input pin loads the driver with about 0.55 to 0.62 fF (SS model). The chip
+must keep the slew at the input pins within 320 ps and the load on each
+output within 10 fF, or time the difference. Bits 127 to 100 of
+``out_data`` are tied low and have no timing.
+
+Sign-off's 5% derate on cells and wires, read on the routed block with
+``scan_en`` free as the models are written, leaves these port slacks on
+top-n (``runs/handoff.rst``):
+
+================  ===============  ==============
+Ports             setup at SS      hold at FF
+================  ===============  ==============
+``in_data``       -92.7 ps         -30.5 ps
+``in_valid``      -98.3 ps         -15.0 ps
+``in_first``      -60.6 ps         -13.0 ps
+``rst_n``         +28.9 ps         +85.7 ps
+``scan_in``       +240.9 ps        -6.8 ps
+``out_data``      +8.3 ps          +97.4 ps
+``out_valid``     +292.4 ps        +102.2 ps
+``scan_out``      +1.1 ps          +109.3 ps
+================  ===============  ==============
+
+The negative figures are misses inside the block, which its sign-off run
+also reports, and not budget that the chip may use.
+
+Clock
+-----
+
+``clk`` is the only clock of the block, in both modes. There is no other
+functional clock, no clock output and no divided or generated clock. The
+functional mode runs at 943.4 ps and scan shift at 10 ns on the same pin.
+Both edges matter in shift: the lockup latches between the top's flops and
+the tiles are open while ``clk`` is low, so the clock is expected at a 50%
+duty cycle.
+
+The clock reaches the block's registers through its own tree. Its insertion
+delay from the ``clk`` pin, from the ``make handoff`` sessions on top-n
+without the SDC's driver on the pin:
+
+==========================================  ==========  ==========
+Arrival after the ``clk`` pin               SS          FF
+==========================================  ==========  ==========
+mean over the registers                     590.4 ps    354.8 ps
+reference register, early and late          573.3 and   345.6 and
+                                            607.6 ps    364.0 ps
+the same with sign-off's 5% derate          544.7 and   328.3 and
+                                            638.0 ps    382.2 ps
+==========================================  ==========  ==========
+
+Sign-off places the port budgets on the reference register, the one
+nearest the mean, at its late arrival for maximum delays and its early
+arrival for minimum delays. The skew over the top's registers is 246.4 ps
+at SS (top-n, ``runs/top_signoff.rst``).
+
+The chip's clock tree must therefore deliver ``clk`` to the pin about one
+insertion delay earlier than to the chip registers that drive ``in_*`` and
+capture ``out_*``, so that both sides of every port are clocked together.
+Balanced at SS, the block's registers then follow the pin by 235.6 ps less
+at FF. A chip tree of the same cells shrinks by a similar ratio, but hold
+at the ports must still be checked at FF with the chip's own figures. The pin loads the
+tree with 8.4 fF at SS and 8.9 fF at FF. The block was built with a
+``BUFx4_ASAP7_75t_R`` driving the pin, and the slew at the pin must stay
+within 320 ps. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+in the models are as OpenSTA writes them and do not agree with each other
+(at SS the latest rise, 416.2 ps, is below the earliest, 448.9 ps), so the
+chip's tree should be balanced against the mean in the table instead.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it must be held low for at
+least 5 cycles of ``clk`` at the pin, with the clock running. It is timed
+like the sector inputs (0 to 470 ps) and is registered once in the top,
+once per tile row and once in each tile. The 5 cycles cover those three
+stages, the clock-gate enable stage and one cycle for the gated flops.
+
+Reset clears the slot timer (unlocked and not armed), every crossing in
+flight (no beat leaves for them), weights-valid, a pending swap, the active
+set (to 0), the crossing number (to 0), the alignment and configuration
+error bits, ``out_valid`` and ``out_data``. The SRAM contents survive, so a
+reset followed by a swap arm brings the last written weights back into use.
+The inputs are ignored while ``rst_n`` is low and until pin cycle 4 after
+its release, when the slot timer is armed. ``rst_n`` must stay high during
+scan shift.
+
+Power grid
+----------
+
+``VDD`` and ``VSS`` are each 16 M9 straps, 1.6 um wide, running the full
+height of the block (y = 0.531 to 517.869 um) at a pitch of 21.6 um, with
+``VSS`` at x = 3.2 um plus multiples of 21.6 um and ``VDD`` 3.2 um east of
+each (top-n). Every M9 shape of the block is one of these pins. The chip
+must connect every strap. The block's static IR analysis fed each strap
+over its whole length, so a chip that feeds the straps at a few bump points
+will see more drop inside the block than the figures below.
+
+The supply is 0.7 V in the IR analysis and 0.63 V at SS. At full load (every
+zone busy) the block draws 217.2 mW at TT on the bench's workload, of which
+168.4 mW is in the tiles and SRAMs (top-i, whole sign-off run on the
+configuration of 7cf1b3e, ``runs/top_signoff.rst``, the run's ``power_mw``
+and ``macro_power_mw`` figures). That is about 0.31 A at 0.7 V. The SRAMs
+count with about 3 mW each, the figure that the IR analysis also takes.
+
+The specification's 3% static drop per rail is shared as 1% inside the tile
+and 2% in the top, and the chip's own drop up to the M9 straps comes on top
+of that. The tile drops 0.22% (tile-e, ``runs/tile_signoff.rst``). The top
+dropped 2.02% on ``VDD`` and 2.13% on ``VSS`` in top-i's sign-off run,
+over its 2%, and top-n has not been analysed.
+
+Scan
+----
+
+The block has 26 mux-D scan chains on ``SDFHx1`` flops, whose only output
+is inverted, so each chain's polarity depends on its length and the
+inverters on the way (``make scan-sim-top`` prints it for every chain).
+Chain 2s+i starts at ``scan_in[2s+i]``, runs through 314 top flops near
+the tile of sector s, passes a lockup latch (``DLLx1``, named
+``scan_lockup_N``) into that tile's chain i of 1,863 flops, and leaves on
+``scan_out[2s+i]``. Chains 24 and 25 hold the remaining top flops, 2,173
+and 2,172 of them (top-n's chain report).
+
+==========  ======================================  ============
+Chains      Content                                 Length
+==========  ======================================  ============
+0 to 23     314 top flops, latch, 1,863 tile flops  2,177 flops
+24          top flops                               2,173 flops
+25          top flops                               2,172 flops
+==========  ======================================  ============
+
+Shift runs at 100 MHz with ``scan_en`` at 1 and ``rst_n`` high, so a full
+load or unload takes 2,177 cycles, 21.8 us, since the lockup latch adds no
+cycle. Capture runs on ``clk`` in the functional configuration with
+``scan_en`` at 0.
+
+``scan_en`` is not registered at either level. It drives the scan enable of
+every flop and the test enable of every clock gate, through a chain of
+buffers that takes about 12.5 ns at SS to reach the last of them on top-n.
+Sign-off holds it constant in each mode, so neither of its changes is timed
+there. The models carry its
+arcs: it must reach the pin 12.45 ns (SS) or 5.85 ns (FF) before the next
+rising edge at the ``clk`` pin, and stay 0.54 ns (SS) after it. With a
+10 ns shift clock the tester must therefore leave one clock period without
+an edge after each change of ``scan_en``.
+
+Configuration after power-up
+----------------------------
+
+The weights arrive in-band on sector 0 as packets, in the configuration
+window of each crossing slot (slot cycles 8 to the end, beats with
+``in_valid[0]`` high). The packet format and the rules are in the interface
+specification. After power-up the SRAMs hold no valid weights, set 0 is
+active and weights-valid is clear, so every candidate is suppressed until
+the first swap. The sequence is as follows.
+
+1. Hold ``rst_n`` low for at least 5 cycles with ``clk`` running, then
+   release it.
+2. From pin cycle 4 on, send crossings on every sector at the bunch rate.
+   The timer locks on two sector-0 first beats 26 or 27 cycles apart, and
+   the crossings at those two beats give no output beat.
+3. Load the crossing number, so that the block's abort gap (crossings 3445
+   to 3563) falls in the machine's own.
+4. Write the 48 rows of set 1 (three memories of 16 rows), one row write
+   per slot. Each is a header and four data beats, bits 63:0 of the 256-bit
+   word first. Rows go to the inactive set, which is set 1 after reset.
+5. Arm a swap to set 1. Since weights-valid is clear, it takes effect at
+   the next slot's start without waiting for the abort gap, and the
+   crossings from that slot on carry candidates.
+
+For example, memory 2 row 5 is written with the header
+``0x1205_0000_0000_0000`` (tag 1 in bits 63:60, memory in bits 57:56, row
+in bits 51:48) followed by its four data beats. A swap to set 1 is
+``0x2001_0000_0000_0000`` (tag 2, set in bit 48), and a crossing-number load
+of 3000 is ``0x3000_0000_0000_0BB8`` (tag 3, number in bits 11:0). A row
+write and a swap arm fit in one window, so the whole load takes 48 slots,
+about 1,272 cycles or 1.2 us.
+
+Later loads write the inactive set in the same way and arm a swap to it.
+That swap takes effect only in a slot whose crossing number is 3447 to 3563,
+and the two crossings whose rounds straddle it carry the swap flag and no
+candidates. Both lie inside the abort gap.
+
+Using the models
+----------------
+
+Each model was written with one corner loaded and the clock pin undriven,
+and then read by OpenSTA on its own with the hand-off SDC of its corner.
+Its port slacks were compared with the routed block's own, read without
+derates, in the same session that wrote the model. On top-n every port
+agreed within 4.8 ps at both corners, against a tolerance of 5 ps
+(``runs/handoff.rst``). Three limits of the models matter at the chip:
+
+- The arcs are nominal. ``write_timing_model`` leaves the SDC's 5% derates
+  out, and with them sign-off's reading costs up to 78 ps at the inputs and
+  39 ps at the outputs at SS, and 50 and 23 ps at FF, against the model.
+  That gap is the difference between the table above and a chip reading
+  of the models.
+- An output has one arc per edge, its latest change. Its earliest change
+  comes up to 50.8 ps sooner at SS and 27.9 ps sooner at FF (top-n), and
+  hold at the receivers of ``out_*`` and ``scan_out`` must allow for that.
+- ``scan_en`` has arcs at the functional period, which only its settling
+  time above uses.
+
+The hand-off SDC files are the committed SDCs of each mode as sign-off
+reads them, written out by OpenSTA. The driver on ``clk`` is left out, and
+every port delay counts from the ``clk`` pin: the reference register's late
+arrival is added to each maximum delay and its early arrival to each
+minimum delay (subtracted at outputs). The shift files take the arrivals of
+the functional session of their corner, since both modes share the tree.
+The files read on the model as well as on the netlists.
+
+Checks of the views
+-------------------
+
+``make handoff`` ends with three checks of the views, which check the
+views and nothing else. The sign-off of each level stays with the
+``signoff`` command.
+
+- The LEF against the database and the GDS (``scripts/handoff/check_lef.py``):
+  the outline; every pin's name, direction, layer and rectangle against the
+  final database; every signal pin on its edge and layer by the top's pin
+  rules; a pin shape and label at each pin in the GDS; supply pins only on
+  M9, matching the database's straps; an obstruction over the outline on
+  every metal below M9 that the layout uses; no M9 shape outside the
+  supply pins; the twelve tiles in the top GDS, with the same cell as the
+  tile's own GDS.
+- The Liberty models in OpenSTA (``scripts/handoff/model.tcl`` and
+  ``compare_ports.py``): setup and hold slack at every port on the model
+  with the hand-off SDC, against the routed database within 5 ps, with an
+  output's hold compared after its spread between latest and earliest
+  change; the area against the LEF's outline and a capacitance on every
+  input pin.
+- The netlists read back (``scripts/handoff/check_netlist.tcl``): the top
+  linked against the tile's and the SRAM's Liberty and the tile against the
+  cells, with no black box and no warning; 12 tiles and 3 SRAMs; the ports
+  against the LEF (top) or the tile's Liberty; every driver with a load
+  annotated by the level's SPEF.
+
+``make handoff-negative`` gives each check a bad view (``out_valid`` moved
+to M5 in the LEF, the FF model checked at SS, a tile instance connecting a
+pin that the tile lacks) and passes only when each check fails with its own
+finding.
+
+What is not signed off or rests on an estimate
+----------------------------------------------
+
+=====================================  ==============================================================
+Item                                   Status and reason
+=====================================  ==============================================================
+top level                              not signed off: top-i ended in SIGNOFF FAIL (setup, hold,
+                                       clock skew at port registers, slew, DRC, IR), and top-n had
+                                       only part of the checks run, with setup -102.6 ps and hold
+                                       -71.3 ps at FF (``runs/top_signoff.rst``)
+port slacks above                      top-n's, on the flow's own extraction, not on sign-off's
+weight SRAMs                           ``fakeram7_64x256`` is an abstract with a typical view only,
+                                       timed with a 10% derate at every corner; it has no layout, so
+                                       its cells in the GDS are empty and the chip must supply the
+                                       memory's layout
+SRAM power                             3 mW each, an estimate that the IR analysis uses
+power figure                           standard-cell power of top-i (tile-d inside) at TT on the
+                                       bench's workload; top-n has no power figure, and the 25%
+                                       occupancy ratio misses its limit (50.9% against 45%)
+IR drop                                top-i over its 2% share; top-n not analysed; the analysis
+                                       feeds every M9 strap over its length
+models                                 nominal arcs, the latest output change only; the clock tree
+                                       path arcs are not consistent; no transition limit on the
+                                       pins, and ``VDD`` and ``VSS`` listed as plain input pins, as
+                                       OpenSTA writes them; derived from the flow's extraction
+``scan_en`` settling                   measured on the model only; sign-off does not time it
+SPEF                                   one extraction (OpenROAD's, with the kit's rules) serves both
+                                       corners; sign-off extracts again
+flat timing across both levels         not run on top-n; top-i with tile-d failed (setup -213.3 ps,
+                                       hold -80.8 ps at FF)
+SRAM clock pins                        slew 428.6 ps on top-n against the SRAM's 227 ps
+LEF                                    no antenna data on the pins, since the abstract writer gives
+                                       none; the M8 straps' edge stubs are left out
+=====================================  ==============================================================

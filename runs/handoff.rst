@@ -1,0 +1,115 @@
+Hand-off views of top-n and tile-e
+==================================
+
+``make handoff`` and ``make handoff-negative`` were run on commit 7810d8c
+with ``HANDOFF_TOP`` at the folder of top-n's final database (sources of
+8473f5f, finished without an ECO round, ``top_signoff.rst``) and
+``HANDOFF_TILE`` at the folder of tile-e's (``tile_signoff.rst``), eight
+threads. The three OpenROAD sessions on the top ran one after the other:
+the LEF in 30 s and each corner's model in about 2.5 minutes, at 2.5 GB
+each. The SDC files and the three checks took about a minute more.
+
+Checks
+------
+
+::
+
+    976 signal pins and 2 supply pins compared; metals used M1 M2 M3 M4 M5 M6 M7 M8 M9; 12 placements of harrier_tile
+    LEF PASS
+    LIBERTY PASS ss: 975 ports within 5.0 ps
+    LIBERTY PASS ff: 975 ports within 5.0 ps
+    50666 instances, 976 ports, macros: harrier_tile 12 fakeram7_64x256 3
+    NETLIST PASS harrier_top
+    26332 instances, 836 ports, macros:
+    NETLIST PASS harrier_tile
+
+The largest difference between the model and the routed block was 4.73 ps
+(``in_valid[0]``, hold at SS), and every output within 0.8 ps once its
+spread between latest and earliest change is taken off the hold side. The
+netlist check found 1,021 drivers without parasitics in the top and 444 in
+the tile, none of them with a load (tree dummy loads and open outputs).
+
+``make handoff-negative`` passed, each check failing on its bad view::
+
+    FAIL out_valid is on M5, its rule says M6
+    LEF FAIL 4 findings
+    LIBERTY FAIL ss: 947 of 975 ports differ by more than 5.0 ps or are missing
+    FAIL link: Warning 201: build/handoff_work/negative/harrier_top.v line 155809, instance \g_sector[0].u_tile  port hit_abort not found.
+    NETLIST FAIL harrier_top: 1 findings
+
+Three causes found by the Liberty check
+---------------------------------------
+
+The first models missed the routed block at every output and at both ends
+of every input.
+
+``write_timing_model`` builds an output's table from the arrival that the
+session measures, plus the delay of the output's driver into each table
+load. The measured arrival already held the SDC's 10 fF, so every output
+came 34 to 38 ps late at SS. The session now sets no load on the outputs
+and reads the SPEF again before writing the model. The tile's own views
+read the SDC before the SPEF, and their tables already agree with the
+corrected form (``cand_data[26]``, 465.9 ps at 5.76 fF in both).
+
+The SDC places the budgets on one register's clock, the late arrival for
+maximum delays and the early one for minimum delays. The first hand-off SDC
+added the mean arrival instead, which read 16 to 22 ps too well on both
+setup and hold at every input. It now adds the reference register's own
+arrivals. That register was first chosen from timing without parasitics,
+because the session read the SDC before the SPEF, and lay 41 ps from the
+mean. The SPEF is now read first.
+
+``write_timing_model`` leaves the derates out. The models are therefore
+compared with the routed block read without derates, and the cost of the
+derates is recorded apart.
+
+======================================  ==================  ==================
+Largest difference, model minus block   first models (SS)   committed (SS)
+======================================  ==================  ==================
+``in_data`` setup / hold                +16.2 / +19.0 ps    -1.9 / +2.0 ps
+``in_valid`` setup / hold               +16.2 / +21.8 ps    -4.5 / +4.7 ps
+``out_data`` setup / hold               -54.7 / +66.3 ps    +0.8 / -0.8 ps
+``scan_out`` setup / hold               -52.3 / +52.8 ps    +0.6 / -0.6 ps
+======================================  ==================  ==================
+
+The first column's outputs carry both the doubled load and the mean in
+place of the reference arrivals, and their hold figures still include the
+spread between latest and earliest change (50.8 ps at most at SS and
+27.9 ps at FF). The committed comparison takes the spread off, because a
+model holds only each edge's latest change.
+
+Figures
+-------
+
+The sessions record the clock and the port slacks with and without the
+derates (``build/handoff_work/harrier_top_CORNER*.ports``):
+
+=====================================  ==================  ==================
+Figure                                 SS                  FF
+=====================================  ==================  ==================
+mean register clock arrival            590.4 ps            354.8 ps
+reference register, early / late       573.3 / 607.6 ps    345.6 / 364.0 ps
+the same with the 5% derate            544.7 / 638.0 ps    328.3 / 382.2 ps
+worst input setup, derated             -98.3 ps            +82.6 ps
+worst input hold, derated              -15.0 ps            -30.5 ps
+worst output setup, derated            +1.1 ps             +181.0 ps
+derate cost at inputs / outputs        78 / 39 ps          50 / 23 ps
+``scan_en`` setup and hold in model    12.45 / 0.54 ns     5.85 / 0.33 ns
+=====================================  ==================  ==================
+
+Open
+----
+
+``scan_en`` reaches the scan enables through a chain of single buffers,
+12.5 ns long at SS with the derate to the last of them (the weight banks'
+flops), and 10.7 ns to the ``scan_en`` pin of the tile of sector 0.
+Sign-off holds it constant in each mode and the flow false-paths it, so
+nothing judges it. A shift clock of 10 ns then needs a period without an
+edge after every change of ``scan_en``, as the integration notes say.
+
+The models' clock tree path arcs, as OpenSTA writes them, put the latest
+rise below the earliest at SS (416.2 against 448.9 ps). They are left as
+written, and the integration notes give the measured arrivals instead.
+
+The SRAMs stay empty cells in the top GDS, as in the sign-off stream. Not
+run: the views of a signed-off top, which does not exist yet.
