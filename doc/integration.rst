@@ -334,7 +334,8 @@ views and nothing else. The sign-off of each level stays with the
   linked against the tile's and the SRAM's Liberty and the tile against the
   cells, with no black box and no warning; 12 tiles and 3 SRAMs; the ports
   against the LEF (top) or the tile's Liberty; every driver with a load
-  annotated by the level's SPEF.
+  annotated by the level's SPEF; the four SDC files read onto the top's
+  netlist without a warning.
 
 ``make handoff-negative`` gives each check a bad view (``out_valid`` moved
 to M5 in the LEF, the FF model checked at SS, a tile instance connecting a

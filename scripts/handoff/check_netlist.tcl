@@ -107,6 +107,24 @@ if {[llength $loaded]} {
 }
 puts "$unannotated drivers without parasitics, [llength $loaded] of them with a load"
 
+# Hand-off SDC files
+# Each is read onto the netlist in turn and must name nothing that is missing. Their port
+# delays add up, which matters to no check here.
+foreach sdc [expr {[info exists ::env(HANDOFF_SDCS)] ? $::env(HANDOFF_SDCS) : {}}] {
+  sta::redirect_string_begin
+  set read [expr {![catch {read_sdc $sdc} message]}]
+  set log [sta::redirect_string_end]
+  if {!$read} {
+    fail "$sdc does not read: $message"
+  }
+  foreach line [split $log \n] {
+    if {[regexp {^(Warning|Error)} $line]} {
+      fail "$sdc: $line"
+    }
+  }
+  puts "$sdc read"
+}
+
 puts "[llength [get_cells *]] instances, [llength $ports] ports, macros:\
   [dict filter $counts script {master count} {expr {[lsearch -exact $::env(HANDOFF_MACROS) $master] >= 0}}]"
 if {$failures} {
