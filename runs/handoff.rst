@@ -29,7 +29,7 @@ spread between latest and earliest change is taken off the hold side. The
 netlist check found 1,021 drivers without parasitics in the top and 444 in
 the tile, none of them with a load (tree dummy loads and open outputs).
 
-Since 5bd0000 the top's netlist check also reads the four SDC files onto
+Since 1957e1b the top's netlist check also reads the four SDC files onto
 the netlist, and all four read without a warning.
 
 ``make handoff-negative`` passed, each check failing on its bad view::
