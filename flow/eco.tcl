@@ -41,7 +41,6 @@ proc report_violations {stage} {
 
 load_design $out/7_route.odb
 set ::clock_tree_built 1
-read_flow_constraints
 set_wire_parasitics
 source flow/$design/clock.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -50,6 +49,9 @@ set_dont_use $dont_use_cells
 foreach corner {ss ff} {
   read_spef -corner $corner $out/7_route.spef
 }
+# The SDC follows the parasitics, because its port budgets take the register nearest the
+# mean clock arrival at the time it is read, as sign-off does on the extracted layout.
+read_flow_constraints
 
 # Net names
 # Verilog gives instances and nets one name space, and the top's lockup latches share their

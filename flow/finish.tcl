@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 
 if {$step eq "final"} {
   load_design $out/7_eco.odb
-  read_flow_constraints
 
   # Fill
   # Plain fillers only, because decap cells placed after routing can break spacing to the
@@ -43,6 +42,9 @@ if {$step eq "final"} {
   foreach corner {ss ff} {
     read_spef -corner $corner $out/8_final.spef
   }
+  # The SDC follows the parasitics, because its port budgets take the register nearest the
+  # mean clock arrival at the time it is read, as sign-off does on the extracted layout.
+  read_flow_constraints
 
   # Figures
   report_stage 8_final

@@ -26,8 +26,11 @@ proc report_corners {stage} {
 
 if {$step eq "global"} {
   load_design $out/5_cts.odb
-  read_flow_constraints
   set_wire_parasitics
+  estimate_parasitics -placement
+  # The SDC follows the parasitics, because its port budgets take the register nearest the
+  # mean clock arrival at the time it is read, as sign-off does on the extracted layout.
+  read_flow_constraints
   source flow/$design/clock.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -92,7 +95,6 @@ if {$step eq "global"} {
 
 } elseif {$step eq "detailed"} {
   load_design $out/6_groute.odb
-  read_flow_constraints
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
   # Detailed route
@@ -117,6 +119,9 @@ if {$step eq "global"} {
   foreach corner {ss ff} {
     read_spef -corner $corner $out/7_route.spef
   }
+  # The SDC follows the parasitics, because its port budgets take the register nearest the
+  # mean clock arrival at the time it is read, as sign-off does on the extracted layout.
+  read_flow_constraints
   report_stage 7_route
   report_corners 7_route
   set handle [open $out/reports/7_route_figures.txt a]
