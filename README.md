@@ -152,8 +152,9 @@ and fails below 90% coverage.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS counts as signed off. It also uses Yosys with
-`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and
-Python 3.11 with its standard library. The ASAP7 platform of
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
+Python 3.11 with its standard library, and the Python that carries the
+KLayout module (`$PYTHON_EXE`) for the hand-off LEF check. The ASAP7 platform of
 OpenROAD-flow-scripts is read in place from `/opt/orfs/flow/platforms/asap7`.
 
 ## Test command
@@ -177,18 +178,20 @@ Other targets: `make vectors`, `make tile-place`, `make top-place`,
 `make power`, `make xcheck`, `make scan-sim-tile`, `make scan-sim-top`,
 `make scan-sim-negative`, `make check-latch-negative`, `make flat-timing`, `make clock-slew-tile`,
 `make clock-slew-top`, `make check-slvt`, `make check-utilization`,
-`make check-channels`.
+`make check-channels`, `make handoff` (the hand-off views in
+`build/handoff` with their own checks, `doc/integration.rst`) and
+`make handoff-negative`.
 
 ## Layout
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, review table, integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | top-level testbench and unit benches |
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow, with setup, floorplan, clock and ECO files per level |
-| `scripts/` | the project's own checks: power, scan, reset, SLVT, utilization, channels, flat timing, clock-tree slew |
+| `scripts/` | the project's own checks (power, scan, reset, SLVT, utilization, channels, flat timing, clock-tree slew) and the hand-off views with their checks |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table and records |
