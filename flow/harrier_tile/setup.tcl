@@ -1,7 +1,12 @@
 # harrier_tile settings
 
 # Synthesis
-set rtl_files [lsort [glob rtl/*.sv]]
+# The tile reads only its own sources, the "files" list of its design file, so that an edit
+# to the top's RTL leaves the tile's stages as they are.
+set handle [open designs/harrier_tile.json]
+regexp {"files"\s*:\s*\[([^\]]*)\]} [read $handle] -> file_list
+close $handle
+set rtl_files [regexp -all -inline {rtl/[^"]+} $file_list]
 set hard_blocks {}
 set hard_block_views {}
 set macro_cells {}
