@@ -20,9 +20,6 @@ set sdc_func constraints/harrier_tile_func.sdc
 set sdc_shift constraints/harrier_tile_shift.sdc
 
 # Floorplan
-set tile_width 98.0
-set utilization_target 0.58
-set area_growth 1.24
 set pin_layer M4
 set pin_groups {hit_* wt_* cand_* clk rst_n scan_*}
 set pin_rules {* east M4}
