@@ -21,7 +21,8 @@ set_case_analysis 1 [get_ports scan_en]
 # Boundary cells
 set data_inputs [get_ports {rst_n scan_en scan_in* hit_* wt_*}]
 set data_outputs [get_ports {cand_* scan_out*}]
-# The top drives each tile input from a spine flop or a repeater of about this strength.
+# The top drives each tile input from a spine flop, a repeater or the weight tree's last AND
+# gate, all of about this strength.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 # The clock pin is driven by a branch buffer of the top's tree.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
@@ -31,7 +32,9 @@ set_load 10 $data_outputs
 # Port budgets
 # The chains enter and leave through the top's scan ports or a neighbouring tile, so at
 # 10 ns the outside gets 4 ns on either side and the tile keeps 6 ns less uncertainty. The
-# minimum is 0 ps for the same reason as in the functional mode.
+# weight rows' 650 ps from the SRAM output register and the weight controls' 160 ps, as the
+# functional mode derives them, lie well inside the same 4 ns. The minimum is 0 ps for the same
+# reason as in the functional mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4000 $data_inputs

@@ -50,7 +50,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # Global placement
+# A level's place.tcl may define global_placement_before and global_placement_after for
+# what its placement needs around the placer.
+if {[file exists flow/$design/place.tcl]} {
+  source flow/$design/place.tcl
+}
+if {[llength [info procs global_placement_before]]} {
+  global_placement_before
+}
 global_placement -timing_driven -skip_io -density $place_density
+if {[llength [info procs global_placement_after]]} {
+  global_placement_after
+}
 
 # Scan chains
 if {[llength $hard_blocks]} {

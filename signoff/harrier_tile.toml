@@ -14,12 +14,23 @@ sdc = ["constraints/harrier_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/harrier_tile_shift.sdc"]
 
-# Port budgets against the spine registers, as the SDC derives them. The scan chain ends
-# hold still in the functional mode and get their real budgets in the shift mode.
+# Port budgets against the spine registers, the SRAM output register for wt_data and the
+# per-tile weight control flops, as the SDC derives them. The scan chain ends hold still in
+# the functional mode and get their real budgets in the shift mode.
 [[timing.port]]
-name = ["rst_n", "scan_en", "hit_*", "wt_*"]
+name = ["rst_n", "scan_en", "hit_*"]
 modes = ["func"]
 input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["wt_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["wt_en*", "wt_valid", "wt_row*"]
+modes = ["func"]
+input_ns = [0.0, 0.160]
 
 [[timing.port]]
 name = ["cand_*"]
