@@ -1,7 +1,12 @@
 # harrier_tile settings
 
 # Synthesis
-set rtl_files [lsort [glob rtl/*.sv]]
+# The tile reads only its own sources, the "files" list of its design file, so that an edit
+# to the top's RTL leaves the tile's stages as they are.
+set handle [open designs/harrier_tile.json]
+regexp {"files"\s*:\s*\[([^\]]*)\]} [read $handle] -> file_list
+close $handle
+set rtl_files [regexp -all -inline {rtl/[^"]+} $file_list]
 set hard_blocks {}
 set hard_block_views {}
 set macro_cells {}
@@ -15,9 +20,6 @@ set sdc_func constraints/harrier_tile_func.sdc
 set sdc_shift constraints/harrier_tile_shift.sdc
 
 # Floorplan
-set tile_width 98.0
-set utilization_target 0.58
-set area_growth 1.24
 set pin_layer M4
 set pin_groups {hit_* wt_* cand_* clk rst_n scan_*}
 set pin_rules {* east M4}
