@@ -271,18 +271,31 @@ arrival at the port registers. Reset and ``scan_en`` come from chip logic
 as far away as the links and take the input budget too.
 
 Every tile port except ``scan_en`` meets a spine register on the other side,
-so each crossing is a flop-to-flop path of 943.4 - 28 = 915 ps. Outside
-the tile it holds the spine flop's clock-to-output (about 115 ps at SS with
-the derate), a buffered route of up to 100 um between bank and pin (about
-100 ps) and up to 30 ps of skew, about 245 ps. Inside it holds a route of
-up to 160 um between pin and flop (about 180 ps) and the flop's setup
-(about 45 ps), about 225 ps. The outside gets 420 ps and the tile 495 ps,
-which leaves each side about 200 ps.
+so each crossing is a flop-to-flop path of 943.4 - 28 = 915 ps. For the
+sector stream, reset and candidates the outside holds the spine flop's
+clock-to-output (about 115 ps at SS with the derate), a buffered route of
+up to 100 um (about 100 ps) and up to 30 ps of skew, about 245 ps, and the
+inside a route of up to 160 um between pin and flop (about 180 ps) and the
+flop's setup (about 45 ps), about 225 ps. The outside gets 420 ps and the
+tile 495 ps, which leaves each side about 200 ps.
+
+``wt_data`` comes from the SRAM output register through the broadcast's
+repeater tree. The farthest tile is about 330 um away, which at the
+1.6 ps/um measured across a tile is about 530 ps, and the register's
+clock-to-output adds about 115 ps, so the outside takes 650 ps and the tile
+265 ps. The tile's input register and its clock gates are therefore placed
+in a band at the pin edge. ``wt_en``, ``wt_valid`` and ``wt_row`` come from
+the tile's control flops beside its pins (115 ps of clock-to-output, 15 ps
+of route and 30 ps of skew), so the outside takes 160 ps, and the longer
+inside share goes to the enable latches of the input register's gates,
+which are clocked ahead of the registers.
 
 ===================================  ==========  ==========
 Tile ports                           input ps    output ps
 ===================================  ==========  ==========
-``hit_*``, ``wt_*``, ``rst_n``       0 to 420
+``hit_*``, ``rst_n``                 0 to 420
+``wt_data``                          0 to 650
+``wt_en``, ``wt_valid``, ``wt_row``  0 to 160
 ``cand_data``                                    0 to 420
 ``scan_in``, ``scan_out`` (func)     0 to 100    0 to 100
 ===================================  ==========  ==========
