@@ -48,6 +48,13 @@ what = "constant_output"
 names = ["cand_data[13]", "cand_data[27]"]
 reason = "bit 2 of each candidate's zone field; zones 0 to 3 need two bits, and the field is three bits wide for ZONES up to 6"
 
+# Bench at the tile's own ports, where cand_data is judged in every cycle
+[[extra_bench]]
+top = "harrier_tile_tb"
+files = ["tb/harrier_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=reset_edge +seed=1", "+test=reset_edge +seed=2"]
+
 # Weight SRAMs of the top, simulated in the tile's bench
 [[macro]]
 name = "fakeram7_64x256"
