@@ -363,3 +363,8 @@ The round of a slot carries layer 1 of that slot's crossing, layer 2 of
 the previous one and layer 3 of the one before that. The top may leave a
 round out (``wt_valid`` low) when no sector can need it, and clears the
 ``wt_en`` bits of a tile whose sector cannot need a layer.
+
+The tile registers ``rst_n`` once. The first ``hit_first`` that it takes
+after a reset is the one in the second cycle with ``rst_n`` high at its
+ports. ``cand_data`` is zero during a reset, once the reset has passed the
+tile's reset register, and stays zero until the first candidates after it.
