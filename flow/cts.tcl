@@ -78,7 +78,8 @@ proc report_corners {stage} {
   close $handle
 }
 
-load_design $out/3_place.odb
+# The typical corner is loaded for the clock slew and port register reports.
+load_design $out/3_place.odb {SS TT FF}
 read_flow_constraints
 set_wire_parasitics
 source flow/$design/clock.tcl
@@ -130,6 +131,9 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 report_tree 5_cts_built
+if {[llength [info procs report_taps]]} {
+  report_taps 5_cts_built
+}
 report_stage 5_cts_built
 report_corners 5_cts_built
 
@@ -146,6 +150,9 @@ estimate_parasitics -placement
 
 check_supplies 5_cts
 report_tree 5_cts
+if {[llength [info procs report_taps]]} {
+  report_taps 5_cts
+}
 report_stage 5_cts
 report_corners 5_cts
 save_layout_image 5_cts
