@@ -823,9 +823,12 @@ proc lead_sram_clocks {} {
 }
 
 proc clock_tree_after {} {
+  # The trees are legalized before they are measured, so that the delay buffers balance the
+  # places that the cells keep. Legalizing afterwards had spread the skew from 63 to 94 ps.
   foreach inst $::held_insts {
     $inst setPlacementStatus PLACED
   }
+  detailed_placement
   set_propagated_clock [all_clocks]
   lassign [measure_tree] pins means
   set target [clock_target $pins [clock_groups $pins]]
