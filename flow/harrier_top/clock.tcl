@@ -31,6 +31,9 @@ set delay_step_ps {ss 25.0 tt 18.0 ff 13.0}
 # derate, so its clock runs this far ahead of the registers that launch them.
 set sram_clock_lead_ps 60.0
 
+# Scan runs reordered by clock arrival
+set scan_window 64
+
 # Tap report limits (ps)
 set port_register_limit_ps 47.2
 set register_slew_limit_ps 60.0
@@ -822,6 +825,113 @@ proc lead_sram_clocks {} {
   }
 }
 
+# Scan order
+# The chains were stitched by place, so a hop often ran from an early group to a later one
+# and missed hold at FF. Each run of up to scan_window consecutive top flops of a chain is
+# ordered latest clock first, so that every hop inside it runs from a later clock to an
+# earlier one and only the hop between runs can miss. The runs stay where they were, so
+# the chains keep their length and ends and barely grow.
+# The next flop's scan input on a net, through buffers that repair may have put there
+proc scan_successor {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [$master getName]]} {
+        return $iterm
+      }
+      if {[string match BUF* [$master getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} break
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return ""
+}
+
+# The top flops of a chain from its scan input port, up to its first other element
+proc scan_chain {bterm} {
+  set net [$bterm getNet]
+  set chain {}
+  while {[set iterm [scan_successor $net]] ne ""} {
+    lappend chain [$iterm getInst]
+    set net [[[$iterm getInst] findITerm QN] getNet]
+  }
+  return $chain
+}
+
+proc order_scan_by_arrival {} {
+  lassign [measure_tree] pins means
+  set arrival {}
+  dict for {pin corners} $pins {
+    dict set arrival [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners ff]
+  }
+  set block [ord::get_db_block]
+  set hops 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set chain [scan_chain $bterm]
+    for {set first 0} {$first < [llength $chain]} {incr first $::scan_window} {
+      set run [lrange $chain $first [expr {$first + $::scan_window - 1}]]
+      set input [[[lindex $run 0] findITerm SI] getNet]
+      set output [[[lindex $run end] findITerm QN] getNet]
+      set loads {}
+      foreach bterm [$output getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend loads $bterm
+        }
+      }
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] in $run} continue
+        set kind [[$iterm getInst] getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {($pin eq "SI" && [string match SDFH* [$kind getName]]) || ($pin eq "D" && [string match DLL* [$kind getName]])} {
+          lappend loads $iterm
+        }
+      }
+      # A run whose hops pass through buffers, or whose successor is not found, stays.
+      set direct [expr {[llength $loads] > 0}]
+      foreach from [lrange $run 0 end-1] to [lrange $run 1 end] {
+        if {[[$from findITerm QN] getNet] ne [[$to findITerm SI] getNet]} {
+          set direct 0
+        }
+      }
+      if {!$direct} continue
+      foreach flop $run {
+        if {![dict exists $arrival [$flop getName]]} {
+          set direct 0
+        }
+      }
+      if {!$direct} continue
+      set ranked {}
+      foreach flop $run {
+        lappend ranked [list [dict get $arrival [$flop getName]] $flop]
+      }
+      set previous $input
+      foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        set flop [lindex $entry 1]
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+      }
+      foreach term $loads {
+        $term disconnect
+        $term connect $previous
+      }
+      incr hops [llength $run]
+    }
+
+    # The chain must still hold the same flops
+    if {[lsort [scan_chain $bterm]] ne [lsort $chain]} {
+      error "scan chain from [$bterm getName] changed its flops while being ordered"
+    }
+  }
+  utl::report "clock: $hops scan hops ordered by clock arrival in runs of $::scan_window"
+}
+
 proc clock_tree_after {} {
   # The trees are legalized before they are measured, so that the delay buffers balance the
   # places that the cells keep. Legalizing afterwards had spread the skew from 63 to 94 ps.
@@ -835,6 +945,7 @@ proc clock_tree_after {} {
   place_tile_sources $target
   balance_clock_groups $target
   lead_sram_clocks
+  order_scan_by_arrival
   remove_open_buffers
 
   # Repair must not size or remove these, so they are held once their supplies are joined.
