@@ -86,14 +86,19 @@ source flow/$design/clock.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# Reset tree
+# Reset and scan enable trees
 # The old buffers are removed by name, never with an empty list, which would strip every
 # buffer in the block.
 set block [ord::get_db_block]
 set buffers {}
 foreach root $fanout_roots {
-  lassign [split $root /] inst_name pin_name
-  lappend buffers {*}[buffer_cone [[[$block findInst $inst_name] findITerm $pin_name] getNet]]
+  if {[string first / $root] < 0} {
+    set net [[$block findBTerm $root] getNet]
+  } else {
+    lassign [split $root /] inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  }
+  lappend buffers {*}[buffer_cone $net]
 }
 if {[llength $buffers]} {
   remove_buffers {*}$buffers
@@ -125,11 +130,12 @@ if {[llength [info procs clock_tree_after]]} {
 [[$block findBTerm clk] getNet] setNonDefaultRule NULL
 
 # Port budgets
-# The SDC is read again once the tree is built, so that port delays count from the
-# registers' mean arrival and the clock is propagated.
+# The SDC is read again once the tree is built and its wires are estimated, so that port
+# delays count from the register nearest the registers' mean arrival and the clock is
+# propagated.
 set ::clock_tree_built 1
-read_flow_constraints
 estimate_parasitics -placement
+read_flow_constraints
 report_tree 5_cts_built
 if {[llength [info procs report_taps]]} {
   report_taps 5_cts_built

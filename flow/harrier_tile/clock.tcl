@@ -9,10 +9,11 @@ set tree_root_buffer BUFx12f_ASAP7_75t_R
 set tree_cluster_size 20
 set tree_cluster_diameter 40
 
-# Reset tree
-# The tile's reset register drives about 2,800 flops and every clock gate's enable. Placement
-# leaves it as chains of slew buffers 17 deep, so the stage rebuilds it as a fanout tree.
-set fanout_roots {reset_n_reg/QN}
+# Reset and scan enable trees
+# The tile's reset register drives about 2,800 flops and every clock gate's enable, and
+# scan_en every flop. Placement leaves them as chains of slew buffers 17 deep, so the stage
+# rebuilds them as fanout trees.
+set fanout_roots {reset_n_reg/QN scan_en}
 set fanout_limit 10
 
 # Repair against the built tree (ps)

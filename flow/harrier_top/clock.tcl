@@ -40,10 +40,12 @@ set register_slew_limit_ps 60.0
 set sram_slew_limit_ps 227.0
 set register_skew_limit_ps 80.0
 
-# Reset tree
+# Reset and scan enable trees
 # The top's reset register drives the sector fronts, the weight path, the sorter and the
-# out register through an inverter; the stage rebuilds its buffers as a fanout tree.
-set fanout_roots {reset_top_reg/QN}
+# out register through an inverter, and scan_en every flop and tile. Placement leaves
+# scan_en as one chain of buffers that takes 12.5 ns at SS to reach its last flops, so the
+# stage rebuilds both as fanout trees.
+set fanout_roots {reset_top_reg/QN scan_en}
 set fanout_limit 10
 
 # Repair against the built tree (ps)
