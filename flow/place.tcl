@@ -82,14 +82,21 @@ set_dont_use $dont_use_cells
 # Level placement
 # A level's own script may seed cells ahead of global placement, each as {group name x y}
 # with the point it aims at. Seeds stay fixed while the placer spreads the rest around
-# them, and are released for repair.
+# them, and are released for repair. It may also define global_placement_before and
+# global_placement_after for what its placement needs around the placer.
 set seeds {}
 if {[file exists flow/$design/place.tcl]} {
   source flow/$design/place.tcl
 }
 
 # Global placement
+if {[llength [info procs global_placement_before]]} {
+  global_placement_before
+}
 global_placement -timing_driven -skip_io -density $place_density
+if {[llength [info procs global_placement_after]]} {
+  global_placement_after
+}
 set seed_places [dict create]
 foreach seed $seeds {
   set inst [[ord::get_db_block] findInst [lindex $seed 1]]

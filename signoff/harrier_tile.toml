@@ -14,12 +14,23 @@ sdc = ["constraints/harrier_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/harrier_tile_shift.sdc"]
 
-# Port budgets against the spine registers, as the SDC derives them. The scan chain ends
-# hold still in the functional mode and get their real budgets in the shift mode.
+# Port budgets against the spine registers, the SRAM output register for wt_data and the
+# per-tile weight control flops, as the SDC derives them. The scan chain ends hold still in
+# the functional mode and get their real budgets in the shift mode.
 [[timing.port]]
-name = ["rst_n", "scan_en", "hit_*", "wt_*"]
+name = ["rst_n", "scan_en", "hit_*"]
 modes = ["func"]
 input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["wt_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["wt_en*", "wt_valid", "wt_row*"]
+modes = ["func"]
+input_ns = [0.0, 0.160]
 
 [[timing.port]]
 name = ["cand_*"]
@@ -47,6 +58,13 @@ load_ff = 10
 what = "constant_output"
 names = ["cand_data[13]", "cand_data[27]"]
 reason = "bit 2 of each candidate's zone field; zones 0 to 3 need two bits, and the field is three bits wide for ZONES up to 6"
+
+# Bench at the tile's own ports, where cand_data is judged in every cycle
+[[extra_bench]]
+top = "harrier_tile_tb"
+files = ["tb/harrier_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=reset_edge +seed=1", "+test=reset_edge +seed=2"]
 
 # Weight SRAMs of the top, simulated in the tile's bench
 [[macro]]
