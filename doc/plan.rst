@@ -306,30 +306,31 @@ route. The shift mode at 10 ns gives them their shift budgets.
 Clocking
 --------
 
-The clock enters at the south pin. The tree builder serves the top's own
-registers and clock gates only, because with the tiles among its sinks it
-put the gates on the tiles' macro tree and balanced it against their
-insertion delay, which left the top's registers 1.2 ns behind the pin and
-the gated ones 200 ps early. It is also given the registers' clustering
-(20 sinks within 40 um) for the gates.
+The clock enters at the south pin and reaches the rows through a structure
+of the project's own (``flow/harrier_top/clock.tcl``). A trunk up the
+centre line of the spine splits midway between two hubs, and branches of
+equal length and buffer count run from the split to the hubs and from each
+hub to one tap per tile row. The trunk's nets have double width and
+spacing. Each tap drives a buffer beside each of its row's tile clock pins
+and two roots, one for the row's clock gates and one for its ungated
+registers, each with one level of cluster buffers. The tree builder makes
+only the leaf trees below the gates. A gate whose registers lie in several
+rows gets a copy for each of them, and a gate placed far from its registers
+moves beside them.
 
-The tiles get a trunk of their own up the centre line of the spine, one
-buffer per tile row, and one branch buffer per row that drives the row's
-two tile clock pins. Delay buffers ahead of the branch buffers bring the
-six rows to the latest one, and delay buffers ahead of whichever tree is
-early then line the tiles' registers up with the top's: a tile's registers
-follow its clock pin by the mean of its view's clock tree paths (265 ps at
-SS for the tile of this commit). The SRAM clock pins join the leaf net of
-the nearest ungated flop.
-
-Sign-off holds the registers on port paths within 5% of the period of the
-mean arrival. These are the sector fronts' beat registers, the out register
-and the chain ends, mostly behind clock gates of their own. Each group of
-them, the registers behind one gate or one leaf buffer, is moved toward the
-mean at SS, an early group by delay buffers ahead of its gate and a late
-one by moving the gate's clock pin one level up the tree. The inserted
-buffers are held against repair once placed. Port buffers in the margins
-need no clock.
+Once the trees are legalized, each group of registers (those behind one
+gate, or a row's ungated ones) is brought to one arrival at SS by delay
+buffers at its gate or root, and nothing moves up the tree. A tile's buffer
+hangs on the point of its row's branch from which the tile's registers, the
+mean of its view's clock tree paths behind the pin (265 ps at SS for the
+tile of this commit), reach that arrival with delay buffers. Each SRAM has a
+clock buffer of its own, about 60 ps ahead at FF of the registers that
+launch its inputs, so that the clock and not hold buffers meets the macro's
+hold. Sign-off holds the registers on port paths within 5% of the period of
+the mean arrival, which the common arrival gives. The scan chains are then
+ordered by clock arrival in runs of 64 flops, and hold repair follows. The
+inserted buffers are held against repair. Port buffers in the margins need
+no clock.
 
 Test
 ----
