@@ -830,34 +830,48 @@ proc lead_sram_clocks {} {
 # and missed hold at FF. Each run of up to scan_window consecutive top flops of a chain is
 # ordered latest clock first, so that every hop inside it runs from a later clock to an
 # earlier one and only the hop between runs can miss. The runs stay where they were, so
-# the chains keep their length and ends and barely grow.
-# The next flop's scan input on a net, through buffers that repair may have put there
-proc scan_successor {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [$master getName]]} {
-        return $iterm
+# the chains keep their length and ends and barely grow. Each scan input is joined to the
+# previous flop's own output net, and a buffer left without a load goes afterwards.
+# The scan inputs of the next chain element (a flop's SI, a lockup latch's D or a scan_out
+# port) that a net reaches, through buffers that repair may have put there
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found $bterm
+        }
       }
-      if {[string match BUF* [$master getName]]} {
-        set buffer [$iterm getInst]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+          lappend found $iterm
+        } elseif {[string match BUF* $master]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
     }
-    if {$buffer eq ""} break
-    set net [[$buffer findITerm Y] getNet]
+    set nets $next
   }
-  return ""
+  return $found
 }
 
 # The top flops of a chain from its scan input port, up to its first other element
 proc scan_chain {bterm} {
   set net [$bterm getNet]
   set chain {}
-  while {[set iterm [scan_successor $net]] ne ""} {
-    lappend chain [$iterm getInst]
-    set net [[[$iterm getInst] findITerm QN] getNet]
+  while 1 {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1 || [string match *BTerm* [lindex $loads 0]]} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm QN] getNet]
   }
   return $chain
 }
@@ -876,35 +890,15 @@ proc order_scan_by_arrival {} {
     for {set first 0} {$first < [llength $chain]} {incr first $::scan_window} {
       set run [lrange $chain $first [expr {$first + $::scan_window - 1}]]
       set input [[[lindex $run 0] findITerm SI] getNet]
-      set output [[[lindex $run end] findITerm QN] getNet]
-      set loads {}
-      foreach bterm [$output getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-          lappend loads $bterm
-        }
-      }
-      foreach iterm [$output getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getInst] in $run} continue
-        set kind [[$iterm getInst] getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if {($pin eq "SI" && [string match SDFH* [$kind getName]]) || ($pin eq "D" && [string match DLL* [$kind getName]])} {
-          lappend loads $iterm
-        }
-      }
-      # A run whose hops pass through buffers, or whose successor is not found, stays.
-      set direct [expr {[llength $loads] > 0}]
-      foreach from [lrange $run 0 end-1] to [lrange $run 1 end] {
-        if {[[$from findITerm QN] getNet] ne [[$to findITerm SI] getNet]} {
-          set direct 0
-        }
-      }
-      if {!$direct} continue
+      set loads [scan_loads [[[lindex $run end] findITerm QN] getNet]]
+      if {[llength $loads] != 1} continue
+      set ready 1
       foreach flop $run {
         if {![dict exists $arrival [$flop getName]]} {
-          set direct 0
+          set ready 0
         }
       }
-      if {!$direct} continue
+      if {!$ready} continue
       set ranked {}
       foreach flop $run {
         lappend ranked [list [dict get $arrival [$flop getName]] $flop]
