@@ -48,8 +48,8 @@ top-n, finished            8473f5f   final            -57.4     -516.4     -71.3
 top-o, no weight banks     858f7f4   placement        -13.8     -330.6     -7.2      --        --     5,009
 top-o2, enable copies      26f1c84   placement        -20.6     -20.6      -7.0      --        --     5,148
 top-o3, local decision     c69c1af   placement        -3.5      -3.5       -7.1      --        --     5,164
-top-n, designed clock      e476433   clock tree       -90.7     -250.8     1.4       --        --     9,300
-top-o3, designed clock     e8d886b   clock tree       -27.9     -27.9      0.2       --        --     5,513
+top-n, designed clock      d8f344f   clock tree       -90.7     -251.6     3.1       --        --     9,282
+top-o3, designed clock     d8f344f   clock tree       -11.7     -16.6      -0.6      --        --     5,485
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and

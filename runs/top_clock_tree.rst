@@ -77,7 +77,7 @@ Budgets across the spine
 The SDC derates cells and nets by 5% early and late. Common path
 pessimism removal credits the shared part of two clock paths, so only the
 part below the last shared buffer costs. For registers at the mean of
-757 ps at SS on top-n's placement (run on e476433 below), the split's output
+757 ps at SS on top-n's placement (run on d8f344f below), the split's output
 arrives at 222.3 ps, the hubs' at 331.0 and 332.6 ps and the taps' at 432.7
 to 468.3 ps. A path between a northern and a southern row therefore loses
 about 0.05 x (535 + 535) = 54 ps to the derate, a path between two rows of one half about 0.05 x (425 + 425) = 43 ps,
@@ -105,7 +105,7 @@ the hold misses by pin.
   c69c1af without banks, 328.32 x 492.48 um, placed with the resized
   91.152 x 77.76 um tile). The main build had no views of the resized tile,
   so the tile's insertion delay is the old tile's, and the tile columns of
-  this run only show that the alignment works. The stage took 8 minutes
+  these runs only show that the alignment works. The stage took 9 minutes
   and at most 3.9 GB.
 
 The structure went through these trials on top-n's placement, on the work
@@ -123,6 +123,7 @@ gates moved beside their registers          108.3     55.0         68          1
 ungated registers clustered (2c90906)       93.8      31.5         4           1,381     -84.7
 trees legalized before balance (6372f4e)    75.9      29.1         4           1,496     -84.4
 scan runs of 64 by arrival (e476433)        76.0      29.1         4           1,114     -90.7
+scan hops through buffers (d8f344f)         76.2      29.1         4           873       -90.7
 ==========================================  ========  ===========  ==========  ========  =========
 
 With the builder's trees below each row's gate root, the gates' clock pins
@@ -134,82 +135,82 @@ kept die-wide leaf trees, with up to 66 ps of spread inside one group. The
 cluster level and the copies took the gates' spread out, but gates that
 placement had put two rows away from their registers (``u_out``'s snapshot
 and context gates, about 170 um) then reached 1,050 ps; moving them beside
-their registers fixed that. Legalizing only at the end of the stage had spread
-the skew from 63 to 94 ps, since the delay chains and moved gates then
-shifted after they were measured. A trial that moved late gates up the tree
+their registers fixed that. Legalizing only at the end of the stage had
+spread the skew from 63 to 94 ps, since the delay chains and moved gates
+then shifted after they were measured. A trial that moved late gates up the tree
 loaded the upper nets and made rows 2 and 4 late by 70 to 140 ps, and one
 that hung the tiles on the hubs put 200 ps of slew on them at SS. Neither
 stayed.
 
-On top-n's placement, run on e476433, ``reports/5_cts_taps.txt``::
+On top-n's placement, run on d8f344f, ``reports/5_cts_taps.txt``::
 
     tap 0 ss registers 1569 tap_ps 432.7 mean_ps 750.9 min_ps 741.7 max_ps 765.4 port_offset_ps 10.0 tiles_ps +18.5/+10.8 below_split_ps 528.6
     tap 1 ss registers 1756 tap_ps 453.0 mean_ps 755.2 min_ps 740.6 max_ps 776.6 port_offset_ps 19.5 tiles_ps -5.1/+12.1 below_split_ps 532.9
     tap 2 ss registers 2391 tap_ps 468.3 mean_ps 767.1 min_ps 754.8 max_ps 803.5 port_offset_ps 29.1 tiles_ps -15.4/-15.6 below_split_ps 544.8
-    tap 3 ss registers 2280 tap_ps 438.9 mean_ps 764.1 min_ps 738.6 max_ps 779.4 port_offset_ps 17.0 tiles_ps -12.8/+1.5 below_split_ps 541.7
-    tap 4 ss registers 2315 tap_ps 455.8 mean_ps 750.3 min_ps 727.5 max_ps 776.0 port_offset_ps 21.7 tiles_ps +3.2/+13.5 below_split_ps 527.9
-    tap 5 ss registers 1594 tap_ps 465.3 mean_ps 750.3 min_ps 737.1 max_ps 776.2 port_offset_ps 16.7 tiles_ps +22.7/+22.9 below_split_ps 528.0
-    all ss registers 11905 mean_ps 757.1 skew_ps 76.0 port_offset_ps 29.1 skew_met yes port_offset_met yes
+    tap 3 ss registers 2280 tap_ps 438.9 mean_ps 764.1 min_ps 738.4 max_ps 779.4 port_offset_ps 17.0 tiles_ps -12.8/+1.5 below_split_ps 541.8
+    tap 4 ss registers 2315 tap_ps 455.8 mean_ps 750.2 min_ps 727.3 max_ps 776.0 port_offset_ps 21.7 tiles_ps +3.2/+13.5 below_split_ps 527.9
+    tap 5 ss registers 1594 tap_ps 465.3 mean_ps 750.3 min_ps 737.1 max_ps 776.3 port_offset_ps 16.7 tiles_ps +22.7/+22.9 below_split_ps 528.0
+    all ss registers 11905 mean_ps 757.1 skew_ps 76.2 port_offset_ps 29.1 skew_met yes port_offset_met yes
     tap 0 tt registers 1569 tap_ps 321.5 mean_ps 548.1 min_ps 538.2 max_ps 564.3 port_offset_ps 10.9 tiles_ps +14.7/+7.4 slew_ps 16.8 slew_over_limit 0
     tap 1 tt registers 1756 tap_ps 340.5 mean_ps 552.6 min_ps 541.2 max_ps 572.1 port_offset_ps 13.9 tiles_ps +6.4/+5.8 slew_ps 50.2 slew_over_limit 0
-    tap 2 tt registers 2391 tap_ps 351.3 mean_ps 560.0 min_ps 547.8 max_ps 592.3 port_offset_ps 23.5 tiles_ps -0.3/-0.6 slew_ps 44.2 slew_over_limit 0
-    tap 3 tt registers 2280 tap_ps 324.0 mean_ps 552.3 min_ps 523.1 max_ps 576.3 port_offset_ps 17.7 tiles_ps -2.0/+10.5 slew_ps 78.8 slew_over_limit 2
-    tap 4 tt registers 2315 tap_ps 342.2 mean_ps 549.1 min_ps 534.7 max_ps 571.6 port_offset_ps 15.6 tiles_ps +12.0/+6.2 slew_ps 62.0 slew_over_limit 2
+    tap 2 tt registers 2391 tap_ps 351.3 mean_ps 560.0 min_ps 547.8 max_ps 592.3 port_offset_ps 23.5 tiles_ps -0.3/-0.6 slew_ps 44.8 slew_over_limit 0
+    tap 3 tt registers 2280 tap_ps 324.0 mean_ps 552.3 min_ps 522.9 max_ps 576.3 port_offset_ps 17.7 tiles_ps -2.0/+10.5 slew_ps 78.8 slew_over_limit 2
+    tap 4 tt registers 2315 tap_ps 342.2 mean_ps 549.1 min_ps 534.6 max_ps 570.2 port_offset_ps 15.5 tiles_ps +12.1/+6.2 slew_ps 62.0 slew_over_limit 2
     tap 5 tt registers 1594 tap_ps 351.9 mean_ps 552.0 min_ps 542.0 max_ps 580.7 port_offset_ps 8.9 tiles_ps +28.1/+28.3 slew_ps 41.6 slew_over_limit 0
-    all tt registers 11905 mean_ps 552.7 skew_ps 69.2 port_offset_ps 23.5 skew_met yes port_offset_met yes
+    all tt registers 11905 mean_ps 552.7 skew_ps 69.4 port_offset_ps 23.5 skew_met yes port_offset_met yes
     tap 0 ff registers 1569 tap_ps 257.1 mean_ps 432.2 min_ps 420.0 max_ps 448.4 port_offset_ps 13.4 tiles_ps +11.7/+4.6
     tap 1 ff registers 1756 tap_ps 274.3 mean_ps 436.8 min_ps 427.6 max_ps 455.1 port_offset_ps 11.1 tiles_ps +11.2/+2.0
     tap 2 ff registers 2391 tap_ps 282.8 mean_ps 442.4 min_ps 430.1 max_ps 472.2 port_offset_ps 22.5 tiles_ps +5.8/+5.4
-    tap 3 ff registers 2280 tap_ps 257.7 mean_ps 432.3 min_ps 401.6 max_ps 459.3 port_offset_ps 26.5 tiles_ps +2.7/+13.7
-    tap 4 ff registers 2315 tap_ps 275.6 mean_ps 434.6 min_ps 421.1 max_ps 457.6 port_offset_ps 15.1 tiles_ps +15.1/+1.9
-    tap 5 ff registers 1594 tap_ps 285.2 mean_ps 438.2 min_ps 430.2 max_ps 464.1 port_offset_ps 9.3 tiles_ps +29.2/+29.4
-    all ff registers 11905 mean_ps 436.2 skew_ps 70.6 port_offset_ps 26.5 skew_met yes port_offset_met yes
-    sram u_wram_a.u_ram tap 2 slew_ps 79.3 slew_met yes ss_lead_ps 135.4 tt_lead_ps 89.9 ff_lead_ps 67.9
+    tap 3 ff registers 2280 tap_ps 257.7 mean_ps 432.3 min_ps 401.5 max_ps 459.3 port_offset_ps 26.5 tiles_ps +2.7/+13.7
+    tap 4 ff registers 2315 tap_ps 275.6 mean_ps 434.5 min_ps 421.2 max_ps 456.6 port_offset_ps 15.0 tiles_ps +15.1/+1.9
+    tap 5 ff registers 1594 tap_ps 285.2 mean_ps 438.3 min_ps 430.2 max_ps 464.1 port_offset_ps 9.3 tiles_ps +29.2/+29.4
+    all ff registers 11905 mean_ps 436.2 skew_ps 70.8 port_offset_ps 26.5 skew_met yes port_offset_met yes
+    sram u_wram_a.u_ram tap 2 slew_ps 79.3 slew_met yes ss_lead_ps 135.4 tt_lead_ps 90.0 ff_lead_ps 67.9
     sram u_wram_b.u_ram tap 2 slew_ps 78.7 slew_met yes ss_lead_ps 133.4 tt_lead_ps 88.1 ff_lead_ps 66.4
-    sram u_wram_c.u_ram tap 3 slew_ps 79.5 slew_met yes ss_lead_ps 95.8 tt_lead_ps 72.3 ff_lead_ps 61.3
+    sram u_wram_c.u_ram tap 3 slew_ps 79.5 slew_met yes ss_lead_ps 95.8 tt_lead_ps 72.4 ff_lead_ps 61.4
 
-On top-o3's placement, run on e476433 merged with main (e8d886b)::
+On top-o3's placement, run on d8f344f::
 
-    tap 0 ss registers 151 tap_ps 420.2 mean_ps 751.9 min_ps 738.9 max_ps 771.2 port_offset_ps 15.2 tiles_ps +8.7/+1.7 below_split_ps 536.2
-    tap 1 ss registers 295 tap_ps 438.6 mean_ps 749.5 min_ps 734.6 max_ps 766.8 port_offset_ps 16.8 tiles_ps -14.2/+5.1 below_split_ps 533.7
-    tap 2 ss registers 1037 tap_ps 454.7 mean_ps 764.7 min_ps 725.4 max_ps 784.1 port_offset_ps 30.7 tiles_ps +0.4/+0.2 below_split_ps 549.0
-    tap 3 ss registers 731 tap_ps 425.1 mean_ps 752.0 min_ps 736.8 max_ps 776.6 port_offset_ps 20.6 tiles_ps +6.1/-9.4 below_split_ps 536.2
+    tap 0 ss registers 151 tap_ps 420.0 mean_ps 751.5 min_ps 738.4 max_ps 767.7 port_offset_ps 11.6 tiles_ps +8.9/+2.2 below_split_ps 535.7
+    tap 1 ss registers 295 tap_ps 438.7 mean_ps 749.6 min_ps 734.6 max_ps 766.3 port_offset_ps 16.7 tiles_ps -14.2/+0.4 below_split_ps 533.8
+    tap 2 ss registers 1037 tap_ps 455.2 mean_ps 765.0 min_ps 725.9 max_ps 784.6 port_offset_ps 30.2 tiles_ps +0.8/-0.0 below_split_ps 549.2
+    tap 3 ss registers 731 tap_ps 425.1 mean_ps 752.0 min_ps 736.8 max_ps 776.6 port_offset_ps 20.5 tiles_ps +6.1/-9.4 below_split_ps 536.2
     tap 4 ss registers 940 tap_ps 443.1 mean_ps 753.1 min_ps 730.1 max_ps 774.1 port_offset_ps 26.0 tiles_ps -13.8/+0.7 below_split_ps 537.4
-    tap 5 ss registers 217 tap_ps 450.1 mean_ps 752.2 min_ps 740.6 max_ps 765.8 port_offset_ps 12.4 tiles_ps +4.9/+5.1 below_split_ps 536.4
-    all ss registers 3371 mean_ps 756.0 skew_ps 58.7 port_offset_ps 30.7 skew_met yes port_offset_met yes
-    tap 0 tt registers 151 tap_ps 311.6 mean_ps 543.8 min_ps 534.0 max_ps 554.9 port_offset_ps 7.6 tiles_ps +11.4/+5.0 slew_ps 20.9 slew_over_limit 0
-    tap 1 tt registers 295 tap_ps 328.9 mean_ps 546.2 min_ps 534.4 max_ps 558.9 port_offset_ps 13.2 tiles_ps +0.7/+1.3 slew_ps 54.0 slew_over_limit 0
-    tap 2 tt registers 1037 tap_ps 339.2 mean_ps 559.3 min_ps 523.7 max_ps 572.1 port_offset_ps 27.1 tiles_ps +5.9/+5.8 slew_ps 27.1 slew_over_limit 0
-    tap 3 tt registers 731 tap_ps 313.2 mean_ps 543.4 min_ps 529.5 max_ps 558.3 port_offset_ps 21.3 tiles_ps +9.2/+1.1 slew_ps 27.2 slew_over_limit 0
-    tap 4 tt registers 940 tap_ps 331.7 mean_ps 549.0 min_ps 528.8 max_ps 563.4 port_offset_ps 22.0 tiles_ps +0.5/-1.8 slew_ps 35.5 slew_over_limit 0
-    tap 5 tt registers 217 tap_ps 339.4 mean_ps 554.1 min_ps 545.2 max_ps 561.9 port_offset_ps 10.5 tiles_ps +12.7/+12.9 slew_ps 30.8 slew_over_limit 0
-    all tt registers 3371 mean_ps 550.8 skew_ps 48.4 port_offset_ps 27.1 skew_met yes port_offset_met yes
-    tap 0 ff registers 151 tap_ps 248.8 mean_ps 424.2 min_ps 416.1 max_ps 431.0 port_offset_ps 12.2 tiles_ps +13.0/+6.7
-    tap 1 ff registers 295 tap_ps 264.5 mean_ps 429.0 min_ps 418.7 max_ps 439.6 port_offset_ps 11.9 tiles_ps +8.7/+0.4
-    tap 2 ff registers 1037 tap_ps 271.6 mean_ps 441.6 min_ps 408.2 max_ps 450.5 port_offset_ps 25.2 tiles_ps +7.4/+7.4
-    tap 3 ff registers 731 tap_ps 248.9 mean_ps 425.1 min_ps 408.7 max_ps 439.2 port_offset_ps 24.7 tiles_ps +9.6/+5.9
-    tap 4 ff registers 940 tap_ps 266.6 mean_ps 432.2 min_ps 413.1 max_ps 443.3 port_offset_ps 20.3 tiles_ps +7.5/-2.8
-    tap 5 ff registers 217 tap_ps 274.5 mean_ps 439.2 min_ps 431.6 max_ps 444.8 port_offset_ps 10.3 tiles_ps +16.7/+16.9
-    all ff registers 3371 mean_ps 433.4 skew_ps 42.3 port_offset_ps 25.2 skew_met yes port_offset_met yes
-    sram u_wram_a.u_ram tap 2 slew_ps 79.0 slew_met yes ss_lead_ps 114.4 tt_lead_ps 85.8 ff_lead_ps 71.3
-    sram u_wram_b.u_ram tap 2 slew_ps 79.0 slew_met yes ss_lead_ps 106.7 tt_lead_ps 80.8 ff_lead_ps 67.9
-    sram u_wram_c.u_ram tap 3 slew_ps 79.1 slew_met yes ss_lead_ps 78.6 tt_lead_ps 69.5 ff_lead_ps 64.5
+    tap 5 ss registers 217 tap_ps 450.1 mean_ps 752.2 min_ps 740.6 max_ps 765.8 port_offset_ps 14.5 tiles_ps +4.9/+5.1 below_split_ps 536.4
+    all ss registers 3371 mean_ps 756.1 skew_ps 58.7 port_offset_ps 30.2 skew_met yes port_offset_met yes
+    tap 0 tt registers 151 tap_ps 311.4 mean_ps 543.4 min_ps 533.6 max_ps 552.7 port_offset_ps 6.8 tiles_ps +11.5/+4.6 slew_ps 20.9 slew_over_limit 0
+    tap 1 tt registers 295 tap_ps 328.9 mean_ps 546.2 min_ps 534.5 max_ps 558.5 port_offset_ps 13.2 tiles_ps +0.7/-1.6 slew_ps 54.2 slew_over_limit 0
+    tap 2 tt registers 1037 tap_ps 339.6 mean_ps 559.5 min_ps 524.1 max_ps 572.5 port_offset_ps 26.8 tiles_ps +6.2/+5.7 slew_ps 27.1 slew_over_limit 0
+    tap 3 tt registers 731 tap_ps 313.2 mean_ps 543.4 min_ps 529.5 max_ps 558.3 port_offset_ps 21.4 tiles_ps +9.2/+1.2 slew_ps 26.7 slew_over_limit 0
+    tap 4 tt registers 940 tap_ps 331.7 mean_ps 549.0 min_ps 528.8 max_ps 563.4 port_offset_ps 22.0 tiles_ps +0.5/-1.9 slew_ps 35.5 slew_over_limit 0
+    tap 5 tt registers 217 tap_ps 339.4 mean_ps 554.1 min_ps 545.2 max_ps 562.1 port_offset_ps 9.9 tiles_ps +12.7/+12.9 slew_ps 30.0 slew_over_limit 0
+    all tt registers 3371 mean_ps 550.9 skew_ps 48.4 port_offset_ps 26.8 skew_met yes port_offset_met yes
+    tap 0 ff registers 151 tap_ps 248.5 mean_ps 423.8 min_ps 415.7 max_ps 429.4 port_offset_ps 7.8 tiles_ps +13.2/+6.2
+    tap 1 ff registers 295 tap_ps 264.5 mean_ps 429.0 min_ps 418.7 max_ps 439.3 port_offset_ps 11.8 tiles_ps +8.7/-1.5
+    tap 2 ff registers 1037 tap_ps 272.0 mean_ps 441.8 min_ps 408.5 max_ps 450.9 port_offset_ps 24.9 tiles_ps +7.7/+7.3
+    tap 3 ff registers 731 tap_ps 248.9 mean_ps 425.1 min_ps 408.5 max_ps 439.1 port_offset_ps 24.9 tiles_ps +9.6/+5.9
+    tap 4 ff registers 940 tap_ps 266.6 mean_ps 432.2 min_ps 413.1 max_ps 443.3 port_offset_ps 20.4 tiles_ps +7.5/-2.8
+    tap 5 ff registers 217 tap_ps 274.5 mean_ps 439.2 min_ps 431.6 max_ps 445.0 port_offset_ps 10.3 tiles_ps +16.7/+16.9
+    all ff registers 3371 mean_ps 433.4 skew_ps 42.4 port_offset_ps 24.9 skew_met yes port_offset_met yes
+    sram u_wram_a.u_ram tap 2 slew_ps 79.0 slew_met yes ss_lead_ps 114.0 tt_lead_ps 85.4 ff_lead_ps 71.0
+    sram u_wram_b.u_ram tap 2 slew_ps 79.0 slew_met yes ss_lead_ps 106.0 tt_lead_ps 80.3 ff_lead_ps 67.5
+    sram u_wram_c.u_ram tap 3 slew_ps 79.1 slew_met yes ss_lead_ps 78.4 tt_lead_ps 69.4 ff_lead_ps 64.5
 
 =============================  =============  ===============  ===============
 Clock stage, after repair      first pass     this structure   this structure
                                top-n          top-n            top-o3
 =============================  =============  ===============  ===============
-mean latency SS ps             663.7          757.1            756.0
-skew SS / TT / FF ps           297.0 / -- /   76.0 / 69.2 /    58.7 / 48.4 /
-                               163.8          70.6             42.3
-port offset SS / TT / FF ps    75.5 / -- /    29.1 / 23.5 /    30.7 / 27.1 /
-                               74.1           26.5             25.2
+mean latency SS ps             663.7          757.1            756.1
+skew SS / TT / FF ps           297.0 / -- /   76.2 / 69.4 /    58.7 / 48.4 /
+                               163.8          70.8             42.4
+port offset SS / TT / FF ps    75.5 / -- /    29.1 / 23.5 /    30.2 / 26.8 /
+                               74.1           26.5             24.9
 register pins over 60 ps (TT)  --             4                0
 SRAM clock slew ps             --             79.5             79.1
-SRAM lead FF ps                --             61.3 to 67.9     64.5 to 71.3
-hold buffers                   4,252          1,114            776
-setup WNS SS ps                -33.5          -90.7            -27.9
-hold WNS FF ps                 -11.2          1.4              0.2
+SRAM lead FF ps                --             61.4 to 67.9     64.5 to 71.0
+hold buffers                   4,252          873              457
+setup WNS SS ps                -33.5          -90.7            -11.7
+hold WNS FF ps                 -11.2          3.1              -0.6
 =============================  =============  ===============  ===============
 
 The first pass's stage reported neither TT nor slew; top-i's sign-off found
@@ -217,16 +218,19 @@ The first pass's stage reported neither TT nor slew; top-i's sign-off found
 (``top_signoff.rst``). Its 5% port limit was missed by 75.5 ps at SS.
 
 After the structure and before repair, no SRAM or tile pin was among the
-hold misses. On top-n they were 418 ``D`` pins (input paths with 0 ps of
+hold misses. On top-n they were 419 ``D`` pins (input paths with 0 ps of
 ``-min`` delay at the mean arrival into port registers later than the
-mean, at SS) and 178 ``SI`` pins, against 362 ``SI`` pins with the chains
-in placement order and 235 with runs of 16. On top-o3 they were 225 ``D``
-and 166 ``SI`` pins. The setup misses on top-n are the inputs that feed
-logic before their register (``in_valid[1]``, -90.7 ps), which top-o3's
-RTL registers at the pins. On top-o3 the one miss runs from
-``reset_top_reg`` into the enable of ``u_weights.u_need_gate.u_icg``
-(-27.9 ps), whose enable net now also feeds the gate's copies in rows 2
-and 3.
+mean, at SS) and 86 ``SI`` pins, against 362 ``SI`` pins with the chains
+in placement order, 235 with runs of 16 and 178 with runs of 64 that
+skipped hops through buffers. On top-o3 they were 224 ``D`` and 22 ``SI``
+pins (166 before the chain walk looked through buffers).
+
+The setup misses on top-n are the inputs that feed logic before their
+register (``in_valid[1]``, -90.7 ps), which top-o3's RTL registers at the
+pins. On top-o3 the misses run from ``reset_top_reg`` into clock gate
+enables (``u_out.g_out[3]``, -11.7 ps, one of the gates moved beside their
+registers), and in the run on e476433 into the ``need`` gate, whose enable
+net also feeds its copies in rows 2 and 3.
 
 Open points
 -----------
@@ -243,12 +247,13 @@ Open points
 - Balancing is done at SS only. TT and FF follow within the limits on both
   databases, but the SRAM lead is set at FF and so reads 79 to 135 ps at SS,
   which the SRAM input paths must allow for.
-- Port registers later than the mean miss hold on their input paths (about
-  400 ``D`` pins) and take hold buffers, because the SDC's ``-min 0`` counts
-  from the mean. The scan ordering leaves about 170 ``SI`` misses, mostly
-  at the hops between runs. On top-o3 it ordered only one run of 64 flops
-  and skipped the rest on its checks (a hop through a buffer or no
-  successor found); why was not looked into.
+- Port registers later than the mean miss hold on their input paths (419
+  ``D`` pins on top-n, 224 on top-o3) and take hold buffers, because the SDC's ``-min 0`` counts
+  from the mean. The scan ordering leaves 86 ``SI`` misses on top-n and 22
+  on top-o3, at the hops between runs.
+- Moving a gate beside its registers and copying gates lengthen their
+  enable nets. Repair closes most of it, but the worst setup path on
+  top-o3 ends on such an enable.
 - Top-o3 was timed with the old tile's views. The tile alignment must be
   read again once the resized tile's views are in the main build.
 - Global and detailed routing of the structure, and sign-off's own

@@ -41,7 +41,7 @@ Each figure names the commit of the sources and the run that made it.
 | tile static IR drop | 1% | 0.22% | same run |
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable | same run, `runs/tile_signoff.rst`; tile-d inside top-i (9f9daa1) was open on 3 slew violations |
 | top placed timing at SS | WNS at least -47 ps | -21.6 ps, TNS -39.6 ps | 2d91d83, top-i in `runs/` |
-| top clock tree | port registers within 5% of the period of the mean | top-i: 94.6 ps at SS after the tree, **117.5 ps** at sign-off (72 of 1,023 over); top-n: 75.5 ps at SS after the tree, skew 297.0 ps; designed tree, after the stage: top-n 29.1 ps at SS (skew 76.0 ps), top-o3 30.7 ps (skew 58.7 ps), not yet signed off | 2d91d83, top-i, `runs/top_clock_tree.rst`, `runs/top_signoff.rst`; 8473f5f, top-n, `runs/README.rst`; e476433, top-n and top-o3, `runs/top_clock_tree.rst` |
+| top clock tree | port registers within 5% of the period of the mean | top-i: 94.6 ps at SS after the tree, **117.5 ps** at sign-off (72 of 1,023 over); top-n: 75.5 ps at SS after the tree, skew 297.0 ps; designed tree, after the stage: top-n 29.1 ps at SS (skew 76.2 ps), top-o3 30.2 ps (skew 58.7 ps), not yet signed off | 2d91d83, top-i, `runs/top_clock_tree.rst`, `runs/top_signoff.rst`; 8473f5f, top-n, `runs/README.rst`; d8f344f, top-n and top-o3, `runs/top_clock_tree.rst` |
 | top global route | no overflow | 0; setup -165.2 ps, hold -63.3 ps on global-route parasitics | 2d91d83, top-i |
 | top detailed route | no violations | 0 after nine passes (2 h 13 min, 8 threads); setup -141.2 ps, hold -75.4 ps, 371 slew violations on the router's extraction | 2d91d83 (route stage of b539f70), top-i, `runs/top_route.rst` |
 | top detailed route, rebuilt | no violations | 0 after six passes (2 h 7 min, 8 threads); setup -126.1 ps, hold -78.9 ps on the router's extraction; -57.4 ps and -78.9 ps after the final stage | 8473f5f, top-n, `runs/top_signoff.rst` |
@@ -110,8 +110,8 @@ Open:
   buffers (`runs/top_clock_tree.rst`); padding and smaller buffers did not
   empty them. top-i's worst IR drop points lie in the western column.
 - The top's clock tree is a designed structure (`runs/top_clock_tree.rst`).
-  After repair it gives 76.0 ps of skew and 29.1 ps of port register offset
-  at SS on top-n's placement (e476433) and 58.7 and 30.7 ps on top-o3's. The
+  After repair it gives 76.2 ps of skew and 29.1 ps of port register offset
+  at SS on top-n's placement (d8f344f) and 58.7 and 30.2 ps on top-o3's. The
   trunk is not held to M7, and top-o3 was timed with the old tile's views.
 - The top's inputs `in_valid` and `in_first` miss setup into the sector
   fronts' alignment registers: the 470 ps budget counts from the registers'
