@@ -124,6 +124,7 @@ foreach inst [$block getInsts] {
 # edge, in pin order and at most weight_band_density full, so that the pin wall keeps
 # room for routing and buffers.
 set band_edge [dict create]
+set east_band_edge [dict create]
 foreach side {west east} {
   foreach entry [set ${side}_tiles] {
     lassign $entry row tile
@@ -150,7 +151,7 @@ foreach side {west east} {
       set edge [expr {[$box xMax] + $halo}]
       dict set band_edge $row [seed_band weight_band $drivers $edge 1 $depth $weight_band_density]
     } else {
-      seed_band weight_band $drivers [expr {[$box xMin] - $halo}] -1 $depth $weight_band_density
+      dict set east_band_edge $row [seed_band weight_band $drivers [expr {[$box xMin] - $halo}] -1 $depth $weight_band_density]
     }
     utl::report [format "place: %s band %.3f um deep over %d rows" [$tile getName] [ord::dbu_to_microns $depth] $rows]
   }
@@ -176,8 +177,13 @@ dict for {row cells} $inputs {
 }
 
 # Output register
-# Each out_* pin is driven by a register, or by one inverter or buffer after it.
+# Each out_* pin is driven by a register, or by one inverter or buffer after it. The pins
+# are on the east edge level with a tile row, and the register stands in a column at the
+# spine's east edge, just west of that row's band, as the input registers do on the west
+# side. Seeded in the die's east margin, beyond the tile, it took the clock 87 ps after the
+# mean at SS.
 set outputs {}
+set heights {}
 foreach bterm [$block getBTerms] {
   if {![string match out_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
   set driver [[$bterm getNet] getFirstOutput]
@@ -194,16 +200,24 @@ foreach bterm [$block getBTerms] {
     set cell [$driver getInst]
   }
   lappend outputs [list [$cell getName] [pin_height $bterm]]
+  lappend heights [pin_height $bterm]
 }
-seed_band output_register $outputs [$core xMax] -1 [ord::microns_to_dbu 6.0] 1.0
-
-# Reset
-set reset_pin [$block findBTerm rst_n]
-set reset_x [expr {([[$reset_pin getBBox] xMin] + [[$reset_pin getBBox] xMax]) / 2}]
-set reset_cells {}
-foreach iterm [[$reset_pin getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "D" && [is_register [$iterm getInst]]} {
-    lappend reset_cells [list [[$iterm getInst] getName] [expr {[$core yMin] + $row_pitch / 2}]]
+set middle [lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]]
+set output_row ""
+foreach entry $east_tiles {
+  lassign $entry row tile
+  set box [$tile getBBox]
+  if {[$box yMin] <= $middle && $middle <= [$box yMax]} {
+    set output_row $row
   }
 }
-seed_band reset_register $reset_cells [expr {$reset_x + [ord::microns_to_dbu 2.0]}] -1 [ord::microns_to_dbu 4.0] 1.0 $reset_x
+if {$output_row eq ""} {
+  error "the out_* pins are level with no eastern tile"
+}
+seed_band output_register $outputs [expr {[dict get $east_band_edge $output_row] - $site_width}] -1 \
+  [ord::microns_to_dbu 6.0] 1.0
+
+# Reset
+# The reset register is left to the placer. Seeded at the south pin, its paths to the clock
+# gates' enables in the northern rows missed SS by 116 ps after the tree, while the pin has
+# its 470 ps budget to a register at the centre of its loads.
