@@ -3,7 +3,7 @@
 set platform $::env(PLATFORM_DIR)
 set source $::env(POWER_SOURCE)
 set design $::env(POWER_DESIGN)
-set vcd $::env(POWER_VCD)
+set vcd [expr {[info exists ::env(POWER_VCD)] ? $::env(POWER_VCD) : {}}]
 set scope $::env(POWER_SCOPE)
 set libs $::env(POWER_LIBS)
 
@@ -46,9 +46,12 @@ if {[info exists ::env(POWER_SDC)]} {
 }
 
 # Wires
-# A placed database gets the flow's own estimate from placement. A synthesized
-# netlist has no wires, so its switching power covers pin loads only.
-if {[file extension $source] eq ".odb"} {
+# A placed database gets the flow's own estimate from placement, a routed one
+# its extracted parasitics. A synthesized netlist has no wires, so its
+# switching power covers pin loads only.
+if {[info exists ::env(POWER_SPEF)]} {
+  read_spef $::env(POWER_SPEF)
+} elseif {[file extension $source] eq ".odb"} {
   source $platform/setRC.tcl
   if {[file exists flow/$design/clock.tcl]} {
     source flow/$design/clock.tcl
@@ -56,10 +59,61 @@ if {[file extension $source] eq ".odb"} {
   estimate_parasitics -placement
 }
 
-# Activity
-read_vcd -scope $scope $vcd
-report_activity_annotation
+# A database after the clock tree has its clock propagated through the tree's cells
+if {[info exists ::env(POWER_PROPAGATED)]} {
+  set_propagated_clock [all_clocks]
+}
 
-puts "POWER_REPORT_BEGIN"
-report_power -digits 6
-puts "POWER_REPORT_END"
+if {[info exists ::env(POWER_GROUPS)]} {
+  source [file dirname [info script]]/groups.tcl
+  set block [ord::get_db_block]
+  set groups [power_groups $block]
+  array set scene_keys {}
+  set scene [sta::parse_scene scene_keys]
+  set members {}
+  foreach inst [get_cells *] {
+    set name [[sta::sta_to_db_inst $inst] getName]
+    if {[dict exists $groups $name]} {
+      dict lappend members [dict get $groups $name] $inst
+    }
+  }
+  dict for {group cells} $members {
+    puts "GROUP_CELLS [llength $cells] $group"
+  }
+}
+
+# Activity, one dump or a list of tagged dumps read in turn into the same design
+if {[info exists ::env(POWER_VCDS)]} {
+  set dumps [split [string trim [read [open $::env(POWER_VCDS)]]] "\n"]
+} else {
+  set dumps [list "run $vcd"]
+}
+foreach line $dumps {
+  lassign $line tag dump
+
+  # Activity of the previous dump is cleared first. A net that holds still
+  # through a window would otherwise keep the previous dump's duty, which
+  # moves the internal power of the cells it feeds.
+  foreach pin [get_pins -hierarchical *] {
+    sta::unset_power_pin_activity $pin
+  }
+  foreach port [get_ports *] {
+    sta::unset_power_pin_activity [sta::get_port_pin $port]
+  }
+  read_vcd -scope $scope $dump
+  puts "POWER_RUN $tag"
+  report_activity_annotation
+
+  puts "POWER_REPORT_BEGIN"
+  report_power -digits 6
+  if {[info exists members]} {
+    dict for {group cells} $members {
+      set sums {0 0 0 0}
+      foreach inst $cells {
+        set sums [lmap sum $sums part [sta::instance_power $inst $scene] {expr {$sum + $part}}]
+      }
+      puts "GROUP [join $sums { }] $group"
+    }
+  }
+  puts "POWER_REPORT_END"
+}

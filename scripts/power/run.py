@@ -127,15 +127,26 @@ def window_times(text, where):
 
 # Power reports
 
+def split_runs(text, where):
+    """Reports of one OpenROAD session over several dumps, by tag."""
+    parts = re.split(r"^POWER_RUN (\S+)$", text, flags=re.MULTILINE)
+    if len(parts) < 3:
+        raise CheckFailed(f"{where}: no power report")
+    return {parts[index]: parts[index + 1] for index in range(1, len(parts), 2)}
+
+
 def parse_power(text, where):
     match = re.search(r"POWER_REPORT_BEGIN(.*?)POWER_REPORT_END", text, re.DOTALL)
     if not match:
         raise CheckFailed(f"{where}: no power report")
     groups = {}
+    cell_groups = {}
     for line in match.group(1).splitlines():
         fields = line.split()
         if len(fields) >= 5 and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
             groups[fields[0]] = [float(value) for value in fields[1:5]]
+        if len(fields) >= 6 and fields[0] == "GROUP":
+            cell_groups[" ".join(fields[5:])] = dict(zip(COLUMNS, (float(value) for value in fields[1:5])))
     if "Total" not in groups or "Macro" not in groups:
         raise CheckFailed(f"{where}: the power report has no Total or Macro line")
     annotation = re.search(r"^unannotated\s+(\d+)", text, re.MULTILINE)
@@ -144,8 +155,13 @@ def parse_power(text, where):
     if int(annotation.group(1)) != 0:
         raise CheckFailed(f"{where}: {annotation.group(1)} pins have no activity from the dump")
     # Macros (the SRAMs, and the tiles at the top) are not standard cells.
-    return {column: groups["Total"][index] - groups["Macro"][index] for index, column in enumerate(COLUMNS)}, \
-        groups["Macro"][3]
+    power = {column: groups["Total"][index] - groups["Macro"][index] for index, column in enumerate(COLUMNS)}
+    if cell_groups:
+        counted = sum(group["total"] for group in cell_groups.values())
+        if abs(counted - power["total"]) > 0.005 * power["total"]:
+            raise CheckFailed(f"{where}: the groups add up to {counted * 1e3:.3f} mW, the total is "
+                              f"{power['total'] * 1e3:.3f} mW")
+    return power, groups["Macro"][3], cell_groups
 
 
 def parse_gating(path):
@@ -231,15 +247,27 @@ def written_at(path):
     return time.strftime("%Y-%m-%d %H:%M", time.localtime(path.stat().st_mtime))
 
 
-def tile_level(out, records, windows, sectors, jobs, keep):
+def power_settings(database, spef, design):
+    """OpenROAD settings for one database, with its parasitics and clock."""
+    settings = dict(POWER_SOURCE=database, POWER_DESIGN=design, POWER_GROUPS=1)
+    if spef is not None:
+        settings["POWER_SPEF"] = spef
+    if database.name.startswith(("5_", "6_", "7_", "8_")):
+        settings["POWER_PROPAGATED"] = 1
+    return settings
+
+
+def tile_level(out, records, windows, sectors, jobs, keep, source, spef):
     folder = out / "tile"
     folder.mkdir(parents=True, exist_ok=True)
-    if not TILE_DATABASE.exists():
-        raise CheckFailed(f"{TILE_DATABASE} is missing, so the tile cannot be measured")
+    if not source.exists():
+        raise CheckFailed(f"{source} is missing, so the tile cannot be measured")
     # The flow may rewrite the database while we run, so every step reads one copy.
-    database = folder / "harrier_tile.odb"
-    shutil.copy2(TILE_DATABASE, database)
-    log(f"tile: {TILE_DATABASE.relative_to(ROOT)} of {written_at(TILE_DATABASE)}")
+    database = folder / f"harrier_tile{source.suffix}"
+    shutil.copy2(source, database)
+    log(f"tile: {source} of {written_at(source)}")
+    if spef is not None:
+        log(f"tile: parasitics from {spef} of {written_at(spef)}")
     openroad(SCRIPTS / "netlist.tcl", folder / "netlist.log",
              dict(POWER_SOURCE=database, POWER_DESIGN="harrier_tile", POWER_OUT=folder))
     gating = parse_gating(folder / "harrier_tile.gating")
@@ -265,36 +293,51 @@ def tile_level(out, records, windows, sectors, jobs, keep):
         vcd = folder / f"{tag}.vcd"
         trim_vcd(raw, vcd, opened, closed, last - first + 1, PERIOD_NS)
         raw.unlink()
-        report, power_seconds = openroad(SCRIPTS / "power.tcl", folder / f"{tag}.power.log",
-                                         dict(POWER_SOURCE=database, POWER_DESIGN="harrier_tile",
-                                              POWER_VCD=vcd, POWER_SCOPE="tile_replay/dut",
-                                              POWER_LIBS=out / "lib", POWER_SDC=ROOT / "constraints" / "harrier_tile_func.sdc"))
-        power, _ = parse_power(report, f"tile {tag}")
-        if not keep:
-            vcd.unlink()
-        log(f"tile {tag}: {power['total'] * 1e3:.3f} mW (replay {seconds:.0f} s, power {power_seconds:.0f} s)")
-        return (name, sector), power
+        log(f"tile {tag}: replayed in {seconds:.0f} s")
+        return tag, vcd
 
-    results = dict(parallel(jobs, [lambda name=name, sector=sector: one(name, sector)
-                                   for name in RUNS for sector in sectors]))
+    dumps = parallel(jobs, [lambda name=name, sector=sector: one(name, sector)
+                            for name in RUNS for sector in sectors])
+
+    # One OpenROAD session reads every dump in turn
+    listing = folder / "dumps.txt"
+    listing.write_text("".join(f"{tag} {vcd}\n" for tag, vcd in dumps))
+    report, seconds = openroad(SCRIPTS / "power.tcl", folder / "power.log",
+                               dict(power_settings(database, spef, "harrier_tile"), POWER_VCDS=listing,
+                                    POWER_SCOPE="tile_replay/dut", POWER_LIBS=out / "lib",
+                                    POWER_SDC=ROOT / "constraints" / "harrier_tile_func.sdc"))
+    reports = split_runs(report, "tile")
+    results = {}
+    for name in RUNS:
+        for sector in sectors:
+            tag = f"{name}_sector{sector}"
+            if tag not in reports:
+                raise CheckFailed(f"tile {tag}: no power report, see {folder / 'power.log'}")
+            power, _, groups = parse_power(reports[tag], f"tile {tag}")
+            results[(name, sector)] = (power, groups)
+            log(f"tile {tag}: {power['total'] * 1e3:.3f} mW")
+    log(f"tile: power of {len(dumps)} dumps in {seconds:.0f} s")
+    if not keep:
+        for _, vcd in dumps:
+            vcd.unlink()
     return results, gating
 
 
-def top_level(out, records, windows, jobs, keep):
+def top_level(out, records, windows, jobs, keep, source, spef, views):
     folder = out / "top"
     folder.mkdir(parents=True, exist_ok=True)
-    source = next((path for path in TOP_SOURCES if path.exists()), None)
-    if source is None:
+    if source is None or not source.exists():
         raise CheckFailed("the top has neither a placed database nor a synthesized netlist")
-    for view in (TILE_LEF, TILE_LIB):
+    views = [views / TILE_LEF.name, views / TILE_LIB.name]
+    for view in views:
         if not view.exists():
             raise CheckFailed(f"{view} is missing, so the top cannot be linked")
     design = folder / f"harrier_top_source{source.suffix}"
     tile_lef = folder / TILE_LEF.name
     tile_lib = folder / TILE_LIB.name
-    for original, copy in ((source, design), (TILE_LEF, tile_lef), (TILE_LIB, tile_lib)):
+    for original, copy in ((source, design), (views[0], tile_lef), (views[1], tile_lib)):
         shutil.copy2(original, copy)
-    log(f"top: {source.relative_to(ROOT)} of {written_at(source)}")
+    log(f"top: {source} of {written_at(source)}")
     openroad(SCRIPTS / "netlist.tcl", folder / "netlist.log",
              dict(POWER_SOURCE=design, POWER_DESIGN="harrier_top", POWER_OUT=folder, POWER_BLOCK_LEF=tile_lef))
     gating = parse_gating(folder / "harrier_top.gating")
@@ -316,8 +359,11 @@ def top_level(out, records, windows, jobs, keep):
          str(ROOT / "rtl" / "sim" / "fakeram7_64x256.sv"), str(ROOT / "tb" / "harrier_tb.sv"),
          str(SCRIPTS / "tile_stub.sv"), str(SCRIPTS / "top_window.sv")], folder / "top_build.log")
 
-    settings = dict(POWER_SOURCE=design if source.suffix == ".odb" else folder / "harrier_top.v",
-                    POWER_DESIGN="harrier_top", POWER_SCOPE="harrier_tb/dut", POWER_LIBS=out / "lib",
+    if source.suffix == ".odb":
+        settings = power_settings(design, spef, "harrier_top")
+    else:
+        settings = dict(POWER_SOURCE=folder / "harrier_top.v", POWER_DESIGN="harrier_top", POWER_GROUPS=1)
+    settings.update(POWER_SCOPE="harrier_tb/dut", POWER_LIBS=out / "lib",
                     POWER_BLOCK_LEF=tile_lef, POWER_BLOCK_LIB=tile_lib)
     sdc = ROOT / "constraints" / "harrier_top_func.sdc"
     if sdc.exists():
@@ -335,65 +381,118 @@ def top_level(out, records, windows, jobs, keep):
         vcd = folder / f"{name}.vcd"
         trim_vcd(raw, vcd, opened, closed, last - first + 1, PERIOD_NS)
         raw.unlink()
-        report, power_seconds = openroad(SCRIPTS / "power.tcl", folder / f"{name}.power.log",
-                                         dict(settings, POWER_VCD=vcd))
-        power, macros = parse_power(report, f"top {name}")
-        if not keep:
-            vcd.unlink()
-        log(f"top {name}: {power['total'] * 1e3:.3f} mW, SRAM macros {macros * 1e3:.3f} mW "
-            f"(simulation {seconds:.0f} s, power {power_seconds:.0f} s)")
-        return name, (power, macros)
+        log(f"top {name}: simulated in {seconds:.0f} s")
+        return name, vcd
 
-    results = dict(parallel(jobs, [lambda name=name: one(name) for name in RUNS]))
-    powers = {name: power for name, (power, _) in results.items()}
-    macros = {name: macro for name, (_, macro) in results.items()}
-    return powers, macros, gating, source
+    dumps = parallel(jobs, [lambda name=name: one(name) for name in RUNS])
+    listing = folder / "dumps.txt"
+    listing.write_text("".join(f"{name} {vcd}\n" for name, vcd in dumps))
+    report, seconds = openroad(SCRIPTS / "power.tcl", folder / "power.log", dict(settings, POWER_VCDS=listing))
+    reports = split_runs(report, "top")
+    powers, macros, groups = {}, {}, {}
+    for name in RUNS:
+        if name not in reports:
+            raise CheckFailed(f"top {name}: no power report, see {folder / 'power.log'}")
+        powers[name], macros[name], groups[name] = parse_power(reports[name], f"top {name}")
+        log(f"top {name}: {powers[name]['total'] * 1e3:.3f} mW, SRAM macros {macros[name] * 1e3:.3f} mW")
+    log(f"top: power of {len(dumps)} dumps in {seconds:.0f} s")
+    if not keep:
+        for _, vcd in dumps:
+            vcd.unlink()
+    return powers, macros, groups, gating
 
 
 # Summary
 
-def summarize(out, tiles, tile_gating, tops, macros, top_gating, top_source, sectors, tile_time, top_time):
+def group_table(lines, title, groups):
+    """Groups of one level by run, with each run's share of the full load."""
+    names = list(groups[FULL])
+    for name in RUNS:
+        names += [group for group in groups[name] if group not in names]
+    lines.append(title)
+    lines.append(f"{'group':<24} " + " ".join(f"{name:>10}" for name in RUNS)
+                 + " ".join(f"{name + '/full':>14}" for name in RATIO_LIMITS))
+    for group in names + ["all"]:
+        if group == "all":
+            figures = {name: sum(power["total"] for power in groups[name].values()) for name in RUNS}
+        else:
+            figures = {name: groups[name].get(group, {"total": 0.0})["total"] for name in RUNS}
+        ratios = " ".join(f"{figures[name] / figures[FULL]:>13.1%} " if figures[FULL] > 0 else f"{'-':>14}"
+                          for name in RATIO_LIMITS)
+        lines.append(f"{group:<24} " + " ".join(f"{figures[name] * 1e3:10.3f}" for name in RUNS) + " " + ratios)
+
+
+def summarize(out, tiles, tile_gating, tile_source, tops, macros, top_gating, top_source, sectors):
     lines = []
     misses = []
+    levels = []
 
     def row(level, name, power):
         lines.append(f"{level:<16} {name:<9} " + " ".join(f"{power[column] * 1e3:10.3f}" for column in COLUMNS))
 
     lines.append("Standard-cell power at TT, averaged over each run's window (mW)")
     lines.append(f"{'level':<16} {'run':<9} " + " ".join(f"{column:>10}" for column in COLUMNS))
-    for sector in sectors:
-        for name in RUNS:
-            row(f"tile sector {sector}", name, tiles[(name, sector)])
+    if tiles is not None:
+        for sector in sectors:
+            for name in RUNS:
+                row(f"tile sector {sector}", name, tiles[(name, sector)][0])
 
-    # The tile figure of a run is its most active sector. Unsimulated sectors
-    # are counted at that figure in the block total.
-    tile = {name: max((tiles[(name, sector)] for sector in sectors), key=lambda power: power["total"]) for name in RUNS}
-    block = {}
-    for name in RUNS:
-        block[name] = {column: tops[name][column] + sum(tiles[(name, sector)][column] for sector in sectors)
-                       + (SECTORS - len(sectors)) * tile[name][column] for column in COLUMNS}
-    for name in RUNS:
-        row("tile (most)", name, tile[name])
-    for name in RUNS:
-        row("top", name, tops[name])
-    for name in RUNS:
-        row("block", name, block[name])
+        # The tile figure of a run is its most active sector. Unsimulated sectors
+        # are counted at that figure in the block total.
+        tile = {name: max((tiles[(name, sector)][0] for sector in sectors), key=lambda power: power["total"])
+                for name in RUNS}
+        tile_sum = {name: {column: sum(tiles[(name, sector)][0][column] for sector in sectors) for column in COLUMNS}
+                    for name in RUNS}
+        for name in RUNS:
+            row("tile (most)", name, tile[name])
+        for name in RUNS:
+            row("tiles simulated", name, tile_sum[name])
+        levels += [("tile", tile), ("tiles simulated", tile_sum)]
+    if tops is not None:
+        for name in RUNS:
+            row("top", name, tops[name])
+        levels.append(("top", tops))
+    if tiles is not None and tops is not None:
+        block = {}
+        for name in RUNS:
+            block[name] = {column: tops[name][column] + tile_sum[name][column]
+                           + (SECTORS - len(sectors)) * tile[name][column] for column in COLUMNS}
+        for name in RUNS:
+            row("block", name, block[name])
+        levels.append(("block", block))
 
     lines.append("")
     lines.append(f"{'ratio to full load':<26} " + " ".join(f"{name + '/full':>14}" for name in RATIO_LIMITS))
-    for level, figures in (("tile", tile), ("top", tops), ("block", block)):
+    for level, figures in levels:
         cells = []
         for name, limit in RATIO_LIMITS.items():
             ratio = figures[name]["total"] / figures[FULL]["total"]
             verdict = "ok" if ratio <= limit else "MISS"
-            if ratio > limit:
+            if ratio > limit and level in ("top", "block", "tile"):
                 misses.append(f"{level} {name}/full is {ratio:.1%}, limit {limit:.0%}")
             cells.append(f"{ratio:7.1%} {verdict:>4}")
         lines.append(f"{level:<26} " + " ".join(f"{cell:>14}" for cell in cells))
     lines.append(f"{'limit':<26} " + " ".join(f"{limit:>12.0%}  " for limit in RATIO_LIMITS.values()))
 
+    # Groups of the simulated tiles together, and of the top
+    if tiles is not None:
+        tile_groups = {}
+        for name in RUNS:
+            tile_groups[name] = {}
+            for sector in sectors:
+                for group, power in tiles[(name, sector)][1].items():
+                    total = tile_groups[name].setdefault(group, {"total": 0.0})
+                    total["total"] += power["total"]
+        if tile_groups[FULL]:
+            lines.append("")
+            group_table(lines, f"Tile groups, sectors {', '.join(map(str, sectors))} together (mW)", tile_groups)
+    if tops is not None and tops["groups"][FULL]:
+        lines.append("")
+        group_table(lines, "Top groups (mW)", tops["groups"])
+
     lines.append("")
-    for level, (gated, flops) in (("tile", tile_gating), ("top", top_gating)):
+    gatings = ([("tile", tile_gating)] if tiles is not None else []) + ([("top", top_gating)] if tops is not None else [])
+    for level, (gated, flops) in gatings:
         share = gated / flops
         verdict = "ok" if share >= GATED_LIMIT else "MISS"
         if share < GATED_LIMIT:
@@ -401,14 +500,27 @@ def summarize(out, tiles, tile_gating, tops, macros, top_gating, top_source, sec
         lines.append(f"gated flops {level:<5} {gated:6d} of {flops:6d}  {share:6.1%}  {verdict} (limit {GATED_LIMIT:.0%})")
 
     lines.append("")
-    lines.append(f"tile: gate-level replay of {TILE_DATABASE.relative_to(ROOT)} ({tile_time}), "
-                 f"sectors {', '.join(map(str, sectors))}, placement wire estimate")
-    wires = "placement wire estimate" if top_source.suffix == ".odb" else "no wire load (synthesized netlist)"
-    lines.append(f"top: gate-level run of {top_source.relative_to(ROOT)} ({top_time}) with the tiles replayed "
-                 f"at their ports, {wires}")
-    lines.append(f"block: top plus {SECTORS} tiles, unsimulated sectors at the most active tile's figure")
-    lines.append("SRAM macros, left out of every figure above: "
-                 + ", ".join(f"{name} {macros[name] * 1e3:.3f} mW" for name in RUNS))
+    if tiles is not None:
+        source, spef = tile_source
+        wires = f"parasitics from {spef}" if spef else "placement wire estimate"
+        lines.append(f"tile: gate-level replay of {source} ({written_at(source)}), "
+                     f"sectors {', '.join(map(str, sectors))}, {wires}")
+    if tops is not None:
+        source, spef = top_source
+        if spef:
+            wires = f"parasitics from {spef}"
+        elif source.suffix == ".odb":
+            wires = "placement wire estimate"
+        else:
+            wires = "no wire load (synthesized netlist)"
+        lines.append(f"top: gate-level run of {source} ({written_at(source)}) with the tiles replayed "
+                     f"at their ports, {wires}")
+        lines.append("SRAM macros, left out of every figure above: "
+                     + ", ".join(f"{name} {macros[name] * 1e3:.3f} mW" for name in RUNS))
+    if tiles is not None and tops is not None:
+        lines.append(f"block: top plus {SECTORS} tiles, unsimulated sectors at the most active tile's figure")
+    else:
+        misses.append("only one level was measured, so the block's ratios are unknown")
     lines.append("")
     lines.append("POWER PASS" if not misses else "POWER FAIL: " + "; ".join(misses))
 
@@ -424,9 +536,18 @@ def main():
     parser.add_argument("--sectors", default="0,5", help="tiles replayed at gate level, a list or 'all'")
     parser.add_argument("--jobs", type=int, default=4, help="processes at a time, at most 4")
     parser.add_argument("--keep-vcd", action="store_true", help="keep the window dumps")
+    parser.add_argument("--tile-database", default=str(TILE_DATABASE), help="tile database to measure")
+    parser.add_argument("--tile-spef", help="tile parasitics, in place of the placement estimate")
+    parser.add_argument("--top-database", help="top database or netlist to measure (default: placed, else synthesized)")
+    parser.add_argument("--top-spef", help="top parasitics, in place of the placement estimate")
+    parser.add_argument("--tile-views", default=str(TILE_LEF.parent), help="folder of the tile LEF and SS Liberty that link the top")
+    parser.add_argument("--levels", default="tile,top", help="levels to measure; the check fails unless both are")
     arguments = parser.parse_args()
 
     jobs = max(1, min(arguments.jobs, 4))
+    levels = set(arguments.levels.split(","))
+    if not levels or not levels <= {"tile", "top"}:
+        parser.error("levels are tile and top")
     sectors = list(range(SECTORS)) if arguments.sectors == "all" else [int(text) for text in arguments.sectors.split(",")]
     if not sectors or any(not 0 <= sector < SECTORS for sector in sectors):
         parser.error("sectors are 0 to 11")
@@ -435,6 +556,13 @@ def main():
     (out / "summary.txt").unlink(missing_ok=True)
     os.environ["TMPDIR"] = "/tmp"
     started = time.time()
+    tile_source = pathlib.Path(arguments.tile_database).resolve()
+    tile_spef = pathlib.Path(arguments.tile_spef).resolve() if arguments.tile_spef else None
+    if arguments.top_database:
+        top_source = pathlib.Path(arguments.top_database).resolve()
+    else:
+        top_source = next((path for path in TOP_SOURCES if path.exists()), None)
+    top_spef = pathlib.Path(arguments.top_spef).resolve() if arguments.top_spef else None
 
     try:
         cases = pathlib.Path(arguments.cases).resolve()
@@ -459,11 +587,18 @@ def main():
 
         cases_root = case_root(out, cases)
         records = rtl_runs(out, cases_root, windows, jobs)
-        tile_time = written_at(TILE_DATABASE) if TILE_DATABASE.exists() else None
-        tiles, tile_gating = tile_level(out, records, windows, sectors, jobs, arguments.keep_vcd)
-        tops, macros, top_gating, top_source = top_level(out, records, windows, jobs, arguments.keep_vcd)
-        text, passed = summarize(out, tiles, tile_gating, tops, macros, top_gating, top_source, sectors,
-                                 tile_time, written_at(out / "top" / f"harrier_top_source{top_source.suffix}"))
+        tiles = tile_gating = None
+        if "tile" in levels:
+            tiles, tile_gating = tile_level(out, records, windows, sectors, jobs, arguments.keep_vcd,
+                                            tile_source, tile_spef)
+        tops = macros = top_gating = None
+        if "top" in levels:
+            powers, macros, top_groups, top_gating = top_level(out, records, windows, jobs, arguments.keep_vcd,
+                                                               top_source, top_spef,
+                                                               pathlib.Path(arguments.tile_views).resolve())
+            tops = dict(powers, groups=top_groups)
+        text, passed = summarize(out, tiles, tile_gating, (tile_source, tile_spef), tops, macros, top_gating,
+                                 (top_source, top_spef), sectors)
     except CheckFailed as failure:
         message = f"POWER FAIL: {failure}"
         (out / "summary.txt").write_text(message + "\n")
