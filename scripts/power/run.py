@@ -247,12 +247,19 @@ def written_at(path):
     return time.strftime("%Y-%m-%d %H:%M", time.localtime(path.stat().st_mtime))
 
 
-def power_settings(database, spef, design):
-    """OpenROAD settings for one database, with its parasitics and clock."""
+def after_tree(source):
+    return source.name.startswith(("5_", "6_", "7_", "8_"))
+
+
+def power_settings(database, source, spef, design):
+    """OpenROAD settings for the copy of one database, with its parasitics and clock.
+
+    The stage is read from the name of the flow's own database, since the copy
+    has a name of its own."""
     settings = dict(POWER_SOURCE=database, POWER_DESIGN=design, POWER_GROUPS=1)
     if spef is not None:
         settings["POWER_SPEF"] = spef
-    if database.name.startswith(("5_", "6_", "7_", "8_")):
+    if after_tree(source):
         settings["POWER_PROPAGATED"] = 1
     return settings
 
@@ -303,7 +310,7 @@ def tile_level(out, records, windows, sectors, jobs, keep, source, spef):
     listing = folder / "dumps.txt"
     listing.write_text("".join(f"{tag} {vcd}\n" for tag, vcd in dumps))
     report, seconds = openroad(SCRIPTS / "power.tcl", folder / "power.log",
-                               dict(power_settings(database, spef, "harrier_tile"), POWER_VCDS=listing,
+                               dict(power_settings(database, source, spef, "harrier_tile"), POWER_VCDS=listing,
                                     POWER_SCOPE="tile_replay/dut", POWER_LIBS=out / "lib",
                                     POWER_SDC=ROOT / "constraints" / "harrier_tile_func.sdc"))
     reports = split_runs(report, "tile")
@@ -360,7 +367,7 @@ def top_level(out, records, windows, jobs, keep, source, spef, views):
          str(SCRIPTS / "tile_stub.sv"), str(SCRIPTS / "top_window.sv")], folder / "top_build.log")
 
     if source.suffix == ".odb":
-        settings = power_settings(design, spef, "harrier_top")
+        settings = power_settings(design, source, spef, "harrier_top")
     else:
         settings = dict(POWER_SOURCE=folder / "harrier_top.v", POWER_DESIGN="harrier_top", POWER_GROUPS=1)
     settings.update(POWER_SCOPE="harrier_tb/dut", POWER_LIBS=out / "lib",
@@ -503,8 +510,9 @@ def summarize(out, tiles, tile_gating, tile_source, tops, macros, top_gating, to
     if tiles is not None:
         source, spef = tile_source
         wires = f"parasitics from {spef}" if spef else "placement wire estimate"
+        clock = "clock propagated through its tree" if after_tree(source) else "ideal clock"
         lines.append(f"tile: gate-level replay of {source} ({written_at(source)}), "
-                     f"sectors {', '.join(map(str, sectors))}, {wires}")
+                     f"sectors {', '.join(map(str, sectors))}, {wires}, {clock}")
     if tops is not None:
         source, spef = top_source
         if spef:
@@ -513,8 +521,9 @@ def summarize(out, tiles, tile_gating, tile_source, tops, macros, top_gating, to
             wires = "placement wire estimate"
         else:
             wires = "no wire load (synthesized netlist)"
+        clock = "clock propagated through its tree" if after_tree(source) else "ideal clock"
         lines.append(f"top: gate-level run of {source} ({written_at(source)}) with the tiles replayed "
-                     f"at their ports, {wires}")
+                     f"at their ports, {wires}, {clock}")
         lines.append("SRAM macros, left out of every figure above: "
                      + ", ".join(f"{name} {macros[name] * 1e3:.3f} mW" for name in RUNS))
     if tiles is not None and tops is not None:
