@@ -114,6 +114,8 @@ Records:
 - ``top_input_paths.rst``: the top's first placements and the RTL changes
   that brought its input paths into the budget.
 - ``power_banks.rst``: the power estimates and the bank per tile.
+- ``power_groups.rst``: power by group after the clock tree, and what one
+  input register per tile leaves reachable at 25% occupancy.
 - ``bench_mutants.rst``: mutants and coverage of the bench.
 - ``tile_trial_signoff.rst``: the whole sign-off run of the routed trial tile.
 - ``tile_signoff.rst``: the routed tile and its whole sign-off runs.

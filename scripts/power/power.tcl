@@ -91,9 +91,7 @@ if {[info exists ::env(POWER_VCDS)]} {
 foreach line $dumps {
   lassign $line tag dump
 
-  # Activity of the previous dump is cleared first. A net that holds still
-  # through a window would otherwise keep the previous dump's duty, which
-  # moves the internal power of the cells it feeds.
+  # Each dump starts from no activity, so that nothing of the one before is kept
   foreach pin [get_pins -hierarchical *] {
     sta::unset_power_pin_activity $pin
   }
