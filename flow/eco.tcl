@@ -66,14 +66,79 @@ foreach net [$block getNets] {
 }
 utl::report "eco: $renamed nets renamed"
 
+# Flavour swaps
+# A cell and its twin of the other threshold flavour share their layout but for the implant,
+# so a swap on the routed database moves no wire. Before any repair that needs routing, the
+# R cells on the worst setup paths and the drivers of slew violations become L cells, and a
+# round that costs hold below its margin is taken back.
+proc fast_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_R$} $name {_L} twin]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+proc swap_round {margin_ps} {
+  set block [ord::get_db_block]
+  set chosen [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max [expr {$margin_ps * 1e-12 / [sta::time_ui_sta 1.0]}]] {
+    if {[$end slack] >= $margin_ps * 1e-12} continue
+    foreach pin [[$end path] pins] {
+      set instance [$pin instance]
+      if {$instance eq "NULL" || $instance eq [sta::top_instance]} continue
+      set inst [sta::sta_to_db_inst $instance]
+      if {[fast_twin $inst] ne "NULL"} {
+        dict set chosen [$inst getName] $inst
+      }
+    }
+  }
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set net [[get_pins $name] net]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {[fast_twin $inst] ne "NULL"} {
+        dict set chosen [$inst getName] $inst
+      }
+    }
+  }
+  set hold_before [sta::worst_slack_cmd min]
+  set masters {}
+  dict for {name inst} $chosen {
+    lappend masters $inst [$inst getMaster]
+    $inst swapMaster [fast_twin $inst]
+  }
+  set hold_after [sta::worst_slack_cmd min]
+  if {$hold_after < min($hold_before, $::tree_hold_margin * 1e-12 / 2)} {
+    foreach {inst master} $masters {
+      $inst swapMaster $master
+    }
+    return -1
+  }
+  return [dict size $chosen]
+}
+
 # Violations
-# Only setup and hold misses start a round. A round for three slew violations on the routed
-# tile moved cells into a flop's pin access, the router stopped with DRT-1231, and the route
-# after it ended with 313 violations, so slew and capacitance misses are left to sign-off's
-# list.
+# Only setup and hold misses that the swaps leave start a round. A round for three slew
+# violations on the routed tile moved cells into a flop's pin access, the router stopped
+# with DRT-1231, and the route after it ended with 313 violations, so slew and capacitance
+# misses that the swaps leave go to sign-off's list.
 set found [report_violations 7_eco_before]
+set swapped 0
+for {set round 1} {$round <= 8} {incr round} {
+  set count [swap_round 3.0]
+  if {$count <= 0} break
+  incr swapped $count
+  set found [report_violations 7_eco_swapped]
+  if {[dict get $found setup_ps] >= 3.0 && [dict get $found slew_violations] == 0} break
+}
+utl::report "eco: $swapped cells swapped to their L twins"
 if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0} {
-  if {$renamed} {
+  if {$renamed || $swapped} {
     write_db $out/7_eco.odb
   } else {
     file copy -force $out/7_route.odb $out/7_eco.odb
@@ -81,6 +146,13 @@ if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0} {
   }
   utl::report "eco: no timing to repair, [dict get $found slew_violations] slew and\
     [dict get $found capacitance_violations] capacitance violations left"
+  set handle [open $out/reports/7_eco_after_violations.txt w]
+  dict for {key value} $found {
+    puts $handle "$key $value"
+  }
+  puts $handle "cells_swapped $swapped"
+  puts $handle "nets_rerouted 0"
+  close $handle
   exit
 }
 
