@@ -45,6 +45,10 @@ top-n, six-row via stacks  8473f5f   clock tree       -33.5     --         -11.2
 top-n, six-row via stacks  8473f5f   global route     -68.6     --         -73.5     0         --     --
 top-n, six-row via stacks  8473f5f   detailed route   -126.1    --         -78.9     0         0      --
 top-n, finished            8473f5f   final            -57.4     -516.4     -71.3     0         0      --
+tile-f, 91 x 78 um         0d8ae0d   placement        -9.2      -922.6     17.1      --        --     3,784
+tile-f, 91 x 78 um         0d8ae0d   clock tree       18.3      0.0        9.5       --        --     4,121
+tile-f, 91 x 78 um         0d8ae0d   global route     -13.9     -18.6      10.7      0         --     4,164
+tile-f, 91 x 78 um         0d8ae0d   detailed route   -19.4     -67.6      9.0       0         0      4,164
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -108,6 +112,13 @@ twelve rounds: port registers 75.5 ps from the mean at SS after the tree
 (2 h 7 min, no violations), stopped before the ECO round, and a copy was
 finished as top-i was (``top_signoff.rst``).
 
+tile-f is the tile at its 58% outline of 91.152 x 77.760 um with the
+weight budgets of the bankless spine (``wt_data`` at 650 ps), rebuilt from
+synthesis in a work tree of its own. Its placement figures include
+the reset chains that the clock stage rebuilds, and its misses from the
+tree on are ``wt_data`` bits into the input register
+(``tile_signoff.rst``).
+
 Records:
 
 - ``tile_outline.rst``: the tile's outline and the spine width.
@@ -122,3 +133,4 @@ Records:
   ECO of top-i, and what the final stages and sign-off gave.
 - ``top_signoff.rst``: top-i finished, streamed and run through the whole
   sign-off, with the project's own checks on its final database.
+

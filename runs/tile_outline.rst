@@ -43,3 +43,44 @@ without an access point), so the flow went back to 98 um tiles and the
 129 um spine. The tile then ends near 51% utilization, below the 58%
 target. A tile of about 90 x 78 um would reach 58% with the same spine and
 die shape, which is the next outline to try.
+
+Outline at 58% (tile-f)
+-----------------------
+
+The tile now has a fixed outline of 91.152 x 77.760 um, 211 steps of
+0.432 um by 36 steps of 2.16 um, written with its derivation in
+``flow/harrier_tile/floorplan.tcl``. It comes from the routed cell area at
+the RTL freeze: tile-e held 4,090 um2 of cells, and 4,090 / 0.58 is about
+7,050 um2. The next height step, 79.92 um, would need a 140 um spine and a
+die of about 170,300 um2, over the goal of 168,000 um2 in the top's limits,
+so the tile row stays at 77.76 um. With the two clear rows at each end the
+rows cover 6,989.5 um2 (``2_floorplan_outline.txt``).
+
+The pins stay on the east edge on M4. The 836 signal pins now share the 1,589 M4
+tracks between the clear rows instead of 1,679, so about one pin in ten
+stands on the track next to its neighbour.
+
+=========================  ================  ================
+Figure                     tile-e            tile-f
+=========================  ================  ================
+outline                    98.064 x 82.080   91.152 x 77.760
+die area                   8,049 um2         7,088 um2
+row area                   7,943 um2         6,990 um2
+cells, placed              23,793            23,663
+cells, routed              26,330            27,208
+cell area, routed          4,090 um2         4,164 um2
+utilization (own check)    51.5%             59.6%
+=========================  ================  ================
+
+The tile-f figures are from its detailed-routed database
+(``7_route.odb``), since its ECO stage did not finish. The cell area grew
+over tile-e mainly because the new weight budget needs hold buffers on the
+``wt_data`` paths (``tile_signoff.rst``), so the routed tile ends above the
+58% that the outline was sized for. ``make check-utilization`` treats 58%
+as a maximum and fails it: 4,163.8 um2 over 6,989.5 um2, 59.6%.
+
+Pin access was checked twice. The tile's own detailed route found an
+access point for every pin (``stdCellPinNoAp 0``) and ended with no
+violations, so each port was reached. An abstract written from the routed
+database and placed alone in an empty block, as the top will see it, gave
+4,180 access points on M4 and no pin without one (``macroNoAp 0``).

@@ -135,3 +135,116 @@ flops, ``make check-utilization`` 51.5% against 58% (its own count of cell
 area, 4,090.3 um2 over 7,943.2 um2). ``tile_final.png`` is its final
 layout. The top of this pass (top-i) still holds tile-d, whose views and
 sign-off report stand in the main build folder.
+
+Rebuild at 91 x 78 um with the weight budgets (tile-f)
+------------------------------------------------------
+
+Without the spine banks the SRAM output register drives every tile's
+``wt_data`` pins through a repeater tree, so the tile was rebuilt from
+synthesis at its new outline (``tile_outline.rst``) and with new input
+budgets, on the sources of 0d8ae0d (flow of that commit, eight threads, a build
+folder of its own). The RTL is unchanged (the netlist
+equals tile-e's, 21,973 cells), and the tile's synthesis now reads only the
+tile's own files from ``designs/harrier_tile.json``.
+
+==================  ===========  =====================================================
+Port                Input delay  Outside the tile
+==================  ===========  =====================================================
+``wt_data``         650 ps       SRAM output register (115 ps), about 330 um of repeater
+                                 tree ending in an AND gate per bit (1.6 ps/um, 530 ps)
+``wt_en``,          160 ps       per-tile flop in the spine beside the pins (115 ps),
+``wt_valid``,                    15 ps of route, 30 ps of skew
+``wt_row``
+other inputs        420 ps       unchanged
+==================  ===========  =====================================================
+
+That leaves the tile 943.4 - 28 - 650 = 265 ps from a ``wt_data`` pin to
+the input register, setup included. Placed as before (the same sources
+without the band), the register was spread over the whole tile (median
+53.7 um from the pin edge, the farthest flop 90.9 um away) and its seven
+clock gates stood 23 to 44 um in. So
+``flow/harrier_tile/place.tcl`` now holds the register, its reset gates,
+its clock gates and their enable logic (1,470 cells) in a 9 um band along
+the pin edge during global placement. The band is dropped before the port
+buffers go in. At placement the worst ``wt_data`` path then had +106.4 ps
+against +5.9 ps.
+
+==================  ====================  ==========  ===================================
+Stage               SS setup WNS / TNS    FF hold     Other
+==================  ====================  ==========  ===================================
+3_place             -9.2 ps / -922.6 ps   +17.1 ps    23,663 cells, reset chains (as
+                                                      tile-e); ``wt_data`` +106.4 ps
+5_cts, tree built   -82.0 ps / -7.0 ns    -26.8 ps    reset tree rebuilt before repair
+5_cts, repaired     +18.3 ps / 0          +9.5 ps     skew 76.8 ps SS, 1,596 hold buffers
+6_groute            -13.9 ps / -18.6 ps   +10.7 ps    no overflow, 27,208 cells, 4 endpoints
+7_route             -19.4 ps / -67.6 ps   +9.0 ps     0 violations (2,936 s), 6 slew pins
+7_eco               stopped                           DRT-1231, see below
+==================  ====================  ==========  ===================================
+
+Every path that misses after the tree is a ``wt_data`` bit into the input
+register. The worst after detailed routing (``7_route_timing.txt``)::
+
+  650.0  999.0 ^ input external delay      (reference pin at 349.0 ps)
+    2.7 1001.7 ^ wt_data[48] (in)
+   27.5 1029.2 ^ hold3871/Y (BUFx2_ASAP7_75t_R)
+   61.8 1091.0 ^ input504/Y (BUFx2_ASAP7_75t_R)      12.7 fF, slew 105.3 ps
+   67.1 1158.2 ^ _22216_/Y (AND2x2_ASAP7_75t_R)
+        1204.5 ^ g_layer1_weights[0].field[48]_reg/CLK
+  -28.0 / -37.8  uncertainty, setup
+                 -19.4 slack (VIOLATED)
+
+Three things take the 265 ps. The register's clock, through its field
+gate, reaches it at 261.1 ps, 88 ps ahead of the reference pin once the 5%
+derates on both sides are counted. Hold at FF, against a minimum of 0 ps
+at the mean, puts a buffer in front of almost every bit (1,596 hold
+buffers after the tree against 795 in tile-e). And within the band a bit's
+flop still lay up to 46.7 um above or below its pin (median 14.1 um), so
+the port buffer drives a long vertical wire into the reset gate. The last
+of these is the one placement can remove, by moving each cell that serves
+a single pin level with it.
+
+The ECO stage (flow of 0d8ae0d) repaired setup with 22 resizes, 21 of
+them to the low threshold flavour, one slew buffer and 63 hold buffers.
+Its reroute stopped with DRT-1231 on ``u_zones.bitmap[305]_reg/SE``, a pin
+of the scan enable net, which the patch had not touched. After the retry
+that rips that net the router held at 353 violations for 60 iterations,
+and the make was stopped. Two more rounds were tried with changes to
+``flow/eco.tcl`` that were not committed: one without the hold repair (22
+resizes, 44 nets rerouted) and one with flavour swaps only (still one
+upsized cell, four nets). Both met the same DRT-1231 in the router's third
+pass. The router's first pass over the routed tile reports 400 to 500
+violations even when it has four nets to route, so on this database any
+ECO round turns into a reroute of the whole tile.
+
+So tile-f has no final database, GDS or views, and its whole sign-off run
+was not made. ``tile_final.png`` comes from the final stage's
+``8_final.png``, so it still shows tile-e. The project's own checks were run on the routed database
+(``CHECKS_TILE_DB=build/harrier_tile/7_route.odb``):
+
+==========================  =================================================
+Check                       Result on 7_route.odb
+==========================  =================================================
+``make check-utilization``  FAIL, 59.6% against 58% at most
+``make clock-slew-tile``    CLOCK SLEW PASS, worst 80.5 ps at SS (limit 320)
+``make scan-sim-tile``      SCAN PASS, both chains of 1,863 flops
+==========================  =================================================
+
+==============================  =============  ======================
+Figure                          tile-e         tile-f, routed
+==============================  =============  ======================
+outline                         98.1 x 82.1    91.2 x 77.8 um
+``wt_data`` / controls budget   420 / 420 ps   650 / 160 ps
+cells, routed                   26,330         27,208
+hold buffers after the tree     795            1,596
+utilization (own check)         51.5%          59.6%
+setup at SS                     +10.1 ps       -19.4 ps (7_route)
+hold at FF                      +7.8 ps        +9.0 ps (7_route)
+slew pins over 320 ps           0              6, worst 327.4 ps
+clock slew, worst at SS         80.6 ps        80.5 ps
+sign-off                        SIGNOFF PASS   not run
+==============================  =============  ======================
+
+Open: the ``wt_data`` setup miss needs a placement that keeps each bit's
+cells level with its pin, the six slew pins a repair, and both a rebuild.
+The ECO stage's reroute needs a fix before it can repair a routed tile.
+Until then tile-e's views are the tile's last signed-off ones.
