@@ -199,9 +199,19 @@ derates on both sides are counted. Hold at FF, against a minimum of 0 ps
 at the mean, puts a buffer in front of almost every bit (1,596 hold
 buffers after the tree against 795 in tile-e). And within the band a bit's
 flop still lay up to 46.7 um above or below its pin (median 14.1 um), so
-the port buffer drives a long vertical wire into the reset gate. The last
-of these is the one placement can remove, by moving each cell that serves
-a single pin level with it.
+the port buffer drives a long vertical wire into the reset gate.
+
+A trial with a change to ``flow/harrier_tile/place.tcl`` that was not
+committed moved each cell serving a single pin level with it after global
+placement (median 0.2 um from its pin). ``wt_data`` then had +154.5 ps at
+placement, but after the tree the hold repair put 1,801 buffers back into
+the shorter paths, and setup came out at +2.0 ps (``layer3_weights`` into
+``layer3_counts``, the register now farther from its logic) against +18.3
+ps. Placement alone does not widen the window: at SS the setup bound is
+about 137 ps of path and the hold bound at FF, with the flow's 12 ps
+margin, about 75 ps in SS terms,
+because the register is clocked ahead of the mean at SS and at the mean
+at FF while the minimum input delay is 0 ps.
 
 The ECO stage (flow of 0d8ae0d) repaired setup with 22 resizes, 21 of
 them to the low threshold flavour, one slew buffer and 63 hold buffers.
@@ -244,7 +254,9 @@ clock slew, worst at SS         80.6 ps        80.5 ps
 sign-off                        SIGNOFF PASS   not run
 ==============================  =============  ======================
 
-Open: the ``wt_data`` setup miss needs a placement that keeps each bit's
-cells level with its pin, the six slew pins a repair, and both a rebuild.
-The ECO stage's reroute needs a fix before it can repair a routed tile.
-Until then tile-e's views are the tile's last signed-off ones.
+Open: the ``wt_data`` window needs the input register clocked at the
+registers' mean, or a minimum input delay taken from the fastest path of
+the top's weight tree, which would also drop most of the hold buffers and
+about a point of utilization. The six slew pins need a repair, and both a
+rebuild. The ECO stage's reroute needs a fix before it can repair a routed
+tile. Until then tile-e's views are the tile's last signed-off ones.
