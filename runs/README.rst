@@ -50,6 +50,14 @@ top-o2, enable copies      26f1c84   placement        -20.6     -20.6      -7.0 
 top-o3, local decision     c69c1af   placement        -3.5      -3.5       -7.1      --        --     5,164
 top-n, designed clock      d8f344f   clock tree       -90.7     -251.6     3.1       --        --     9,282
 top-o3, designed clock     d8f344f   clock tree       -11.7     -16.6      -0.6      --        --     5,485
+tile-f, 91 x 78 um         0d8ae0d   placement        -9.2      -922.6     17.1      --        --     3,784
+tile-f, 91 x 78 um         0d8ae0d   clock tree       18.3      0.0        9.5       --        --     4,121
+tile-f, 91 x 78 um         0d8ae0d   global route     -13.9     -18.6      10.7      0         --     4,164
+tile-f, 91 x 78 um         0d8ae0d   detailed route   -19.4     -67.6      9.0       0         0      4,164
+tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
+tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
+tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138
+tile-g, L-twin swaps       035f681   final            3.4       0.0        7.6       0         0      4,138
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -113,6 +121,13 @@ twelve rounds: port registers 75.5 ps from the mean at SS after the tree
 (2 h 7 min, no violations), stopped before the ECO round, and a copy was
 finished as top-i was (``top_signoff.rst``).
 
+tile-f is the tile at its 58% outline of 91.152 x 77.760 um with the
+weight budgets of the bankless spine (``wt_data`` at 650 ps), rebuilt from
+synthesis in a work tree of its own. Its placement figures include
+the reset chains that the clock stage rebuilds, and its misses from the
+tree on are ``wt_data`` bits into the input register
+(``tile_signoff.rst``).
+
 Records:
 
 - ``tile_outline.rst``: the tile's outline and the spine width.
@@ -130,3 +145,4 @@ Records:
 - ``top_signoff.rst``: top-i finished, streamed and run through the whole
   sign-off, with the project's own checks on its final database.
 - ``handoff.rst``: the hand-off views of top-n and tile-e and their checks.
+
