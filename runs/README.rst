@@ -126,3 +126,5 @@ Records:
 - ``top_signoff.rst``: top-i finished, streamed and run through the whole
   sign-off, with the project's own checks on its final database.
 - ``handoff.rst``: the hand-off views of top-n and tile-e and their checks.
+- ``top_floorplan.rst``: the top's supply grid for the resized tile, its
+  drop and window DRC, and the boundary cells seeded before placement.

@@ -57,26 +57,39 @@ if {[info exists ::env(IR_WATTS)]} {
     }
   }
 } else {
-  # Before the tree a clock driver's whole net switching lands on one cell, which the tree
-  # spreads, so a driver of more than 50 loads keeps only its internal power.
+  # Clock power follows the clock, not the data, so a cell that drives clock pins keeps its
+  # STA power unscaled. Before the tree a driver of more than 50 of them carries its whole
+  # net's switching, which the tree spreads, so it keeps only its internal power.
   set_power_activity -global -activity 0.1
-  set powers {}
+  set data {}
+  set clock 0.0
   set total 0.0
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] getType] ne "CORE"} continue
     lassign [sta::instance_power $cell $scene] internal switching leakage watts
+    set sinks 0
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 50} {
-        set watts [expr {$internal + $leakage}]
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getSigType] eq "CLOCK"} { incr sinks }
       }
     }
-    lappend powers $inst $watts
-    set total [expr {$total + $watts}]
+    if {$sinks > 50} {
+      set watts [expr {$internal + $leakage}]
+    }
+    if {$sinks > 0} {
+      psm::set_inst_power $inst $scene $watts
+      set clock [expr {$clock + $watts}]
+    } else {
+      lappend data $inst $watts
+      set total [expr {$total + $watts}]
+    }
   }
-  set scale [expr {$::env(IR_CELL_MW) * 1e-3 / $total}]
-  utl::report [format "ir: cells draw %.2f mW at activity 0.1, scaled by %.3f" [expr {$total * 1e3}] $scale]
-  foreach {inst watts} $powers {
+  set scale [expr {($::env(IR_CELL_MW) * 1e-3 - $clock) / $total}]
+  utl::report [format "ir: clock drivers %.2f mW, other cells %.2f mW at activity 0.1, scaled by %.3f" \
+    [expr {$clock * 1e3}] [expr {$total * 1e3}] $scale]
+  foreach {inst watts} $data {
     psm::set_inst_power $inst $scene [expr {$watts * $scale}]
   }
   foreach inst [$block getInsts] {
