@@ -217,6 +217,12 @@ Not run
 
 - Sign-off's ir and drc (``--only ir``, ``--only drc``) on a routed top:
   none exists with the new sources.
+- A global route of the placement of ac0a98f (``flow/groute.tcl``, eight
+  threads) was still removing overflow after 25 extra iterations and 36
+  minutes, and was stopped. top-n's global route after the tree had needed
+  7. Whether the overflow lies at the pin walls, in the spine's bus or
+  beside the SRAMs was not seen, and no placement without seeds was routed
+  to compare.
 - The final tile's LEF, to check the outline with its own views.
 - The IR figures on the new placement rest on an assumed power (uniform
   activity, 50 mW for the top's cells, 12.5 mW a tile), not on the bench's
