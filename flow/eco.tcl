@@ -70,13 +70,52 @@ utl::report "eco: $renamed nets renamed"
 # A cell and its twin of the other threshold flavour share their layout but for the implant,
 # so a swap on the routed database moves no wire. Before any repair that needs routing, the
 # R cells on the worst setup paths and the drivers of slew violations become L cells, and a
-# round that costs hold below its margin is taken back.
+# round that costs hold below half its margin is taken back.
 proc fast_twin {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_R$} $name {_L} twin]} {
     return NULL
   }
   return [[ord::get_db] findMaster $twin]
+}
+
+proc slow_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_L$} $name {_R} twin]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+# Hold misses take the other way: L cells on the failing paths become R cells, and a round
+# that costs setup below zero is taken back.
+proc hold_swap_round {margin_ps} {
+  set chosen [dict create]
+  foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max [expr {$margin_ps * 1e-12 / [sta::time_ui_sta 1.0]}]] {
+    if {[$end slack] >= $margin_ps * 1e-12} continue
+    foreach pin [[$end path] pins] {
+      set instance [$pin instance]
+      if {$instance eq "NULL" || $instance eq [sta::top_instance]} continue
+      set inst [sta::sta_to_db_inst $instance]
+      if {[slow_twin $inst] ne "NULL"} {
+        dict set chosen [$inst getName] $inst
+      }
+    }
+  }
+  set setup_before [sta::worst_slack_cmd max]
+  set masters {}
+  dict for {name inst} $chosen {
+    lappend masters $inst [$inst getMaster]
+    $inst swapMaster [slow_twin $inst]
+  }
+  if {[sta::worst_slack_cmd max] < min($setup_before, 0.0)} {
+    foreach {inst master} $masters {
+      $inst swapMaster $master
+    }
+    return -1
+  }
+  return [dict size $chosen]
 }
 
 proc swap_round {margin_ps} {
@@ -130,13 +169,20 @@ proc swap_round {margin_ps} {
 set found [report_violations 7_eco_before]
 set swapped 0
 for {set round 1} {$round <= 8} {incr round} {
-  set count [swap_round 3.0]
-  if {$count <= 0} break
-  incr swapped $count
+  set count 0
+  if {[dict get $found setup_ps] < 3.0 || [dict get $found slew_violations] > 0} {
+    set count [swap_round 3.0]
+  }
+  set hold_count 0
+  if {[dict get $found hold_ps] < 1.0} {
+    set hold_count [hold_swap_round 1.0]
+  }
+  if {$count <= 0 && $hold_count <= 0} break
+  incr swapped [expr {max($count, 0) + max($hold_count, 0)}]
   set found [report_violations 7_eco_swapped]
-  if {[dict get $found setup_ps] >= 3.0 && [dict get $found slew_violations] == 0} break
+  if {[dict get $found setup_ps] >= 3.0 && [dict get $found slew_violations] == 0 && [dict get $found hold_ps] >= 1.0} break
 }
-utl::report "eco: $swapped cells swapped to their L twins"
+utl::report "eco: $swapped cells swapped to their twins of the other flavour"
 if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0} {
   if {$renamed || $swapped} {
     write_db $out/7_eco.odb
