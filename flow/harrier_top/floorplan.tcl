@@ -157,8 +157,12 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# Over the tiles the stacks have four rows. The eastern sectors' inputs cross the western
+# tiles on M6, where eight-row pads at every M5 pin and M8 strap took a fifth of the tracks,
+# and a tile's current (about 18 mA over some 240 stacks of each net) drops under 1 mV in
+# four-row stacks.
 define_pdn_grid -name tiles -macro -cells harrier_tile -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 # The core straps stop half a halo above and below each SRAM. Cut at the full halo they
 # ended 18 nm past the first rail, whose stacks pdngen then dropped (PDN-0195), and the

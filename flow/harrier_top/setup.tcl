@@ -34,14 +34,17 @@ set macro_halo 2.0
 set tile_sector_pattern {g_sector\\?\[([0-9]+)\\?\]}
 set sram_order {u_wram_a.u_ram u_wram_b.u_ram u_wram_c.u_ram}
 set pin_rules {in_* west M6 out_* east M6 * south M5}
-# rst_n stands at the east end, nearest to the out register, which takes it straight from the pin.
+# rst_n stands at the east end of the south pins.
 set south_pin_order {scan_in* clk scan_en scan_out* rst_n}
 set top_supply_layer M9
 
 # Placement
 set utilization_limit 0.60
 set place_density 0.50
-set weight_band_density 0.6
+# The weight gates' band along each tile's pin edge is filled to 15%, about 8.6 um deep. At
+# 60% (2.16 um) the bus bits that reach their gates along the band overflowed the vertical
+# layers there (65,000 at the pin walls before the router's extra iterations).
+set weight_band_density 0.15
 set scan_ports {{scan_in[24] scan_out[24]} {scan_in[25] scan_out[25]}}
 set block_chains 24
 set block_chain_report build/harrier_tile/reports/scan_chains.txt
