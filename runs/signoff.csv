@@ -4,18 +4,18 @@ harrier_tile,bench_latency_cycles,81
 harrier_tile,bench_latency_spread_cycles,0
 harrier_tile,bench_window_end_ns,2288.73
 harrier_tile,bench_window_start_ns,1263.54
-harrier_tile,cell_area_um2,4090.35
-harrier_tile,core_area_um2,7943.18
-harrier_tile,die_area_um2,8049.09
+harrier_tile,cell_area_um2,4138.53
+harrier_tile,core_area_um2,6989.54
+harrier_tile,die_area_um2,7087.98
 harrier_tile,excepted_endpoints,0
 harrier_tile,exceptions,2
-harrier_tile,hold_slack_ns,0.007774
+harrier_tile,hold_slack_ns,0.007574
 harrier_tile,period_ns,0.9434
-harrier_tile,power_mw,12.522
-harrier_tile,setup_slack_ns,0.010094
+harrier_tile,power_mw,12.5039
+harrier_tile,setup_slack_ns,0.001672
 harrier_tile,synth_cells,21973
 harrier_tile,timed_endpoints,15118
-harrier_tile,wire_length_um,188736
+harrier_tile,wire_length_um,157971
 harrier_top,bench_crossing_cycles,26.5
 harrier_top,bench_latency_cycles,81
 harrier_top,bench_latency_spread_cycles,0

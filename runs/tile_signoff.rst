@@ -260,3 +260,51 @@ the top's weight tree, which would also drop most of the hold buffers and
 about a point of utilization. The six slew pins need a repair, and both a
 rebuild. The ECO stage's reroute needs a fix before it can repair a routed
 tile. Until then tile-e's views are the tile's last signed-off ones.
+
+Rebuild on the routed stages of 035f681 (tile-g)
+------------------------------------------------
+
+tile-g is tile-f's floorplan, budgets and placement band built again by
+``make tile-gds tile-views-final`` (eight threads) on the flow of 035f681.
+Two flow changes made the difference. The routed stages read the SDC after
+the parasitics, so the port budgets take the same reference register as
+sign-off: global route read +4.6 ps at SS where tile-f read -13.9 ps, and
+detailed route -0.3 ps where tile-f read -19.4 ps. The ECO stage then swaps
+cells to their L twins, which moves no wire: 29 swaps on the setup paths
+and the drivers of the six slew pins gave +3.4 ps of setup, no slew pin
+over the limit and unchanged hold, in 30 s and with no reroute. The stage
+log reads::
+
+  7_eco_before setup_ps -0.3
+  7_eco_before slew_violations 6
+  7_eco_swapped setup_ps 3.4
+  7_eco_swapped hold_ps 7.6
+  7_eco_swapped slew_violations 0
+  eco: 29 cells swapped to their L twins
+
+The whole sign-off run (``signoff run signoff/harrier_tile.toml -j 4``)
+passed every check but ``record``, whose figures were tile-e's; the run
+with ``--record`` that followed wrote ``runs/signoff.csv`` and ended in
+SIGNOFF PASS, 26 checks passed and the rest not applicable. The top's
+``levels`` check reads this run's report (``build/signoff_tile``).
+
+==============================  =============  ======================
+Figure (sign-off run)           tile-e         tile-g
+==============================  =============  ======================
+outline                         98.1 x 82.1    91.2 x 77.8 um
+``wt_data`` / controls budget   420 / 420 ps   650 / 160 ps
+cell area                       4,090 um2      4,139 um2
+utilization (sign-off's count)  51.9%          59.6%
+setup at SS                     +10.1 ps       +1.7 ps
+hold at FF                      +7.8 ps        +7.6 ps
+static IR drop                  0.22%          0.31%
+clock latency / skew at SS      --             297.8 / 74.7 ps
+power (sign-off's estimate)     12.5 mW        12.5 mW
+sign-off                        SIGNOFF PASS   SIGNOFF PASS
+==============================  =============  ======================
+
+The utilization is 59.6% against the 58% target, by the hold buffers on the
+``wt_data`` paths (1,596 after the tree against 795 in tile-e), and stays in
+``signoff/pending``. The setup margin of +1.7 ps at SS is thin for flat
+timing across the hierarchy, where a tile's own paths read a few ps worse.
+``runs/tile_final.png`` is tile-g's final layout.
