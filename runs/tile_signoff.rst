@@ -308,3 +308,8 @@ The utilization is 59.6% against the 58% target, by the hold buffers on the
 ``signoff/pending``. The setup margin of +1.7 ps at SS is thin for flat
 timing across the hierarchy, where a tile's own paths read a few ps worse.
 ``runs/tile_final.png`` is tile-g's final layout.
+
+The project's own tile checks on tile-g's final database: ``make
+check-utilization`` FAIL at 59.2% against 58% (taps and fill left out),
+``make clock-slew-tile`` CLOCK SLEW PASS (worst 80.6 ps at SS against
+320 ps), ``make scan-sim-tile`` SCAN PASS on both chains of 1,863 flops.
