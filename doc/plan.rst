@@ -211,13 +211,16 @@ MY so that their pins face east. East of the stack sit the sequencer and
 the SRAM output register. The broadcast runs north and south from there on
 M5 and M7, with a tap level with each tile row that drives the two tiles'
 pins on M6 and M4. The last stage before each tile, an AND gate per bit,
-and the tile's control flops are placed by script in a band along the
-tile's pin edge, in pin order and at most about 60% dense, so the pin walls
-stay routable. Every ``in_*`` pin meets a flop at the spine's west edge,
+is placed by script in a band along the tile's pin edge, in pin order. The
+band is 8.6 um deep and 15% full: the bits reach their gates along the band
+on the vertical layers, and a band 60% full (2.16 um deep) overflowed them
+in global routing. Every ``in_*`` pin meets a flop at the spine's west edge,
 level with its tile row, where the eastern sector's wires leave the
 western tile. The rank sorter and ``out_beat`` sit beside tile row 4, level
 with the ``out_*`` pins. Clock, reset and scan enter at the south end of
-the spine, and the reset register stands at its pin.
+the spine. The reset register is left to the placer, near the centre of its
+loads, since from the south pin its paths to the northern rows' clock gate
+enables missed the cycle.
 
 The sizes come from the first synthesis at ``ZONES`` = 4. The tile
 synthesizes to 21,973 cells and 3,327 um2 with 3,726 flops, 3,599 um2 once

@@ -9,22 +9,17 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
 (`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
 
-![Placed top level](runs/top_place.png)
+![Top level after placement, placement density](runs/top_place.png)
 
-The design is **not signed off**. Both levels are built at full size, to
-GDS, and each has a recorded whole sign-off run. The tile, rebuilt on the
-flow of c3d88fc (tile-e), is signed off: its whole run ends in SIGNOFF
-PASS (`runs/tile_signoff.rst`). The top's recorded run is of top-i (sources
-of 2d91d83, twelve instances of the older tile-d, routed on the flow of
-b539f70 and finished from its routed database without an ECO round): it
-ends in SIGNOFF FAIL with 23 checks passed and `slack`, `clocks`,
-`electrical`, `drc` and `ir` failed (`runs/top_signoff.rst`); every miss
-stands in `signoff/pending`. The flow after that run carries the fixes that
-it called for (GDS stream paths, M5 to M8 via stacks, clock buffers without
-a load, more rounds of port register alignment). The top rebuilt on it
-(top-n, tile-e inside) is detailed-routed with no violations and finished
-without an ECO round, with setup at -57.4 ps and hold at -78.9 ps on the
-flow's extraction; it has no whole sign-off run yet (`runs/top_signoff.rst`).
+The design is **not signed off**. The tile is: tile-g, the resized
+91.152 x 77.76 um tile with the weight budgets of the broadcast without
+banks, ends its whole sign-off run in SIGNOFF PASS (`runs/tile_signoff.rst`).
+The top has been rebuilt on the RTL without the spine's weight banks and
+with registered inputs, on a designed clock structure, a new supply grid
+and boundary cells placed by script. That build (top-p, sources of
+968c760) reached global route at this commit; it has no detailed route and
+no sign-off run yet, so the top's sign-off rows in `signoff/pending` still
+carry the first pass's figures (top-i) where nothing newer was measured.
 
 ## Targets and results
 
@@ -33,102 +28,70 @@ Each figure names the commit of the sources and the run that made it.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| throughput | 26.5 cycles per crossing | 26.5 | 982b39a, bench `workload` |
-| latency, last input beat to output beat | at most 84 cycles, constant | 81, spread 0 in every run | 982b39a, all ten bench runs |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 26 / 18, tile 28 / 16 | 982b39a (top), 8e525c7 (tile-e), `signoff run --only ...,mutants,coverage` and the tile's whole run |
+| throughput | 26.5 cycles per crossing | 26.5 | c69c1af, bench `workload` (`make bench-top`) |
+| latency, last input beat to output beat | at most 84 cycles, constant | 81, spread 0 in every run | c69c1af, all ten bench runs; tile-g's sign-off run |
+| mutants, all / control | 85% / 70% of the draw | top 26 of 30 / 18 of 20; tile 28 of 30 / 17 of 20 (16 of 20 by the main bench alone) | 4b048f3 (RTL of c69c1af), `signoff run --only lock,design,bench,mutants,coverage`, `runs/bench_mutants.rst`; tile also in tile-g's sign-off run |
 | line and branch coverage | 90% | 100% / 100% at both levels | same runs |
-| tile timing after routing, both modes | no negative slack | setup +10.1 ps at SS, hold +7.8 ps at FF | 8e525c7 (tile-e), `signoff run signoff/harrier_tile.toml --record` |
-| tile static IR drop | 1% | 0.22% | same run |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable | same run, `runs/tile_signoff.rst`; tile-d inside top-i (9f9daa1) was open on 3 slew violations |
-| top placed timing at SS | WNS at least -47 ps | -21.6 ps, TNS -39.6 ps | 2d91d83, top-i in `runs/` |
-| top clock tree | port registers within 5% of the period of the mean | top-i: 94.6 ps at SS after the tree, **117.5 ps** at sign-off (72 of 1,023 over); top-n: 75.5 ps at SS after the tree, skew 297.0 ps; designed tree, after the stage: top-n 29.1 ps at SS (skew 76.2 ps), top-o3 30.2 ps (skew 58.7 ps), not yet signed off | 2d91d83, top-i, `runs/top_clock_tree.rst`, `runs/top_signoff.rst`; 8473f5f, top-n, `runs/README.rst`; d8f344f, top-n and top-o3, `runs/top_clock_tree.rst` |
-| top global route | no overflow | 0; setup -165.2 ps, hold -63.3 ps on global-route parasitics | 2d91d83, top-i |
-| top detailed route | no violations | 0 after nine passes (2 h 13 min, 8 threads); setup -141.2 ps, hold -75.4 ps, 371 slew violations on the router's extraction | 2d91d83 (route stage of b539f70), top-i, `runs/top_route.rst` |
-| top detailed route, rebuilt | no violations | 0 after six passes (2 h 7 min, 8 threads); setup -126.1 ps, hold -78.9 ps on the router's extraction; -57.4 ps and -78.9 ps after the final stage | 8473f5f, top-n, `runs/top_signoff.rst` |
-| top ECO, GDS and sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks passed; setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the M5 to M8 via stacks, IR 2.02% / 2.13% against 2%; the ECO round was not run | top-i (2d91d83, tile-d), configuration of 7cf1b3e, `runs/top_signoff.rst` |
-| flat timing across the hierarchy | no negative slack | func setup -213.3 ps, hold -80.8 ps at FF, shift hold -75.9 ps | top-i with tile-d, `make flat-timing` |
-| clock-tree slew at every pin | SDC and Liberty limits | tile: 81.2 ps worst against 320 ps; top-i: the check stops on 7 clock buffers without a load; top-n: **5 pins over** at SS, worst the SRAM clock pin `u_wram_c.u_ram/clk` at 428.6 ps against 227 ps | tile-e; top-i; top-n (8473f5f), `make clock-slew-top` |
-| control outputs known after reset (four-state) | none unknown | pass in every bench run | 982b39a, `make xcheck` |
-| idle power | at most 15% of full load | 3.1% | f33e998, `make power`, all 12 tiles (placed, before the tree) |
-| 25% occupancy power | at most 45% of full load | **50.9%, missed**; 56.8% in the two-sector run on the placed netlists of 2d91d83 (overstated by counting ten tiles at the busier one's figure) | same run; 2d91d83, `make power` |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable; setup +1.7 ps at SS, hold +7.6 ps at FF, IR drop 0.31% | tile-g (035f681), `signoff run signoff/harrier_tile.toml --record`, `runs/tile_signoff.rst` |
+| tile utilization | 58% | **59.2%** (`make check-utilization`), 59.6% (sign-off's count) | tile-g |
+| die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,690 um2 | top floorplan from tile-g's LEF |
+| top placed timing at SS | WNS at least -47 ps | +4.8 ps, hold -7.4 ps at FF before the tree; 41,519 top cells; boundary cells within 0.5 um (weight band), 0.1 um (input registers) and 0.0 um (out register) of their targets on average | 968c760, top-p |
+| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 33.4 / 19.6 / 19.6 ps from the mean at SS / TT / FF; skew 59.6 ps at SS; register clock slew 36.2 ps worst at TT; SRAM clock slew 79.4 ps, SRAMs clocked 63.8 to 67.6 ps ahead of their launching registers at FF; after repair setup -22.1 ps at SS (three `in_data` bits of sector 10), hold -2.5 ps at SS and -1.1 ps at FF, 1,301 hold buffers | 968c760, top-p, `reports/5_cts_taps.txt` |
+| top global route | no overflow | TOP_GR | 968c760, top-p |
+| top detailed route, ECO, sign-off | SIGNOFF PASS | open: not run on the new sources. First pass (top-i, 2d91d83): SIGNOFF FAIL, setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the via stacks, IR 2.02% / 2.13% | `runs/top_signoff.rst` |
+| flat timing across the hierarchy | no negative slack | open on the new sources; top-i: func setup -213.3 ps, hold -80.8 ps at FF | `make flat-timing` |
+| clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top: open on the new sources | `make clock-slew-tile` on tile-g |
+| control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
+| idle power | at most 15% of full load | 3.1% | f33e998, `make power` (placed, before the tree) |
+| 25% occupancy power | at most 45% of full load | **50.4%, missed** | tile-e routed with its SPEF and tree, top of c69c1af placed; `scripts/power/run.py` of 52a77ce, `runs/power_groups.rst` |
 | flops behind clock gates | at least 90% | tile 98.3%, top 98.0% | 2d91d83, `make power` |
-| SLVT share | at most 25% | 0% at both levels and in total | top-i final database with tile-d, `make check-slvt` |
-| tile utilization | 58% | 51.9% routed (sign-off's count), 51.5% (`make check-utilization`) | 8e525c7 (tile-e), tile sign-off run |
-| top channels | at most 12 um | 2.16 um | top-i final database, `make check-channels` |
-| die outline | about 1.5:1 | 345.6 x 518.4 um (1.5:1) | top floorplan |
-| scan chains | 26 balanced chains, lockup latches at the tiles | 24 x (314 top flops + latch + 1,863 in a tile), 2,173 and 2,172; shift and capture simulation passes all 26 (top-i final database) and both tile chains (routed tile), and fails a cut chain; the floorplan check fails a chain whose lockup latch is bypassed | 3f5fa59, `make scan-sim-top`, `scan-sim-tile`, `scan-sim-negative`; `make check-latch-negative` on top-i |
+| SLVT share | at most 25% | 0% at both levels | top-i with tile-d, `make check-slvt`; no SLVT cell is allowed in either flow |
+| top channels | at most 12 um | 2.16 um | top floorplan |
+| scan chains | 26 chains, lockup latches at the tiles | tile-g: both chains of 1,863 flops pass the shift simulation; top: open on the new sources (top-i passed all 26) | `make scan-sim-tile`, `make scan-sim-top` |
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
-review table (`doc/design_review.rst`), the reference model with its ten
-bench runs, the RTL of both levels at full size (`ZONES` = 4), the
-self-checking testbench with mutants and coverage, constraints for both
-modes and levels, the flow from synthesis to GDS for both levels, scan with
-balanced chains and lockup latches, the project's own checks (scan shift
-simulation with a broken-chain negative test, four-state reset, power,
-SLVT, utilization, channels, flat timing across the hierarchy, clock-tree
-slew), `make signoff`, the tile's sign-off (tile-e, SIGNOFF PASS on
-the sources of 8e525c7, `runs/tile_signoff.rst`), and a GDS and a recorded
-whole sign-off run of the top (top-i, SIGNOFF FAIL with every miss listed,
-`runs/top_signoff.rst`).
+Closed:
+
+- Specification, interface, review table (rows 24 to 28 for the changes
+  after the first full pass), the model with its ten bench runs, and the
+  RTL of both levels with the changes recorded in the freeze table below.
+  The bench and the unit benches pass on the RTL of c69c1af, and the
+  four-state reset simulation on that of e766451.
+- A tile bench at the tile's own ports (`tb/harrier_tile_tb.sv`), run by
+  sign-off as the tile's extra bench, which catches `candidate_load` stuck
+  at 1. The survivors left, with their reasons, are in
+  `runs/bench_mutants.rst`.
+- The tile at its new outline and budgets, signed off (tile-g).
+- The flow's routed stages read the SDC after the parasitics, so the port
+  budgets take sign-off's reference register, and the ECO stage swaps cells
+  between their R and L twins before any repair that needs routing.
+- The top's clock structure (`flow/harrier_top/clock.tcl`,
+  `runs/top_clock_tree.rst`), its supply grid and boundary placement
+  (`flow/harrier_top/floorplan.tcl`, `flow/harrier_top/place.tcl`,
+  `runs/top_floorplan.rst`), and the hand-off target with its own checks
+  (`make handoff`, `doc/integration.rst`, `runs/handoff.rst`, run on top-n
+  and tile-e).
 
 Open:
 
-- The top's sign-off. top-i's whole run (`runs/top_signoff.rst`) fails
-  `slack` (setup -182.1 ps from `in_valid[3]`, hold -65.4 ps at FF on 1,092
-  endpoints), `clocks` (port registers 117.5 ps from the mean against
-  47.2 ps; clock slew at TT over 60 ps at 153 pins), `electrical` (371 slew
-  violations, the worst the zero outputs `out_data[127:100]`), `drc` (885
-  M6.W.2 and 209 V7.M7.EN.1 markers at the M5 to M8 via stacks) and `ir`
-  (2.02% and 2.13% against 2%), and is open on `levels` (tile-d inside).
-  The flow of 8473f5f holds the fixes for the slew on the zero outputs, the
-  via stacks and the buffers without a load. top-n, built on it, reads in a
-  sign-off run of part of the checks setup -102.6 ps, hold -71.3 ps at FF on
-  414 endpoints and 71 slew violations; its `drc`, `clocks` and `ir`
-  results were not reached, so the via stack fix is unconfirmed and fewer
-  cuts per stack may raise the drop.
-- The SRAMs' clock pins: on top-n they reach 428.6 ps of slew at SS against
-  the SRAM's 227 ps (`make clock-slew-top`). They hang on a leaf net of the
-  register tree; a buffer of their own is the next fix.
-- The top's ECO round. Its repair after routing (1,761 hold buffers on
-  top-i) reroutes most of the spine, and its router stopped in its third
-  pass with DRT-1231 on two scan inputs that the patch had crowded; the
-  second route, from 27,002 violations, was stopped. top-i was finished
-  without it.
-- Flat timing across the hierarchy on top-i: func setup -213.3 ps, hold
-  -80.8 ps at FF from the top into the tiles; the tile's own paths read
-  -1.1 ps setup flat against +6.3 ps alone.
-- Slew on constant nets, which the resizer leaves alone: the tiles'
-  `cand_data[13]` and `[27]`, which the SDC held at 0 by case analysis, ran
-  unbuffered about 300 um to the sorter (777 ps at 7_route on top-i). Since
-  e493913 the top feeds the sorter 0 for those bits and leaves the tile
-  pins open; no top has been built from that RTL yet.
-- The first detailed route of the top spends most of its 2 h 13 min in
-  two 5 um columns along the tiles' pin walls, which legalization fills
-  with the weight broadcast's wire buffers, the banks' registers and hold
-  buffers (`runs/top_clock_tree.rst`); padding and smaller buffers did not
-  empty them. top-i's worst IR drop points lie in the western column.
-- The top's clock tree is a designed structure (`runs/top_clock_tree.rst`).
-  After repair it gives 76.2 ps of skew and 29.1 ps of port register offset
-  at SS on top-n's placement (d8f344f) and 58.7 and 30.2 ps on top-o3's. The
-  trunk is not held to M7, and top-o3 was timed with the old tile's views.
-- The top's inputs `in_valid` and `in_first` miss setup into the sector
-  fronts' alignment registers: the 470 ps budget counts from the registers'
-  mean, the alignment leaves those registers early, and the route crosses
-  the western tile.
-- Power at 25% occupancy is 50.9% of full load against 45%
-  (`runs/power_banks.rst`, `signoff/pending`). The spine's weight
-  distribution toggles in every round that any sector needs, and each
-  tile's input register loads whenever its sector has a busy zone.
-- The tile's utilization ends near 52%, below the 58% target, because its
-  height follows from the die shape and the 129 um spine that routing needs
-  (`runs/tile_outline.rst`).
-- Mutant survivors, within the bars: `candidate_load` stuck at 1 in the
-  tile (needs a bench at the tile's ports), `reset_row[1]` stuck at 1 at the
-  top, and reset values of weight and threshold registers and of
-  `layer1_shift` and `slot_step`, which later loads overwrite before any
-  output depends on them.
+- The top's detailed route, ECO, GDS and whole sign-off run on the new
+  sources, and the project's top-level checks on it (flat timing, clock
+  slew, scan shift simulation, channels, SLVT). Until then every top row of
+  `signoff/pending` stands.
+- TOP_OPEN
+- Power at 25% occupancy, 50.4% against 45% (`runs/power_groups.rst`). Each
+  tile's input register and what feeds it load whenever the sector has a
+  busy zone (69% of rounds at 25% occupancy), and the spine distribution
+  (16.3 mW) and the tiles' clock trunks switch in every round. Gating from
+  exact occupancy gains nothing on the bench's workload, whose early flags
+  already equal exact occupancy. Three changes have been made or measured
+  (a bank per tile, the broadcast without banks with per-tile field gates,
+  exact-occupancy gating), and none reaches 45%.
+- Tile utilization 59.2% against 58%, from the hold buffers on the
+  `wt_data` paths; tile-g's setup margin at SS is +1.7 ps.
+- The hand-off views and power figures have been built on top-n and tile-e
+  only, not on a signed-off top.
 
 ## RTL freeze
 
@@ -142,6 +105,9 @@ test, and is recorded with it.
 | e493913 | the sorter takes 0 for bit 2 of both zone fields, the tile pins `cand_data[13]` and `[27]` stay open, and their case analysis leaves the SDCs | top-i's 7_route slew report: 777 ps at `held_zone[2]`'s D pin, on nets that repair leaves alone because the SDC holds them constant |
 | 858f7f4 | the twelve weight banks leave the spine: the SRAM output register drives every tile's `wt_data` through one AND gate per bit, enabled per layer field by the tile's registered `wt_en`, and the SRAM reads move one cycle later (addresses in S+10 to S+25), so the latency stays 81 | the top synthesized to 29,767 cells against the estimate of 18,000 (8,712 bank flops and their gates); the banks' flops and repair buffers filled 5 um columns along the tiles' pin walls, where detailed routing spent most of its 2 h and the worst IR drop lay; bank to tile was the worst hold path at FF (-55.9 ps, top-i sign-off); the banks loaded in both power loads. The top now synthesizes to 19,770 cells |
 | 858f7f4 | every `in_data`, `in_valid` and `in_first` pin meets a flop with no logic in front; `align_error` is derived one cycle later and the error entry takes the alignment bits one cycle later, so the ports see no change | `in_valid[3]` into sector 3's front missed SS by 182.1 ps (top-i sign-off) and 102.6 ps (top-n), and would still miss by about 65 ps with its register at the mean clock arrival, because the pin fed logic before the register |
+| e766451 | `out_valid` takes the registered reset, so `rst_n` meets a single flop at its pin | the out register stands beside tile row 4 and `rst_n` enters at the south end; the interface and the model's reset guard leave the first cycle of a reset free of beats |
+| 26f1c84 | each 32-bit field group of a tile's weight gates has its own copy of the layer enable (276 flops) | first placement without banks (top-o): one enable flop per tile reached 548 gates through 15 buffers and missed SS by 13.8 ps |
+| c69c1af | the read decision reduces the local need registers one cycle after they load, instead of the twelve fronts' early flags | top-o2: sector 8's `early_busy` across the spine into `decide_c` missed SS by 20.6 ps |
 
 CI runs the bench with mutants and line and branch coverage at both levels,
 and fails below 90% coverage.
