@@ -54,6 +54,9 @@ tile-f, 91 x 78 um         0d8ae0d   placement        -9.2      -922.6     17.1 
 tile-f, 91 x 78 um         0d8ae0d   clock tree       18.3      0.0        9.5       --        --     4,121
 tile-f, 91 x 78 um         0d8ae0d   global route     -13.9     -18.6      10.7      0         --     4,164
 tile-f, 91 x 78 um         0d8ae0d   detailed route   -19.4     -67.6      9.0       0         0      4,164
+top-p, tile-g inside       968c760   placement        4.8       0.0        -7.4      --        --     4,971
+top-p, tile-g inside       968c760   clock tree       -22.1     -62.8      -2.5      --        --     5,306
+top-p, 3 GR iterations     968c760   global route     --        --         --        311       --     --
 tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
 tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
 tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138
@@ -145,6 +148,9 @@ Records:
 - ``top_signoff.rst``: top-i finished, streamed and run through the whole
   sign-off, with the project's own checks on its final database.
 - ``handoff.rst``: the hand-off views of top-n and tile-e and their checks.
+- ``top_rebuild.rst``: the top rebuilt on the new sources (top-p), its
+  trials, placement, clock tree and global route.
+- ``top_weight_path.rst``: the first placements without weight banks.
 - ``top_floorplan.rst``: the top's supply grid for the resized tile, its
   drop and window DRC, and the boundary cells seeded before placement.
 

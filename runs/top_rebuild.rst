@@ -1,0 +1,100 @@
+Top rebuilt on the new sources (top-p)
+======================================
+
+top-p is the top built by make (``make build/harrier_top/6_groute.odb``,
+eight threads) on the sources of 968c760, with tile-g inside: the RTL
+without the spine's weight banks and with registered inputs, the designed
+clock structure, the supply grid at 5.4 um and the boundary cells placed
+by script. Figures are from the stage reports under
+``build/harrier_top/reports``.
+
+Before this build two trial builds of the same flow, out of make and with
+the resized tile's early views, found the causes of the first two changes
+below:
+
+- The out register seeded in the die's east margin, beyond the eastern
+  tile, took its clock 87 ps after the mean at SS; it now stands at the
+  spine's east edge beside row 4.
+- The reset register seeded at the south pin missed SS by 116.4 ps into the
+  northern rows' clock gate enables; it is left to the placer.
+- A global route of the first trial's clock-tree database did not finish
+  its extra iterations in 31 minutes. Without extra iterations it left
+  65,000 vertical overflow at the two pin walls, where the weight gates
+  stood in a band 2.16 um deep. Global routes with three extra iterations
+  after placement then gave:
+
+  =================================  ==========  ============  =========
+  Weight gates (placement of 516fe56)  total      vertical      M6
+  =================================  ==========  ============  =========
+  band 8.6 um deep, 15% full           1,544       0             1,344
+  placed freely, no band               11,079      20            9,443
+  =================================  ==========  ============  =========
+
+  The band is now 15% full, and the stacks over the tiles have four rows
+  instead of eight, to give back M6 where the eastern sectors' inputs cross
+  the western tiles.
+
+Placement and clock tree
+------------------------
+
+========================================  =====================================
+Figure                                    top-p
+========================================  =====================================
+top cells, placed / after the tree        41,519 / 44,900 (3,371 flops)
+setup / hold at placement                 +4.8 ps at SS / -7.4 ps at FF
+boundary cells from their targets         weight band 0.48 um (max 0.81), input
+                                          registers 0.10 um (max 1.35), out
+                                          register 0.00 um
+mean clock latency, SS / TT / FF          722.5 / 526.4 / 414.2 ps
+skew between top registers, SS            59.6 ps
+port registers from the mean, SS/TT/FF    33.4 / 19.6 / 19.6 ps (limit 47.2)
+register clock slew at TT, worst tap      36.2 ps (limit 60)
+SRAM clock slew                           79.4 ps worst (limit 227)
+SRAM clock ahead of its launching regs    63.8 to 67.6 ps at FF
+hold buffers added at the tree stage      1,301 (871 endpoints)
+setup / hold after the tree's repair      -22.1 ps at SS / -2.5 ps at SS,
+                                          -1.1 ps at FF
+========================================  =====================================
+
+The three setup misses after the tree are ``in_data[701]`` to ``[703]``
+into sector 10's ``data_high`` register. Each path holds two hold buffers
+ahead of the port buffer and a third after it, which the hold repair put in
+for the SS hold check against the reference register, and a BUFx2 driving
+the 17 fF wire across the western tile::
+
+  in_data[701] (in)                          1.2   1243.2
+  hold23975/Y (BUFx2)                       25.4   1268.6
+  hold23187/Y (BUFx2)                       24.6   1293.2
+  input669/Y (BUFx2)            17.2 fF     73.3   1366.5
+  hold23188/Y (BUFx2)           17.1 fF    136.8   1503.3
+  g_sector[10].u_front.data_high[29]_reg/D  27.1   1530.4   slack -22.1
+
+Global route
+------------
+
+The stage's global route (``FLOW_STEP=global flow/route.tcl``) had not
+returned after 50 minutes and was still in FastRoute's rip-up and reroute
+when the build stopped, so top-p has no ``6_groute.odb``. A separate global
+route of the same clock-tree database with three extra iterations
+(``global_route -congestion_iterations 3 -allow_congestion``, four
+threads) ended with 311 overflow after the router had dropped the doubled
+spacing of six clock nets to relieve it (GRT-0273)::
+
+  Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+  M2       1984054   466367   23.51%        2 / 0 /  64
+  M4       1911178   379599   19.86%        2 / 0 / 105
+  M6       2141077   283086   13.22%        2 / 0 / 134
+  Total   13398424  2596319   19.38%        7 / 3 / 311
+
+Of the 311, 196 lie between x = 200 and 220 um and y = 100 and 200 um, on the
+horizontal layers, where the out register's column, the weight gates' band
+of tile row 4's eastern tile and that tile's pin wall meet the 97 wires
+that leave for the east pins. The rest is spread over the western tiles'
+M6. Without extra iterations the same database read 81,970, nearly all
+vertical at the two pin walls, which the iterations clear.
+
+Open, for the next build: the route stage needs a global route that ends.
+The causes to take first are the out register's column beside row 4's
+eastern band, and the non-default rules that the tree builder gives its
+root nets, which make the router loop through one net at a time. Detailed
+routing, the ECO stage, GDS and the sign-off run were not reached.
