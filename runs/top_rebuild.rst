@@ -73,8 +73,8 @@ Global route
 ------------
 
 The stage's global route (``FLOW_STEP=global flow/route.tcl``) had not
-returned after 50 minutes and was still in FastRoute's rip-up and reroute
-when the build stopped, so top-p has no ``6_groute.odb``. A separate global
+returned after 67 minutes, still in FastRoute's rip-up and reroute, and was
+stopped, so top-p has no ``6_groute.odb``. A separate global
 route of the same clock-tree database with three extra iterations
 (``global_route -congestion_iterations 3 -allow_congestion``, four
 threads) ended with 311 overflow after the router had dropped the doubled
@@ -92,6 +92,12 @@ of tile row 4's eastern tile and that tile's pin wall meet the 97 wires
 that leave for the east pins. The rest is spread over the western tiles'
 M6. Without extra iterations the same database read 81,970, nearly all
 vertical at the two pin walls, which the iterations clear.
+
+A third global route of the same database, with the tree builder's
+non-default rules taken off its 214 root nets (the trunk's 21 kept) and ten
+extra iterations, still left overflow after the ten and went on to drop
+the trunk's rule on ``clock_row3_branch_1``; it was stopped there, as was
+the stage's own global route after 67 minutes.
 
 Open, for the next build: the route stage needs a global route that ends.
 The causes to take first are the out register's column beside row 4's

@@ -38,7 +38,7 @@ Each figure names the commit of the sources and the run that made it.
 | die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,690 um2 | top floorplan from tile-g's LEF |
 | top placed timing at SS | WNS at least -47 ps | +4.8 ps, hold -7.4 ps at FF before the tree; 41,519 top cells; boundary cells within 0.5 um (weight band), 0.1 um (input registers) and 0.0 um (out register) of their targets on average | 968c760, top-p |
 | top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 33.4 / 19.6 / 19.6 ps from the mean at SS / TT / FF; skew 59.6 ps at SS; register clock slew 36.2 ps worst at TT; SRAM clock slew 79.4 ps, SRAMs clocked 63.8 to 67.6 ps ahead of their launching registers at FF; after repair setup -22.1 ps at SS (three `in_data` bits of sector 10), hold -2.5 ps at SS and -1.1 ps at FF, 1,301 hold buffers | 968c760, top-p, `reports/5_cts_taps.txt` |
-| top global route | no overflow | **open**: the stage's global route had not ended after 50 min; a route with three extra iterations left 311 overflow, 196 of it beside the out register's column at row 4's eastern band (`runs/top_rebuild.rst`) | 968c760, top-p |
+| top global route | no overflow | **open**: the stage's global route had not ended after 67 min and was stopped; a route with three extra iterations left 311 overflow, 196 of it beside the out register's column at row 4's eastern band (`runs/top_rebuild.rst`) | 968c760, top-p |
 | top detailed route, ECO, sign-off | SIGNOFF PASS | open: not run on the new sources. First pass (top-i, 2d91d83): SIGNOFF FAIL, setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the via stacks, IR 2.02% / 2.13% | `runs/top_signoff.rst` |
 | flat timing across the hierarchy | no negative slack | open on the new sources; top-i: func setup -213.3 ps, hold -80.8 ps at FF | `make flat-timing` |
 | clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top: open on the new sources | `make clock-slew-tile` on tile-g |
