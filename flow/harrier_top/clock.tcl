@@ -462,9 +462,47 @@ proc sink_clusters {iterms} {
   return $clusters
 }
 
+# Boundary wires across the tiles
+# Each in_* wire crosses the western tile from the port buffer at the pin to the input
+# register at the spine's west edge, and each out_* wire the eastern tile from the out
+# register to the port buffer. No cell can stand over a tile, so a buffer that repair puts
+# on such a wire is legalized off it: top-p's hold repair sent in_data[701] to [703] into
+# the south margin and back (137 ps at SS, setup -22.1 ps). The wires are kept whole from
+# the tree on, and repair puts its delay on the short nets at either end.
+proc hold_boundary_wires {} {
+  set block [ord::get_db_block]
+  set held 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(in|out)_} [$bterm getName] -> direction] || [$bterm getNet] eq "NULL"} continue
+    set port_net [$bterm getNet]
+    if {$direction eq "in"} {
+      foreach iterm [$port_net getITerms] {
+        set buffer [$iterm getInst]
+        if {![[$buffer getMaster] isSequential] && [llength [$port_net getITerms]] == 1} {
+          set output [$buffer findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            [$output getNet] setDoNotTouch 1
+            incr held
+          }
+        }
+      }
+    } else {
+      set driver [$port_net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set buffer [$driver getInst]
+      set input [$buffer findITerm A]
+      if {[[$buffer getMaster] isSequential] || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+      [$input getNet] setDoNotTouch 1
+      incr held
+    }
+  }
+  utl::report "clock: $held boundary wires across the tiles kept whole"
+}
+
 proc clock_tree_before {} {
   set ::inserted_clock_buffers {}
   set block [ord::get_db_block]
+  hold_boundary_wires
   set root [[$block findBTerm clk] getNet]
 
   # Macro clock pins

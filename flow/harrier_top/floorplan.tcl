@@ -171,6 +171,10 @@ define_pdn_grid -name srams -macro -cells fakeram7_64x256 -voltage_domains CORE 
   -halo [list $macro_halo [expr {$macro_halo / 2}] $macro_halo [expr {$macro_halo / 2}]]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+# Over the SRAMs M6 is the only horizontal routing layer, and the weight register's 726
+# nets cross the stack on it to their western trunks. With eight-row stacks at every M5
+# strap under the M8 straps, 22% of its tracks there were taken and global routing
+# overflowed over the stack, so the stacks have four rows, as over the tiles.
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen

@@ -221,3 +221,100 @@ seed_band output_register $outputs [expr {[dict get $east_band_edge $output_row]
 # The reset register is left to the placer. Seeded at the south pin, its paths to the clock
 # gates' enables in the northern rows missed SS by 116 ps after the tree, while the pin has
 # its 470 ps budget to a register at the centre of its loads.
+
+# Weight broadcast trunks
+# Each bit of the SRAM output register reaches each of its twelve gates through a buffer
+# of its own. The buffers of the western gates stand in a column of the bit's own in the
+# spine's free strip west of the SRAM stack, those of the eastern gates in one east of it,
+# each level with its gate, so that the register's net runs up and down two columns and a
+# branch runs straight to its gate. Left to repair, the 726 nets' trunks ran along the
+# eastern band and the pin walls: the first global route of the clock-tree database of
+# that placement overflowed by 81,970, nearly all vertical there, and its extra
+# iterations ended at 311 beside row 4's eastern band. With one buffer a row in one column
+# for both sides, the branches of rows 2 and 3 crossed the SRAM stack on M6 and overflowed
+# it by 5,558.
+set weight_register_pattern {^u_weights\.sram_data\\?\[([0-9]+)\\?\]_reg$}
+set weight_row_buffer BUFx4_ASAP7_75t_R
+
+proc global_placement_after {} {
+  global block core site_width row_pitch halo row_orients west_tiles east_tiles band_edge \
+    east_band_edge column_depth weight_register_pattern weight_row_buffer
+
+  # The gates of each bit, with their tile row and side
+  set sinks [dict create]
+  foreach side {west east} {
+    foreach entry [set ${side}_tiles] {
+      lassign $entry row tile
+      foreach iterm [$tile getITerms] {
+        if {![string match wt_data* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        foreach input [$gate getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          set driver [[$input getNet] getFirstOutput]
+          if {$driver eq "NULL"} continue
+          if {[regexp $weight_register_pattern [[$driver getInst] getName] -> bit]} {
+            dict lappend sinks $bit [list $side $row $input]
+          }
+        }
+      }
+    }
+  }
+  if {[dict size $sinks] == 0} {
+    error "place: no weight register drives a tile's gates"
+  }
+
+  # Free strips beside the SRAM stack, clear of the bands and the boundary register columns
+  set sram_low ""
+  set sram_high ""
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set sram_low [expr {$sram_low eq "" ? [$box xMin] : min($sram_low, [$box xMin])}]
+    set sram_high [expr {$sram_high eq "" ? [$box xMax] : max($sram_high, [$box xMax])}]
+  }
+  set margin [ord::microns_to_dbu 1.0]
+  set strip_low(west) [expr {[tcl::mathfunc::max {*}[dict values $band_edge]] + $site_width \
+    + $column_depth + $margin}]
+  set strip_high(west) [expr {$sram_low - $halo - $margin}]
+  set strip_low(east) [expr {$sram_high + $halo + $margin}]
+  set strip_high(east) [expr {[tcl::mathfunc::min {*}[dict values $east_band_edge]] - $site_width \
+    - [ord::microns_to_dbu 6.0] - $margin}]
+  foreach side {west east} {
+    if {$strip_high($side) <= $strip_low($side)} {
+      error "place: no free strip $side of the SRAM stack for the weight trunks"
+    }
+  }
+
+  set master [[ord::get_db] findMaster $weight_row_buffer]
+  set bits [lsort -integer [dict keys $sinks]]
+  set count [llength $bits]
+  set made 0
+  set index 0
+  foreach bit $bits {
+    foreach side {west east} {
+      set width [expr {$strip_high($side) - $strip_low($side)}]
+      set x [expr {$strip_low($side) + int(($index + 0.5) * $width / $count)}]
+      set column($side) [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    }
+    incr index
+    foreach sink [dict get $sinks $bit] {
+      lassign $sink side row input
+      set y [lindex [[$input getInst] getLocation] 1]
+      set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_pitch) * $row_pitch}]
+      set name "wt_row_${row}_${side}_$bit"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect [$input getNet]
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm Y] connect $net
+      if {[dict exists $row_orients $y]} {
+        $buffer setOrient [dict get $row_orients $y]
+      }
+      $buffer setLocation $column($side) $y
+      $buffer setPlacementStatus PLACED
+      incr made
+    }
+  }
+  utl::report "place: $made weight buffers for $count bits in trunk columns"
+}
