@@ -82,7 +82,9 @@ if {[ord::dbu_to_microns [[[$block findInst [lindex $sram_order 0]] getBBox] yMa
 
 # Pins
 # Sector s enters on the west edge level with tile row s/2, sector 2r above sector 2r+1.
-# The beat leaves on the east edge level with tile row 4, next to the sorter.
+# The beat leaves on the east edge level with tile row 4, next to the sorter. The west and
+# east pins are placed once the grid is built, on clear tracks (below).
+set edge_pins {}
 for {set row 0} {$row < 6} {incr row} {
   set ports {}
   foreach sector [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
@@ -92,10 +94,11 @@ for {set row 0} {$row < 6} {incr row} {
     lappend ports "in_valid\[$sector\]" "in_first\[$sector\]"
   }
   set bottom [tile_row_bottom $row]
-  spread_pins $ports west M6 [expr {$bottom + 1.0}] [expr {$bottom + $tile_height - 1.0}]
+  lappend edge_pins [list $ports west [expr {$bottom + 1.0}] [expr {$bottom + $tile_height - 1.0}]]
 }
 set bottom [tile_row_bottom 4]
-spread_pins [ports_matching {out_data* out_valid}] east M6 [expr {$bottom + 1.0}] [expr {$bottom + $tile_height - 1.0}]
+lappend edge_pins [list [ports_matching {out_data* out_valid}] east [expr {$bottom + 1.0}] \
+  [expr {$bottom + $tile_height - 1.0}]]
 spread_pins [ports_matching $south_pin_order] south M5 [expr {$spine_west + 2.0}] [expr {$spine_east - 2.0}]
 
 # Taps
@@ -178,3 +181,86 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
+
+# West and east pins
+# Each in_* and out_* wire crosses a tile on M6 level with its pin. Over the tiles M6 is
+# cut wherever a stack of the grid stands, every few um along the rows under the M8
+# straps, and a pin on such a track leaves its wire no straight way: the global route of
+# top-q's clock-tree database sent 68 of them round the stacks, up to 50.8 fF where the
+# straight wire has 17. The pins take only M6 tracks that run clear of every stack over
+# the tiles, spread evenly over each span as spread_pins does.
+proc clear_edge_tracks {layer_name low high} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set half [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] eq "harrier_tile"} {
+      lappend tiles [$inst getBBox]
+    }
+  }
+  set cuts {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        if {$via eq "NULL"} continue
+        lassign [$box getViaXY] x y
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] ne $layer} continue
+          set x_low [expr {$x + [$shape xMin]}]
+          set x_high [expr {$x + [$shape xMax]}]
+          foreach tile $tiles {
+            if {$x_high > [$tile xMin] && $x_low < [$tile xMax]} {
+              lappend cuts [list [expr {$y + [$shape yMin]}] [expr {$y + [$shape yMax]}]]
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {![llength $cuts]} {
+    error "no $layer_name via shapes found over the tiles"
+  }
+  set cuts [lsort -integer -index 0 $cuts]
+  set clear {}
+  foreach track [lreverse [[$block findTrackGrid $layer] getGridY]] {
+    if {$track < [ord::microns_to_dbu $low] || $track > [ord::microns_to_dbu $high]} continue
+    set free 1
+    foreach cut $cuts {
+      if {[lindex $cut 0] - $half < $track && $track < [lindex $cut 1] + $half} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend clear $track
+    }
+  }
+  return $clear
+}
+
+foreach entry $edge_pins {
+  lassign $entry ports side low high
+  set tracks [clear_edge_tracks M6 $low $high]
+  set count [llength $ports]
+  if {$count > [llength $tracks]} {
+    error "$count pins do not fit on the [llength $tracks] clear M6 tracks of the $side edge"
+  }
+  set step [expr {$count > 1 ? double([llength $tracks] - 1) / ($count - 1) : 0.0}]
+  set x [expr {$side eq "west" ? 0.0 : $width}]
+  set size [list 0.24 [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M6] getWidth]]]
+  set index 0
+  foreach port $ports {
+    set y [ord::dbu_to_microns [lindex $tracks [expr {int(round($index * $step))}]]]
+    place_pin -pin_name $port -layer M6 -location [list $x $y] -pin_size $size \
+      -force_to_die_boundary -placed_status
+    incr index
+  }
+  utl::report [format "pins: %d on the %s edge, %d of the span's M6 tracks clear of the stacks" \
+    $count $side [llength $tracks]]
+}
