@@ -210,14 +210,14 @@ The three SRAMs stand stacked in the spine beside tile rows 2 and 3, placed
 MY so that their pins face east. East of the stack sit the sequencer and
 the SRAM output register. Each bit reaches each of its twelve gates
 through a buffer of its own, placed by script level with its gate, the
-western gates' buffers in a column of the bit's own in the free strip west
-of the SRAM stack and the eastern gates' in one east of it. Each register
-net therefore runs north and south in two columns on M5 and M7 and crosses
-the stack once on M6, and each buffer drives its gate along one row. Left
-to the repair's Steiner trees, the 726 nets ran along the eastern band and
-the pin walls, which global routing could not clear; with one buffer a row
-for both sides, rows 2 and 3 crossed the stack 1,452 times and overflowed
-M6 there. The last stage before each tile, an AND gate per bit,
+eastern gates' buffers in a column of the bit's own in the free strip east
+of the SRAM stack and the western gates' in one west of it. The register's
+net runs north and south in the eastern column on M5 and M7 and feeds the
+western column through two bridge buffers, one beyond each end of the
+stack, so that no weight wire crosses the stack, over which M6 is the only
+horizontal layer and the clock nets of rows 2 and 3 need it. Left to the
+repair's Steiner trees, the 726 nets ran along the eastern band and the pin
+walls, which global routing could not clear. The last stage before each tile, an AND gate per bit,
 is placed by script in a band along the tile's pin edge, in pin order. The
 band is 8.6 um deep and 15% full: the bits reach their gates along the band
 on the vertical layers, and a band 60% full (2.16 um deep) overflowed them

@@ -224,21 +224,26 @@ seed_band output_register $outputs [expr {[dict get $east_band_edge $output_row]
 
 # Weight broadcast trunks
 # Each bit of the SRAM output register reaches each of its twelve gates through a buffer
-# of its own. The buffers of the western gates stand in a column of the bit's own in the
-# spine's free strip west of the SRAM stack, those of the eastern gates in one east of it,
-# each level with its gate, so that the register's net runs up and down two columns and a
-# branch runs straight to its gate. Left to repair, the 726 nets' trunks ran along the
-# eastern band and the pin walls: the first global route of the clock-tree database of
-# that placement overflowed by 81,970, nearly all vertical there, and its extra
-# iterations ended at 311 beside row 4's eastern band. With one buffer a row in one column
-# for both sides, the branches of rows 2 and 3 crossed the SRAM stack on M6 and overflowed
-# it by 5,558.
+# of its own. The buffers of the eastern gates stand in a column of the bit's own in the
+# spine's free strip east of the SRAM stack, those of the western gates in one west of it,
+# each level with its gate, so that a branch runs straight to its gate. The register's net
+# runs up and down the eastern column and feeds the western one through two bridge
+# buffers, one beyond each end of the stack, so that no weight wire crosses the stack:
+# - Left to repair, the 726 nets' trunks ran along the eastern band and the pin walls: the
+#   first global route of the clock-tree database of that placement overflowed by 81,970,
+#   nearly all vertical there, and its extra iterations ended at 311.
+# - With one buffer a row in one column for both sides, the branches of rows 2 and 3
+#   crossed the stack on M6, its only horizontal layer, and overflowed it by 5,558.
+# - With the register's net crossing the stack once to the western column, global routing
+#   ended clean but took the clock nets of rows 2 and 3 round the stack on M2 to M4, below
+#   their layers, with up to 368 ps of wire delay at SS.
 set weight_register_pattern {^u_weights\.sram_data\\?\[([0-9]+)\\?\]_reg$}
 set weight_row_buffer BUFx4_ASAP7_75t_R
+set weight_bridge_span_um 60.0
 
 proc global_placement_after {} {
   global block core site_width row_pitch halo row_orients west_tiles east_tiles band_edge \
-    east_band_edge column_depth weight_register_pattern weight_row_buffer
+    east_band_edge column_depth weight_register_pattern weight_row_buffer weight_bridge_span_um
 
   # The gates of each bit, with their tile row and side
   set sinks [dict create]
@@ -288,13 +293,50 @@ proc global_placement_after {} {
   set master [[ord::get_db] findMaster $weight_row_buffer]
   set bits [lsort -integer [dict keys $sinks]]
   set count [llength $bits]
+
+  # Bridges: spread over the stack's width, and over a span beyond each end of it
+  set stack_low ""
+  set stack_high ""
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set stack_low [expr {$stack_low eq "" ? [$box yMin] : min($stack_low, [$box yMin])}]
+    set stack_high [expr {$stack_high eq "" ? [$box yMax] : max($stack_high, [$box yMax])}]
+  }
+  set span [ord::microns_to_dbu $weight_bridge_span_um]
+  set bridge_low(north) [expr {$stack_high + $halo + $margin}]
+  set bridge_low(south) [expr {$stack_low - $halo - $margin - $span}]
+  set stack_middle [expr {($stack_low + $stack_high) / 2}]
+
   set made 0
+  set bridges 0
   set index 0
   foreach bit $bits {
     foreach side {west east} {
       set width [expr {$strip_high($side) - $strip_low($side)}]
       set x [expr {$strip_low($side) + int(($index + 0.5) * $width / $count)}]
       set column($side) [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    }
+    set register_net ""
+    foreach sink [dict get $sinks $bit] {
+      set register_net [[lindex $sink 2] getNet]
+    }
+    foreach end {north south} {
+      set x [expr {$sram_low + int(($index + 0.5) * ($sram_high - $sram_low) / $count)}]
+      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+      set y [expr {$bridge_low($end) + int(($index + 0.5) * $span / $count)}]
+      set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_pitch) * $row_pitch}]
+      set name "wt_bridge_${end}_$bit"
+      set buffer [odb::dbInst_create $block $master $name]
+      set bridge($end) [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect $register_net
+      [$buffer findITerm Y] connect $bridge($end)
+      if {[dict exists $row_orients $y]} {
+        $buffer setOrient [dict get $row_orients $y]
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr bridges
     }
     incr index
     foreach sink [dict get $sinks $bit] {
@@ -304,7 +346,11 @@ proc global_placement_after {} {
       set name "wt_row_${row}_${side}_$bit"
       set buffer [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block $name]
-      [$buffer findITerm A] connect [$input getNet]
+      if {$side eq "east"} {
+        [$buffer findITerm A] connect $register_net
+      } else {
+        [$buffer findITerm A] connect $bridge([expr {$y > $stack_middle ? "north" : "south"}])
+      }
       $input disconnect
       $input connect $net
       [$buffer findITerm Y] connect $net
@@ -316,5 +362,5 @@ proc global_placement_after {} {
       incr made
     }
   }
-  utl::report "place: $made weight buffers for $count bits in trunk columns"
+  utl::report "place: $made weight buffers for $count bits in trunk columns, $bridges bridges"
 }
