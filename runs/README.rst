@@ -57,6 +57,9 @@ tile-f, 91 x 78 um         0d8ae0d   detailed route   -19.4     -67.6      9.0  
 top-p, tile-g inside       968c760   placement        4.8       0.0        -7.4      --        --     4,971
 top-p, tile-g inside       968c760   clock tree       -22.1     -62.8      -2.5      --        --     5,306
 top-p, 3 GR iterations     968c760   global route     --        --         --        311       --     --
+top-q, weight trunks       0a8d1e0   placement        4.2       0.0        -7.9      --        --     5,379
+top-q, weight trunks       0a8d1e0   clock tree       6.4       0.0        -0.2      --        --     5,727
+top-q, weight trunks       0a8d1e0   global route     -34.3     -237.5     -15.2     0         --     5,933
 tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
 tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
 tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138

@@ -1,5 +1,5 @@
-Top rebuilt on the new sources (top-p)
-======================================
+Top rebuilt on the new sources (top-p, top-q)
+=============================================
 
 top-p is the top built by make (``make build/harrier_top/6_groute.odb``,
 eight threads) on the sources of 968c760, with tile-g inside: the RTL
@@ -104,3 +104,86 @@ The causes to take first are the out register's column beside row 4's
 eastern band, and the non-default rules that the tree builder gives its
 root nets, which make the router loop through one net at a time. Detailed
 routing, the ECO stage, GDS and the sign-off run were not reached.
+
+
+Weight broadcast trunks and global route (top-q)
+------------------------------------------------
+
+top-p's global route did not end because the 726 weight nets, each from
+one SRAM output register bit to twelve AND gates, were left to the repair's
+Steiner trees: a net's trunk ran along the eastern band beside the pin
+wall, so all 726 trunks shared the same few vertical tracks there
+(``wire`` buffers of those trunks: 313 in a 12 x 20 um box beside row 4's
+eastern band, where 196 of the 311 overflow were). The placement now gives
+each gate a buffer of its own, placed by script level with its gate in a
+column of the bit's own, and the register net runs vertically in those
+columns (``flow/harrier_top/place.tcl``, plan section Floorplan). Each step
+was judged with a global route of the placed or clock-tree database
+(``global_route -allow_congestion``, extra iterations as given); the
+scripts are not in the repository:
+
+=====================================================  ===========  =====================
+Placement of the weight buffers (sources)               iterations   overflow after
+=====================================================  ===========  =====================
+one buffer a row, one column, both sides (trial)       3            6,382 (M6 5,558 over
+                                                                    the SRAM stack)
+a buffer a gate, west and east columns, register       3            1,793 (M6 1,715)
+net crossing the stack (trial)
+as above, SRAM grid stacks of four rows (6d4684f)      3            1,605
+as above (6d4684f)                                     15           0
+west column fed by two bridges beyond the stack        stage's      0, in 3 min
+ends (0a8d1e0, placed database)
+=====================================================  ===========  =====================
+
+Two more causes showed only in the stage's own global route of 6d4684f,
+which ended without overflow:
+
+- The ``in_*`` and ``out_*`` wires whose pins sat on M6 tracks cut by the
+  grid's stacks over the tiles went round them: ``in_data[443]``'s wire
+  read 50.8 fF where the straight one has 17, with 420 ps of slew. The west
+  and east pins now take only M6 tracks clear of the stacks (6f40d5b).
+- With the register nets crossing the SRAM stack on M6, its only
+  horizontal layer there, the clock nets of rows 2 and 3 went round the
+  stack below their layer range: ``clock_row3_registers`` had 133 um of
+  M2 and 42 um of M3 and 368 ps of wire delay to one of its buffers at SS,
+  and setup read -309 ps and hold -196 ps at FF on the global-route
+  parasitics. A route of the same database with the clock layers set to
+  M5 to M7 kept that net on M2 to M4, so the router does not hold clock
+  nets to their layers where the upper layers are full. The western
+  column is now fed by a bridge buffer beyond each end of the stack, so no
+  weight wire crosses it (0a8d1e0).
+
+The hold repair at the tree put a buffer on ``in_data[701]``'s wire across
+the western tile, which legalization took into the south margin and back
+(137 ps at SS, top-p's -22.1 ps). From the tree on, the in_* and out_*
+wires across the tiles are kept whole (``dont_touch``), and hold delay goes
+on the short nets at the pin or the register (6d4684f).
+
+========================================  =====================================
+Figure (top-q, sources of 0a8d1e0)        value
+========================================  =====================================
+top cells, placed / after the tree /      44,217 / 47,798 / 48,720
+after global route                        (3,371 flops)
+setup / hold at placement                 +4.2 ps at SS / -7.9 ps at FF
+weight paths at placement (ideal clock)   +51.3 ps (sector 4) to +373 ps
+mean clock latency, SS / TT / FF          715.4 / 521.7 / 410.9 ps
+skew between top registers, SS/TT/FF      65.1 / 44.9 / 38.9 ps (limit 80)
+port registers from the mean, SS/TT/FF    23.0 / 18.9 / 21.2 ps (limit 47.2)
+register clock slew at TT, worst tap      36.7 ps (limit 60)
+SRAM clock slew                           79.5 ps worst (limit 227)
+SRAM clock ahead of its launching regs    64.9 to 72.7 ps at FF
+hold buffers added at the tree stage      1,415
+setup / hold after the tree's repair      +6.4 ps / -0.9 ps at SS, -0.2 ps at FF
+global route (stage)                      overflow 0, 28 min with repair
+setup / hold at global route              -34.3 ps / -24.3 ps at SS,
+                                          -15.2 ps at FF
+========================================  =====================================
+
+The stage's global-route report (``6_groute_timing.txt``) lists 233 pins
+over the 320 ps slew limit, all but three on the ``in_*`` and ``out_*``
+wires across the tiles (67 out wires at both ends, 95 input register D
+pins), up to 623.8 ps at ``output876/A``: with repair kept off those wires, their drivers (INVx1
+beside the out register, BUFx2 at the input pins) stayed as placement sized
+them, and the global route took some of them off their pin's track (37.3 fF
+for ``out_data[62]``). The fix, a stronger driver for each such wire where
+it is kept whole, is not in these sources.

@@ -15,11 +15,12 @@ The design is **not signed off**. The tile is: tile-g, the resized
 91.152 x 77.76 um tile with the weight budgets of the broadcast without
 banks, ends its whole sign-off run in SIGNOFF PASS (`runs/tile_signoff.rst`).
 The top has been rebuilt on the RTL without the spine's weight banks and
-with registered inputs, on a designed clock structure, a new supply grid
-and boundary cells placed by script. That build (top-p, sources of
-968c760) passed placement and the clock tree, but its global route did not
-end. It has no detailed route and no sign-off run, and the top's rows in
-`signoff/pending` still carry the first pass's figures (top-i) where
+with registered inputs, on a designed clock structure, a new supply grid,
+boundary cells placed by script and a weight broadcast with its trunks
+placed by script. That build (top-q, sources of 0a8d1e0) passes placement,
+the clock tree and global route without overflow; its detailed route, ECO,
+GDS and sign-off run are described below where they have run. The top's
+rows in `signoff/pending` carry the first pass's figures (top-i) where
 nothing newer was measured.
 
 ## Targets and results
@@ -36,9 +37,9 @@ Each figure names the commit of the sources and the run that made it.
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable; setup +1.7 ps at SS, hold +7.6 ps at FF, IR drop 0.31% | tile-g (035f681), `signoff run signoff/harrier_tile.toml --record`, `runs/tile_signoff.rst` |
 | tile utilization | 58% | **59.2%** (`make check-utilization`), 59.6% (sign-off's count) | tile-g |
 | die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,690 um2 | top floorplan from tile-g's LEF |
-| top placed timing at SS | WNS at least -47 ps | +4.8 ps, hold -7.4 ps at FF before the tree; 41,519 top cells; boundary cells within 0.5 um (weight band), 0.1 um (input registers) and 0.0 um (out register) of their targets on average | 968c760, top-p |
-| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 33.4 / 19.6 / 19.6 ps from the mean at SS / TT / FF; skew 59.6 ps at SS; register clock slew 36.2 ps worst at TT; SRAM clock slew 79.4 ps, SRAMs clocked 63.8 to 67.6 ps ahead of their launching registers at FF; after repair setup -22.1 ps at SS (three `in_data` bits of sector 10), hold -2.5 ps at SS and -1.1 ps at FF, 1,301 hold buffers | 968c760, top-p, `reports/5_cts_taps.txt` |
-| top global route | no overflow | **open**: the stage's global route had not ended after 67 min and was stopped; a route with three extra iterations left 311 overflow, 196 of it beside the out register's column at row 4's eastern band (`runs/top_rebuild.rst`) | 968c760, top-p |
+| top placed timing at SS | WNS at least -47 ps | +4.2 ps, hold -7.9 ps at FF before the tree; 44,217 top cells; weight paths +51.3 ps (sector 4) to +373 ps | 0a8d1e0, top-q |
+| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 23.0 / 18.9 / 21.2 ps from the mean at SS / TT / FF; skew 65.1 / 44.9 / 38.9 ps; register clock slew 36.7 ps worst at TT; SRAM clock slew 79.5 ps, SRAMs clocked 64.9 to 72.7 ps ahead of their launching registers at FF; after repair setup +6.4 ps, hold -0.9 ps at SS and -0.2 ps at FF, 1,415 hold buffers | 0a8d1e0, top-q, `reports/5_cts_taps.txt` |
+| top global route | no overflow | overflow 0 (stage with repair, 28 min); setup -34.3 ps, hold -24.3 ps at SS and -15.2 ps at FF on global-route parasitics; 233 pins over the 320 ps slew limit, all but three on the in_* and out_* wires across the tiles (`runs/top_rebuild.rst`) | 0a8d1e0, top-q |
 | top detailed route, ECO, sign-off | SIGNOFF PASS | open: not run on the new sources. First pass (top-i, 2d91d83): SIGNOFF FAIL, setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the via stacks, IR 2.02% / 2.13% | `runs/top_signoff.rst` |
 | flat timing across the hierarchy | no negative slack | open on the new sources; top-i: func setup -213.3 ps, hold -80.8 ps at FF | `make flat-timing` |
 | clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top: open on the new sources | `make clock-slew-tile` on tile-g |
@@ -80,12 +81,16 @@ Open:
   sources, and the project's top-level checks on it (flat timing, clock
   slew, scan shift simulation, channels, SLVT). Until then every top row of
   `signoff/pending` stands.
-- The top's global route (top-p, `runs/top_rebuild.rst`): it does not end
-  in the stage, and three extra iterations leave 311 overflow, mostly on
-  the horizontal layers where the out register's column meets the weight
-  band and pin wall of row 4's eastern tile. The three `in_data` setup
-  misses after the tree come from hold buffers that drive the wire across
-  the western tile.
+- The in_* and out_* wires across the tiles (top-q): repair is kept off
+  them from the tree on, so that no buffer lands off the wire, but their
+  drivers stay as placement sized them (INVx1 at the out register, BUFx2
+  at the input pins), and at global route 233 pins on those wires exceed
+  the 320 ps slew limit. A stronger driver for each such wire is the fix;
+  it is not in the sources of top-q.
+- Global routing does not hold clock nets to their layer range where the
+  upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
+  keeping the weight wires off the SRAM stack, and no check of the
+  project's own reports clock wiring below M4.
 - Power at 25% occupancy, 50.4% against 45% (`runs/power_groups.rst`). Each
   tile's input register and what feeds it load whenever the sector has a
   busy zone (69% of rounds at 25% occupancy), and the spine distribution
