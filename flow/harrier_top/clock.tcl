@@ -468,7 +468,23 @@ proc sink_clusters {iterms} {
 # register to the port buffer. No cell can stand over a tile, so a buffer that repair puts
 # on such a wire is legalized off it: top-p's hold repair sent in_data[701] to [703] into
 # the south margin and back (137 ps at SS, setup -22.1 ps). The wires are kept whole from
-# the tree on, and repair puts its delay on the short nets at either end.
+# the tree on, and repair puts its delay on the short nets at either end. Since repair can
+# no longer buffer them, each wire's driver is made strong enough for the routed wire:
+# top-q's global route read up to 37 fF on them, which an INVx1 or BUFx2 drove with up to
+# 594 ps of slew against 320.
+set boundary_drivers {BUF BUFx6f INV INVx4}
+
+proc strong_driver {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_([RLS]+)$} $name -> kind flavour]} {
+    return
+  }
+  set master [[ord::get_db] findMaster "[dict get $::boundary_drivers $kind]_ASAP7_75t_$flavour"]
+  if {$master ne "NULL" && [$master getWidth] > [[$inst getMaster] getWidth]} {
+    $inst swapMaster $master
+  }
+}
+
 proc hold_boundary_wires {} {
   set block [ord::get_db_block]
   set held 0
@@ -482,6 +498,7 @@ proc hold_boundary_wires {} {
           set output [$buffer findITerm Y]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             [$output getNet] setDoNotTouch 1
+            strong_driver $buffer
             incr held
           }
         }
@@ -493,6 +510,10 @@ proc hold_boundary_wires {} {
       set input [$buffer findITerm A]
       if {[[$buffer getMaster] isSequential] || $input eq "NULL" || [$input getNet] eq "NULL"} continue
       [$input getNet] setDoNotTouch 1
+      set wire_driver [[$input getNet] getFirstOutput]
+      if {$wire_driver ne "NULL"} {
+        strong_driver [$wire_driver getInst]
+      }
       incr held
     }
   }

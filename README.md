@@ -85,8 +85,11 @@ Open:
   them from the tree on, so that no buffer lands off the wire, but their
   drivers stay as placement sized them (INVx1 at the out register, BUFx2
   at the input pins), and at global route 233 pins on those wires exceed
-  the 320 ps slew limit. A stronger driver for each such wire is the fix;
-  it is not in the sources of top-q.
+  the 320 ps slew limit. Since the commit after 1d54009 each such wire's driver is swapped
+  to BUFx6f or INVx4 where the wire is kept whole; a global route of that
+  flow's clock-tree database (a trial out of make, six threads) left none
+  of those wires over the limit, but the change has not been through a
+  detailed route.
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
