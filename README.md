@@ -85,7 +85,7 @@ Open:
   them from the tree on, so that no buffer lands off the wire, but their
   drivers stay as placement sized them (INVx1 at the out register, BUFx2
   at the input pins), and at global route 233 pins on those wires exceed
-  the 320 ps slew limit. Since the commit after 1d54009 each such wire's driver is swapped
+  the 320 ps slew limit. Since bbfbdec each such wire's driver is swapped
   to BUFx6f or INVx4 where the wire is kept whole; a global route of that
   flow's clock-tree database (a trial out of make, six threads) left none
   of those wires over the limit, but the change has not been through a
