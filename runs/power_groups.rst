@@ -209,3 +209,37 @@ Open
 - The top's RTL in these runs is c69c1af, whose sequencer differs from
   this branch's. The bench passed on its netlist with this branch's
   testbench and tile records.
+
+Resized tile and the top after its tree (tile-g, top-q)
+--------------------------------------------------------
+
+``scripts/power/run.py --sectors all --jobs 4`` (scripts of b821d11) on
+tile-g's ``8_final.odb`` with its ``8_final.spef`` and tree, and top-q's
+``5_cts.odb`` (sources of 0a8d1e0: a buffer a weight gate in trunk
+columns, bridges beyond the SRAM stack) with its tree and the placement
+wire estimate; run time 25 minutes. Summary in ``build/power_q/summary.txt``
+of that run (mW, TT):
+
+==================  ========  ========  ========  ===========  ============
+Level                   Full      Idle       25%  idle/full    25%/full
+==================  ========  ========  ========  ===========  ============
+tiles, all twelve    149.766    12.021    67.628  8.0%         45.2%
+top                   26.174     3.340    25.193  12.8%        96.3%
+block                175.940    15.361    92.822  8.7%         52.8%
+==================  ========  ========  ========  ===========  ============
+
+The top's spine distribution (the weight register's repeaters, the trunk
+columns, bridges and per-gate buffers, and the AND gates) draws 19.956 mW
+at full load and 19.318 mW at 25% (96.8%), against 16.3 mW in the placed
+top of c69c1af, since the SRAM output register reloads in every round
+that any sector needs and every buffer ahead of the AND gates follows it.
+The top's clock trunk adds 1.407 mW in every load. Flops behind clock
+gates: tile 98.3%, top 92.7%. The SRAMs, left out of every figure, read
+8.94 mW in each load from their typical view.
+
+What the figures say for the next change: with the tiles at 45.2%, the
+block reaches 45% only if the top's distribution follows the tiles'
+need, for example by moving the per-tile AND gate ahead of the per-gate
+buffer and branch (each buffer then an AND gate enabled by its tile's
+field enable), which leaves only the register and the trunk columns
+switching in every round. It was not tried.

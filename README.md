@@ -44,9 +44,9 @@ Each figure names the commit of the sources and the run that made it.
 | flat timing across the hierarchy | no negative slack | open on the new sources; top-i: func setup -213.3 ps, hold -80.8 ps at FF | `make flat-timing` |
 | clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top: open on the new sources | `make clock-slew-tile` on tile-g |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
-| idle power | at most 15% of full load | 3.1% | f33e998, `make power` (placed, before the tree) |
-| 25% occupancy power | at most 45% of full load | **50.4%, missed** | tile-e routed with its SPEF and tree, top of c69c1af placed; `scripts/power/run.py` of 52a77ce, `runs/power_groups.rst` |
-| flops behind clock gates | at least 90% | tile 98.3%, top 98.0% | 2d91d83, `make power` |
+| idle power | at most 15% of full load | 8.7% of the block (tiles 8.0%, top 12.8%) | tile-g routed with its SPEF and tree, top-q (0a8d1e0) after its tree; `scripts/power/run.py --sectors all` of b821d11, `runs/power_groups.rst` |
+| 25% occupancy power | at most 45% of full load | **52.8%, missed** (tiles 45.2%, top 96.3%: the spine distribution, 19.96 mW, switches in every round) | same run |
+| flops behind clock gates | at least 90% | tile 98.3%, top 92.7% | same run |
 | SLVT share | at most 25% | 0% at both levels | top-i with tile-d, `make check-slvt`; no SLVT cell is allowed in either flow |
 | top channels | at most 12 um | 2.16 um | top floorplan |
 | scan chains | 26 chains, lockup latches at the tiles | tile-g: both chains of 1,863 flops pass the shift simulation; top: open on the new sources (top-i passed all 26) | `make scan-sim-tile`, `make scan-sim-top` |
@@ -94,7 +94,8 @@ Open:
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
   project's own reports clock wiring below M4.
-- Power at 25% occupancy, 50.4% against 45% (`runs/power_groups.rst`). Each
+- Power at 25% occupancy, 52.8% against 45% on tile-g and top-q after its
+  tree (50.4% on tile-e and the placed top of c69c1af; `runs/power_groups.rst`). Each
   tile's input register and what feeds it load whenever the sector has a
   busy zone (69% of rounds at 25% occupancy), and the spine distribution
   (16.3 mW) and the tiles' clock trunks switch in every round. Gating from
