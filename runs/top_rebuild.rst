@@ -187,3 +187,30 @@ beside the out register, BUFx2 at the input pins) stayed as placement sized
 them, and the global route took some of them off their pin's track (37.3 fF
 for ``out_data[62]``). The fix, a stronger driver for each such wire where
 it is kept whole, is not in these sources.
+
+Detailed route (top-q)
+----------------------
+
+The stage's detailed route (``FLOW_STEP=detailed flow/route.tcl``, eight
+threads, peak 28 GB) started from top-q's ``6_groute.odb`` at 03:52:
+
+==========================  ==========================
+Router iteration            violations after
+==========================  ==========================
+0 (35 min)                  13,063
+1 (36 min)                  4,378
+2 (13 min)                  3,957
+3                           389
+4                           113
+5                           87
+6, 7 (guides tiles)         38
+8 to 26                     21 to 35
+==========================  ==========================
+
+From the eighth iteration on the router only moved the last 21 to 35
+violations about (about a minute an iteration), and it was still running
+at 06:10, 138 minutes in, when the session's runs were stopped. top-q
+therefore has no ``7_route.odb``; where the violations stand was not read.
+The ECO stage, GDS, the sign-off run and the project's top checks were not
+reached. The next build starts from the sources of bbfbdec or later, whose
+stronger boundary drivers change the clock stage and everything after it.

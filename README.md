@@ -40,7 +40,7 @@ Each figure names the commit of the sources and the run that made it.
 | top placed timing at SS | WNS at least -47 ps | +4.2 ps, hold -7.9 ps at FF before the tree; 44,217 top cells; weight paths +51.3 ps (sector 4) to +373 ps | 0a8d1e0, top-q |
 | top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 23.0 / 18.9 / 21.2 ps from the mean at SS / TT / FF; skew 65.1 / 44.9 / 38.9 ps; register clock slew 36.7 ps worst at TT; SRAM clock slew 79.5 ps, SRAMs clocked 64.9 to 72.7 ps ahead of their launching registers at FF; after repair setup +6.4 ps, hold -0.9 ps at SS and -0.2 ps at FF, 1,415 hold buffers | 0a8d1e0, top-q, `reports/5_cts_taps.txt` |
 | top global route | no overflow | overflow 0 (stage with repair, 28 min); setup -34.3 ps, hold -24.3 ps at SS and -15.2 ps at FF on global-route parasitics; 233 pins over the 320 ps slew limit, all but three on the in_* and out_* wires across the tiles (`runs/top_rebuild.rst`) | 0a8d1e0, top-q |
-| top detailed route, ECO, sign-off | SIGNOFF PASS | open: not run on the new sources. First pass (top-i, 2d91d83): SIGNOFF FAIL, setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the via stacks, IR 2.02% / 2.13% | `runs/top_signoff.rst` |
+| top detailed route, ECO, sign-off | SIGNOFF PASS | open: top-q's detailed route reached 21 to 35 violations and had not ended after 138 min (`runs/top_rebuild.rst`); no ECO, GDS or sign-off run on the new sources. First pass (top-i, 2d91d83): SIGNOFF FAIL, setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the via stacks, IR 2.02% / 2.13% | `runs/top_signoff.rst` |
 | flat timing across the hierarchy | no negative slack | open on the new sources; top-i: func setup -213.3 ps, hold -80.8 ps at FF | `make flat-timing` |
 | clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top: open on the new sources | `make clock-slew-tile` on tile-g |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
@@ -74,12 +74,22 @@ Closed:
   `runs/top_floorplan.rst`), and the hand-off target with its own checks
   (`make handoff`, `doc/integration.rst`, `runs/handoff.rst`, run on top-n
   and tile-e).
+- The top's weight broadcast placed by script in trunk columns with
+  bridges beyond the SRAM stack, and the top's west and east pins on M6
+  tracks clear of the grid's stacks: top-q routes globally without
+  overflow (`runs/top_rebuild.rst`).
 
 Open:
 
 - The top's detailed route, ECO, GDS and whole sign-off run on the new
   sources, and the project's top-level checks on it (flat timing, clock
-  slew, scan shift simulation, channels, SLVT). Until then every top row of
+  slew, scan shift simulation, channels, SLVT). top-q's detailed route
+  (eight threads) went from 13,063 violations after its first pass to 24
+  after its eighth, then moved between 21 and 35 up to its 26th, and was
+  still running at 138 minutes when the session's runs were stopped, so
+  top-q has no routed database. The next build
+  starts from the sources of bbfbdec or later, whose stronger boundary
+  drivers change the clock stage. Until a whole run, every top row of
   `signoff/pending` stands.
 - The in_* and out_* wires across the tiles (top-q): repair is kept off
   them from the tree on, so that no buffer lands off the wire, but their
