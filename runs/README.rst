@@ -60,6 +60,7 @@ top-p, 3 GR iterations     968c760   global route     --        --         --   
 top-q, weight trunks       0a8d1e0   placement        4.2       0.0        -7.9      --        --     5,379
 top-q, weight trunks       0a8d1e0   clock tree       6.4       0.0        -0.2      --        --     5,727
 top-q, weight trunks       0a8d1e0   global route     -34.3     -237.5     -15.2     0         --     5,933
+top-q, weight trunks       0a8d1e0   detailed route   --        --         --        --        21-35  --
 tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
 tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
 tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138
@@ -84,7 +85,7 @@ tiles and SRAMs reachable (``pins without access point 0``). The load sat
 along the tiles' pin walls and beside the SRAM stack, and the tiles show as
 blocked. ``top_groute_congestion.png`` is now the congestion map of top-i
 (``top_route.rst``), which looks the same with more load south-east of the
-SRAMs. ``top_place.png`` is the placed floorplan.
+SRAMs. ``top_place.png`` is the placed floorplan (top-q, with placement density; made by ``scripts/layout_picture.tcl``).
 
 top-g ran in a scratch folder with four threads on the working tree just
 before 9f9daa1, with the tile views of e8f0565; its clock tree trials are in

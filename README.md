@@ -9,7 +9,7 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
 (`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
 
-![Top level after placement, placement density](runs/top_place.png)
+![Top level after placement (top-q, 0a8d1e0), placement density](runs/top_place.png)
 
 The design is **not signed off**. The tile is: tile-g, the resized
 91.152 x 77.76 um tile with the weight budgets of the broadcast without
