@@ -258,10 +258,12 @@ global_route -end_incremental
 
 # Detailed route
 # The router can stop with DRT-1231 on a pin of a net that the patch did not touch. That
-# net loses its wires too and the route starts again, at most three times.
+# net loses its wires too and the route starts again, at most three times. As in the routing
+# stage, the route ends after its 30th iteration.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/reports/7_eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $out/reports/7_eco_drc.rpt -droute_end_iter 30 \
+    -verbose 1} message]
   set text [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]

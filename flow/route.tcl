@@ -98,7 +98,12 @@ if {$step eq "global"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
   # Detailed route
-  detailed_route -output_drc $out/reports/7_route_drc.rpt -verbose 1
+  # top-q's route fell to 24 violations by its eighth iteration and then stayed between 21
+  # and 35 (rect-only on M4 and M5) up to the 26th, at 1.7 minutes an iteration; the tile
+  # ends clean by its seventh. The route ends after the 30th iteration, and the markers are
+  # written every fourth iteration, so that a stalled route shows where it stands.
+  detailed_route -output_drc $out/reports/7_route_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter 30 -verbose 1
   check_antennas -report_file $out/reports/7_route_antennas.txt
 
   set violations 0
