@@ -161,6 +161,45 @@ proc swap_round {margin_ps} {
   return [dict size $chosen]
 }
 
+# Wire widths of non-default rules
+# The kit's deck forbids a width that is an even multiple of the layer's minimum (M4.W.3 to
+# M7.W.3), and where such a wire meets a via on M4 or M5 the router leaves rect-only
+# violations that it cannot clear: top-r's route, whose trunk rule doubled the width on M4 to
+# M7, kept 87 of them on the trunk's nets after its fourth iteration. Such a rule keeps its
+# spacing and takes each layer's minimum width, and its nets are routed again below.
+proc legal_rule_widths {} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach rule [$block getNonDefaultRules] {
+    set fixed 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} continue
+      set minimum [$layer getWidth]
+      set width [$layer_rule getWidth]
+      if {$width > $minimum && $width % $minimum == 0 && ($width / $minimum) % 2 == 0} {
+        $layer_rule setWidth $minimum
+        incr fixed
+      }
+    }
+    if {$fixed} {
+      lappend changed [$rule getName]
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] in $changed} {
+      lappend nets $net
+    }
+  }
+  utl::report "eco: [llength $changed] non-default rules take their layers' minimum widths,\
+    [llength $nets] nets to route again"
+  return $nets
+}
+set rule_nets [legal_rule_widths]
+
 # Violations
 # Only setup and hold misses that the swaps leave start a round. A round for three slew
 # violations on the routed tile moved cells into a flop's pin access, the router stopped
@@ -183,7 +222,7 @@ for {set round 1} {$round <= 8} {incr round} {
   if {[dict get $found setup_ps] >= 3.0 && [dict get $found slew_violations] == 0 && [dict get $found hold_ps] >= 1.0} break
 }
 utl::report "eco: $swapped cells swapped to their twins of the other flavour"
-if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0} {
+if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0 && ![llength $rule_nets]} {
   if {$renamed || $swapped} {
     write_db $out/7_eco.odb
   } else {
@@ -246,6 +285,9 @@ dict for {name state} $cells_after {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $rule_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -310,4 +352,5 @@ report_violations 7_eco_after
 set handle [open $out/reports/7_eco_after_violations.txt a]
 puts $handle "router_violations $violations"
 puts $handle "nets_rerouted [dict size $touched]"
+puts $handle "rule_nets_rerouted [llength $rule_nets]"
 close $handle
