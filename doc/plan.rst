@@ -320,8 +320,10 @@ The clock enters at the south pin and reaches the rows through a structure
 of the project's own (``flow/harrier_top/clock.tcl``). A trunk up the
 centre line of the spine splits midway between two hubs, and branches of
 equal length and buffer count run from the split to the hubs and from each
-hub to one tap per tile row. The trunk's nets have double width and
-spacing. Each tap drives a buffer beside each of its row's tile clock pins
+hub to one tap per tile row. The trunk's nets have double spacing at each
+layer's minimum width: the kit's deck forbids a width that is an even
+multiple of the minimum (M4.W.3 to M7.W.3), so the doubled width of the
+first builds is not used. Each tap drives a buffer beside each of its row's tile clock pins
 and two roots, one for the row's clock gates and one for its ungated
 registers, each with one level of cluster buffers. The tree builder makes
 only the leaf trees below the gates. A gate whose registers lie in several

@@ -304,9 +304,12 @@ proc build_clock_trunk {} {
   }
   set ::tap_points $taps
 
-  # The port's net keeps the default rule (see the stage script). The doubled width and
-  # spacing hold on every clock layer, since the global router takes no layer range per net.
-  create_ndr -name $::trunk_rule -width {M4:M7 *2} -spacing {M4:M7 *2}
+  # The port's net keeps the default rule (see the stage script). The doubled spacing holds
+  # on every clock layer, since the global router takes no layer range per net. The width
+  # stays each layer's minimum: the kit's deck forbids even multiples of it (M4.W.3 to
+  # M7.W.3), the next legal one is three times, and top-r's route left rect-only violations
+  # at every M4 and M5 via of the doubled trunk that it could not clear.
+  create_ndr -name $::trunk_rule -spacing {M4:M7 *2}
   foreach net $::trunk_nets {
     assign_ndr -ndr $::trunk_rule -net [$net getName]
   }
