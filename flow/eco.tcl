@@ -53,19 +53,6 @@ foreach corner {ss ff} {
 # mean clock arrival at the time it is read, as sign-off does on the extracted layout.
 read_flow_constraints
 
-# Net names
-# Verilog gives instances and nets one name space, and the top's lockup latches share their
-# names with their output nets, so such nets are renamed before any netlist is written.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-utl::report "eco: $renamed nets renamed"
-
 # Flavour swaps
 # A cell and its twin of the other threshold flavour share their layout but for the implant,
 # so a swap on the routed database moves no wire. Before any repair that needs routing, the
@@ -223,7 +210,7 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 utl::report "eco: $swapped cells swapped to their twins of the other flavour"
 if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0 && ![llength $rule_nets]} {
-  if {$renamed || $swapped} {
+  if {$swapped} {
     write_db $out/7_eco.odb
   } else {
     file copy -force $out/7_route.odb $out/7_eco.odb

@@ -97,6 +97,23 @@ if {$step eq "global"} {
   load_design $out/6_groute.odb
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
+  # Net names
+  # Verilog gives instances and nets one name space, and the top's lockup latches and the
+  # buffers that its scripts create share their names with their output nets. The SPEF reader
+  # then takes such a net's nodes for pins of the instance and drops its parasitics: top-r's
+  # ECO stage read 7_route.spef with over 1,000 such warnings (STA-1652), saw setup at +5.3 ps
+  # where the final extraction gives -57.3 ps, and left 43 slew violations on the weight
+  # bridges' nets. Such nets are renamed before the database and the SPEF are written.
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  utl::report "detailed route: $renamed nets renamed"
+
   # Detailed route
   # top-q's route fell to 24 violations by its eighth iteration and then stayed between 21
   # and 35 (rect-only on M4 and M5) up to the 26th, at 1.7 minutes an iteration; the tile
