@@ -23,7 +23,7 @@ side of the SRAM stack. Every net from the first trunk buffer to the taps
 carries the rule ``clock_trunk``, double width and spacing on M4 to M7 up to
 top-r; since 5298edf the ECO stage, and from the following commit the rule
 itself, keeps the doubled spacing at each layer's minimum width
-(``runs/top_rebuild.rst``, section "Detailed route and ECO (top-r)").
+(``runs/top_rebuild.rst``, section "Build top-r").
 
 Each tap drives a buffer beside each of the row's two tile clock pins, a
 root for the row's clock gates and a root for its ungated registers. Each

@@ -214,3 +214,125 @@ therefore has no ``7_route.odb``; where the violations stand was not read.
 The ECO stage, GDS, the sign-off run and the project's top checks were not
 reached. The next build starts from the sources of bbfbdec or later, whose
 stronger boundary drivers change the clock stage and everything after it.
+
+Build top-r (sources of 0f8ffca and 5298edf)
+--------------------------------------------
+
+top-r is the first top built by make on the sources of bbfbdec and later:
+the stronger drivers of the boundary wires, the detailed route capped at
+30 iterations with its markers written every fourth (0f8ffca), and the
+ECO stage of 5298edf. The tile inside is tile-g; its route stages were not
+run again after 0f8ffca and 5298edf, since tile-g's route ends clean at its
+seventh iteration, below the cap, and its ECO round ends before any route.
+``make top-gds FLOW_THREADS=8`` ran in a work tree of its own, from the
+placement on (synthesis and floorplan unchanged from top-q).
+
+==========================  ======================================================
+Stage (time)                figures (``reports/*_figures.txt``, ``5_cts_taps.txt``)
+==========================  ======================================================
+placement (7 min)           44,217 cells, setup +4.2 ps, as top-q
+clock tree (11 min)         port registers 23.0 / 18.9 / 21.2 ps from the mean at
+                            SS / TT / FF, skew 65.2 / 45.0 / 38.9 ps, register
+                            clock slew 36.7 ps at TT, SRAM clock slew 79.5 ps and
+                            64.9 to 72.7 ps ahead at FF; 2,371 hold buffers (top-q
+                            1,415: the stronger boundary drivers make the input
+                            paths faster); setup +6.4 ps, hold -0.2 ps at FF
+global route (25 min)       overflow 0; setup -20.4 ps (top-q -34.3), hold -30.6 ps
+                            at SS and -17.7 ps at FF on global-route parasitics;
+                            5 pins over the 320 ps slew limit (top-q 233), worst
+                            330 ps
+==========================  ======================================================
+
+The hold misses at global route are the input registers of the sector
+fronts (``in_data`` to ``data_low`` and ``data_high``), whose clocks come
+behind the fronts' clock gates up to 126 ps after the reference register
+of the port budgets. The stage repairs hold on placement parasitics
+(``flow/harrier_top/clock.tcl``), on which these paths pass; a trial
+repair on the stage's database with global-route parasitics (out of make,
+four threads, 221 s) inserted 229 buffers, all on the short nets between
+the pin and the boundary wire's driver, and left hold at +6.3 ps (SS) and
++6.1 ps (FF) with setup at -17.2 ps. The ECO stage repairs them on the
+extracted parasitics.
+
+Detailed route (eight threads, 30 iterations, 2 h 57 min with extraction):
+
+==========================  ==========================
+Router iteration            violations after
+==========================  ==========================
+0 (31 min)                  15,619
+1 (36 min)                  4,645
+2 (12 min)                  4,109
+3 (7 min)                   407
+4                           102
+5                           91
+6 to 30 (about 3 min each)  33 to 74, 39 after the 30th
+==========================  ==========================
+
+The markers of the fourth iteration (``reports/7_route_drc.rpt-4.rpt``)
+named the cause: 87 of the 102 were rect-only shapes on M4 and M5, every
+one on a net of the clock trunk's rule (``clock_trunk_*``,
+``clock_north_*``, ``clock_south_*``, ``clock_row*_branch_*``), three
+markers at each via where a trunk wire of double width met the via's
+narrower enclosure. The rule doubled the width on M4 to M7, and the kit's
+deck forbids a width that is an even multiple of a layer's minimum (M4.W.3
+to M7.W.3), so sign-off's drc would also have marked every trunk wire. The
+39 violations left after the 30th iteration are all rect-only on M5, on
+``clock_row2_branch_1`` (21), ``clock_row2_branch_2`` (9) and
+``clock_row3_branch_1`` (9). top-q's stall from its eighth iteration had
+the same cause.
+
+With the SPEF extracted from the routed database, the stage read setup
++5.3 ps at SS, hold -22.5 ps at SS and -12.7 ps at FF
+(``reports/7_route_figures.txt``).
+
+ECO and final stage (top-r)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage of 5298edf (75 minutes) gave the trunk rule each layer's
+minimum width at double spacing and routed its 21 nets again, repaired 11
+slew violations and hold with 264 buffers, and routed 569 nets again; its
+detailed route went from 639 violations to 0 in five iterations. The final
+stage (14 minutes) and the GDS (1 minute) followed.
+
+==========================  ==================  =====================================
+Figure                      routing and ECO     final stage, fresh extraction
+                            (``7_route.spef``)  (``reports/8_final_figures.txt``)
+==========================  ==================  =====================================
+setup, SS                   +5.3 ps             -57.3 ps (TNS -2,029 ps)
+hold, SS / FF               -22.5 / -12.7 ps    -10.9 / -20.2 ps
+slew over 320 ps            12 pins             43 pins, all ``wt_row_*_west_*/A``
+router violations           39                  0
+cells, cell area            49,672, 6,064 um2   49,947, 6,084 um2
+==========================  ==================  =====================================
+
+The two columns disagree because the routing stage's SPEF lost the
+parasitics of every net whose name is also an instance's name: the
+per-gate buffers, the bridges and the clock's register roots of the
+top's scripts name their output nets after themselves. The SPEF reader
+takes such a net's nodes (``wt_bridge_south_6:42``) for pins of the
+instance and drops them (over 1,000 STA-1652 warnings in ``7_route.log``
+and ``7_eco.log``). The ECO stage renamed those nets only after it had
+read that SPEF, so it repaired without their wires; the final stage
+extracts again after the rename and reads every net. The worst paths run
+from the SRAM output register through the bridges and the western trunk
+columns into the tiles' ``wt_data`` pins (``sram_data[612]`` into sector
+4: bridge 64.8 ps, column buffer 119.8 ps with its input at over 300 ps
+of slew). Each bridge drives three column buffers over 37 to 41 fF.
+
+Since 5e6f128 the routing stage renames those nets before it writes its
+database and SPEF, so the report and the ECO stage see the same wires as
+the final stage. The bridges' load is the next cause to fix at the trunk
+columns (a stronger bridge, or one bridge a row).
+
+Own checks on top-r's final database (``make check-channels``,
+``make check-slvt``, with ``CHECKS_TOP_DB`` and ``CHECKS_TILE_DB`` at the
+final databases): channels 2.16 um against 12 um, PASS; SLVT 0 of 49,982
+top cells and 0 of 27,287 in the tile, PASS.
+
+The tile's whole sign-off run was made again in top-r's build folder on
+tile-g's files (``signoff run signoff/harrier_tile.toml -j 6``, signoff
+1.6d): SIGNOFF PASS, 27 checks passed, setup +1.7 ps, hold +7.6 ps, as
+recorded for tile-g. The top's whole sign-off run on top-r was not made,
+since the 2 h 57 min route and the 75-minute ECO stage left no time for it
+before the runs had to stop, and its known setup and slew misses above come
+first.

@@ -9,19 +9,21 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
 (`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
 
-![Top level after placement (top-q, 0a8d1e0), placement density](runs/top_place.png)
+![Top level after the final stage (top-r, 5298edf)](runs/top_final.png)
 
 The design is **not signed off**. The tile is: tile-g, the resized
 91.152 x 77.76 um tile with the weight budgets of the broadcast without
-banks, ends its whole sign-off run in SIGNOFF PASS (`runs/tile_signoff.rst`).
+banks, ends its whole sign-off run in SIGNOFF PASS (`runs/tile_signoff.rst`;
+run again with the same result in top-r's build folder, `runs/top_rebuild.rst`).
 The top has been rebuilt on the RTL without the spine's weight banks and
 with registered inputs, on a designed clock structure, a new supply grid,
 boundary cells placed by script and a weight broadcast with its trunks
-placed by script. That build (top-q, sources of 0a8d1e0) passes placement,
-the clock tree and global route without overflow; its detailed route, ECO,
-GDS and sign-off run are described below where they have run. The top's
-rows in `signoff/pending` carry the first pass's figures (top-i) where
-nothing newer was measured.
+placed by script. The latest build, top-r (sources of 5298edf, built by
+make from placement to GDS), routes without a violation after its ECO
+stage, but its final stage reads setup -57.3 ps at SS, hold -20.2 ps at
+FF and 43 slew violations on the weight bridges' nets, and its whole
+sign-off run has not been made. The top's rows in `signoff/pending` carry
+the first pass's sign-off figures (top-i) beside top-r's own.
 
 ## Targets and results
 
@@ -34,21 +36,21 @@ Each figure names the commit of the sources and the run that made it.
 | latency, last input beat to output beat | at most 84 cycles, constant | 81, spread 0 in every run | c69c1af, all ten bench runs; tile-g's sign-off run |
 | mutants, all / control | 85% / 70% of the draw | top 26 of 30 / 18 of 20; tile 28 of 30 / 17 of 20 (16 of 20 by the main bench alone) | 4b048f3 (RTL of c69c1af), `signoff run --only lock,design,bench,mutants,coverage`, `runs/bench_mutants.rst`; tile also in tile-g's sign-off run |
 | line and branch coverage | 90% | 100% / 100% at both levels | same runs |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable; setup +1.7 ps at SS, hold +7.6 ps at FF, IR drop 0.31% | tile-g (035f681), `signoff run signoff/harrier_tile.toml --record`, `runs/tile_signoff.rst` |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable; setup +1.7 ps at SS, hold +7.6 ps at FF, IR drop 0.31% | tile-g (035f681), `signoff run signoff/harrier_tile.toml --record`, `runs/tile_signoff.rst`; again in top-r's build folder (27 passed, same slack), `runs/top_rebuild.rst` |
 | tile utilization | 58% | **59.2%** (`make check-utilization`), 59.6% (sign-off's count) | tile-g |
 | die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,690 um2 | top floorplan from tile-g's LEF |
 | top placed timing at SS | WNS at least -47 ps | +4.2 ps, hold -7.9 ps at FF before the tree; 44,217 top cells; weight paths +51.3 ps (sector 4) to +373 ps | 0a8d1e0, top-q |
 | top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 23.0 / 18.9 / 21.2 ps from the mean at SS / TT / FF; skew 65.1 / 44.9 / 38.9 ps; register clock slew 36.7 ps worst at TT; SRAM clock slew 79.5 ps, SRAMs clocked 64.9 to 72.7 ps ahead of their launching registers at FF; after repair setup +6.4 ps, hold -0.9 ps at SS and -0.2 ps at FF, 1,415 hold buffers | 0a8d1e0, top-q, `reports/5_cts_taps.txt` |
-| top global route | no overflow | overflow 0 (stage with repair, 28 min); setup -34.3 ps, hold -24.3 ps at SS and -15.2 ps at FF on global-route parasitics; 233 pins over the 320 ps slew limit, all but three on the in_* and out_* wires across the tiles (`runs/top_rebuild.rst`) | 0a8d1e0, top-q |
-| top detailed route, ECO, sign-off | SIGNOFF PASS | open: top-q's detailed route reached 21 to 35 violations and had not ended after 138 min (`runs/top_rebuild.rst`); no ECO, GDS or sign-off run on the new sources. First pass (top-i, 2d91d83): SIGNOFF FAIL, setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the via stacks, IR 2.02% / 2.13% | `runs/top_signoff.rst` |
+| top global route | no overflow | overflow 0 (stage with repair, 25 min); setup -20.4 ps, hold -30.6 ps at SS and -17.7 ps at FF on global-route parasitics; 5 pins over the 320 ps slew limit (top-q: 233, before the stronger boundary drivers) | 5298edf, top-r, `runs/top_rebuild.rst` |
+| top detailed route, ECO, sign-off | SIGNOFF PASS | open. top-r: detailed route 39 violations after 30 iterations, all rect-only at the clock trunk's doubled-width wires; ECO stage routes clean (0); final stage on a fresh extraction: setup -57.3 ps at SS (weight bridges into the western trunk columns), hold -10.9 ps SS / -20.2 ps FF, 43 slew violations on the bridges' nets; no whole sign-off run yet. First pass (top-i, 2d91d83): SIGNOFF FAIL, setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the via stacks, IR 2.02% / 2.13% | 5298edf, top-r, `runs/top_rebuild.rst`; top-i `runs/top_signoff.rst` |
 | flat timing across the hierarchy | no negative slack | open on the new sources; top-i: func setup -213.3 ps, hold -80.8 ps at FF | `make flat-timing` |
 | clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top: open on the new sources | `make clock-slew-tile` on tile-g |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
 | idle power | at most 15% of full load | 8.7% of the block (tiles 8.0%, top 12.8%) | tile-g routed with its SPEF and tree, top-q (0a8d1e0) after its tree; `scripts/power/run.py --sectors all` of b821d11, `runs/power_groups.rst` |
 | 25% occupancy power | at most 45% of full load | **52.8%, missed** (tiles 45.2%, top 96.3%: the spine distribution, 19.96 mW, switches in every round) | same run |
 | flops behind clock gates | at least 90% | tile 98.3%, top 92.7% | same run |
-| SLVT share | at most 25% | 0% at both levels | top-i with tile-d, `make check-slvt`; no SLVT cell is allowed in either flow |
-| top channels | at most 12 um | 2.16 um | top floorplan |
+| SLVT share | at most 25% | 0% at both levels | top-r with tile-g, `make check-slvt`; no SLVT cell is allowed in either flow |
+| top channels | at most 12 um | 2.16 um | top-r's final database, `make check-channels` |
 | scan chains | 26 chains, lockup latches at the tiles | tile-g: both chains of 1,863 flops pass the shift simulation; top: open on the new sources (top-i passed all 26) | `make scan-sim-tile`, `make scan-sim-top` |
 
 ## Status
@@ -81,25 +83,25 @@ Closed:
 
 Open:
 
-- The top's detailed route, ECO, GDS and whole sign-off run on the new
-  sources, and the project's top-level checks on it (flat timing, clock
-  slew, scan shift simulation, channels, SLVT). top-q's detailed route
-  (eight threads) went from 13,063 violations after its first pass to 24
-  after its eighth, then moved between 21 and 35 up to its 26th, and was
-  still running at 138 minutes when the session's runs were stopped, so
-  top-q has no routed database. The next build
-  starts from the sources of bbfbdec or later, whose stronger boundary
-  drivers change the clock stage. Until a whole run, every top row of
-  `signoff/pending` stands.
-- The in_* and out_* wires across the tiles (top-q): repair is kept off
-  them from the tree on, so that no buffer lands off the wire, but their
-  drivers stay as placement sized them (INVx1 at the out register, BUFx2
-  at the input pins), and at global route 233 pins on those wires exceed
-  the 320 ps slew limit. Since bbfbdec each such wire's driver is swapped
-  to BUFx6f or INVx4 where the wire is kept whole; a global route of that
-  flow's clock-tree database (a trial out of make, six threads) left none
-  of those wires over the limit, but the change has not been through a
-  detailed route.
+- The top's whole sign-off run and the project's remaining top checks
+  (flat timing, clock slew, scan shift simulation) on a routed top of the
+  new sources. top-r (5298edf) is routed, ECO'd and streamed by make, and
+  passes the channel and SLVT checks, but its final stage reads setup
+  -57.3 ps at SS and 43 slew violations, both on the weight bridges' nets
+  into the western trunk columns (each bridge drives three column buffers
+  over 37 to 41 fF), and hold -20.2 ps at FF. Its routing report and ECO
+  stage read a SPEF without the parasitics of nets named like instances,
+  so the ECO repaired those paths blind; 5e6f128 renames such nets before
+  the SPEF is written. The trunk rule's doubled width broke the deck's
+  width rule and left the router's last violations; the ECO stage of
+  5298edf mends that on a routed database and dbff06a builds the rule
+  without it. Neither dbff06a nor 5e6f128 has been built to GDS yet.
+  Until a whole run, every top row of `signoff/pending` stands.
+- The in_* and out_* wires across the tiles: since bbfbdec their drivers
+  are BUFx6f or INVx4 and top-r's global route leaves 5 pins over the
+  320 ps slew limit (233 in top-q); hold on the input paths behind the
+  sector fronts' clock gates is repaired only from global route on (about
+  230 buffers on the short nets at the pins).
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
