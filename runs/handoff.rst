@@ -116,3 +116,39 @@ written, and the integration notes give the measured arrivals instead.
 
 The SRAMs stay empty cells in the top GDS, as in the sign-off stream. Not
 run: the views of a signed-off top, which does not exist yet.
+
+Hand-off views of top-r and tile-g
+----------------------------------
+
+``make handoff`` was run on the flow of 5298edf with ``HANDOFF_TOP`` and
+``HANDOFF_TILE`` at copies of top-r's and tile-g's final files
+(``runs/top_rebuild.rst``, section "Build top-r"), eight threads; the LEF
+and the two models took about three minutes together. top-r is not signed
+off and misses setup by 57.3 ps inside the block, so these views describe
+a block that does not yet meet its targets. The Liberty check stopped the
+target at SS; its FF step was then run with the same commands (printed by
+``make -n``), and the netlist check with ``make -k handoff-check``::
+
+    976 signal pins and 2 supply pins compared; metals used M1 M2 M3 M4 M5 M6 M7 M8 M9; 12 placements of harrier_tile
+    LEF PASS
+    FAIL scan_en setup: model -1128.25 ps, database -1115.61 ps, -12.64 ps
+    FAIL scan_en hold: model 168.30 ps, database 156.52 ps, +11.78 ps
+    LIBERTY FAIL ss: 1 of 975 ports differ by more than 5.0 ps or are missing
+    FAIL scan_en setup: model -342.43 ps, database -336.91 ps, -5.52 ps
+    FAIL scan_en hold: model 71.27 ps, database 65.76 ps, +5.51 ps
+    LIBERTY FAIL ff: 1 of 975 ports differ by more than 5.0 ps or are missing
+    49997 instances, 976 ports, macros: harrier_tile 12 fakeram7_64x256 3
+    NETLIST PASS harrier_top
+    27287 instances, 836 ports, macros:
+    NETLIST PASS harrier_tile
+
+Every port but ``scan_en`` agrees within 5 ps (the next largest difference
+is 4.24 ps, ``scan_out[25]`` hold at SS). ``scan_en`` misses the tolerance
+by 7.6 ps at SS and 0.5 ps at FF. The check times it as a data input of
+the functional mode, where it fans out to every top scan flop and reads
+-1,115.6 ps of setup slack at SS; sign-off holds it at 0 by case analysis
+in that mode, so the slack is not a sign-off miss, but the model's arc for
+it does not follow the database within the tolerance. The Liberty check
+is a listed miss of the hand-off on top-r; its cause (the model's table
+for a pin with that fan-out, or the check's treatment of a case-held pin)
+was not investigated.

@@ -327,7 +327,12 @@ columns (a stronger bridge, or one bridge a row).
 Own checks on top-r's final database (``make check-channels``,
 ``make check-slvt``, with ``CHECKS_TOP_DB`` and ``CHECKS_TILE_DB`` at the
 final databases): channels 2.16 um against 12 um, PASS; SLVT 0 of 49,982
-top cells and 0 of 27,287 in the tile, PASS.
+top cells and 0 of 27,287 in the tile, PASS; ``make scan-sim-top``: all 26
+chains flush and shift after capture without an error, SCAN PASS;
+``make clock-slew-top`` on the final SPEF: 5,723 clock pins in each mode
+and corner, worst 170.4 ps at SS against that pin's 227 ps, none over its
+limit, CLOCK SLEW PASS. ``make flat-timing`` needs a sign-off run's
+folder of the top and was not run.
 
 The tile's whole sign-off run was made again in top-r's build folder on
 tile-g's files (``signoff run signoff/harrier_tile.toml -j 6``, signoff

@@ -44,14 +44,14 @@ Each figure names the commit of the sources and the run that made it.
 | top global route | no overflow | overflow 0 (stage with repair, 25 min); setup -20.4 ps, hold -30.6 ps at SS and -17.7 ps at FF on global-route parasitics; 5 pins over the 320 ps slew limit (top-q: 233, before the stronger boundary drivers) | 5298edf, top-r, `runs/top_rebuild.rst` |
 | top detailed route, ECO, sign-off | SIGNOFF PASS | open. top-r: detailed route 39 violations after 30 iterations, all rect-only at the clock trunk's doubled-width wires; ECO stage routes clean (0); final stage on a fresh extraction: setup -57.3 ps at SS (weight bridges into the western trunk columns), hold -10.9 ps SS / -20.2 ps FF, 43 slew violations on the bridges' nets; no whole sign-off run yet. First pass (top-i, 2d91d83): SIGNOFF FAIL, setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the via stacks, IR 2.02% / 2.13% | 5298edf, top-r, `runs/top_rebuild.rst`; top-i `runs/top_signoff.rst` |
 | flat timing across the hierarchy | no negative slack | open on the new sources; top-i: func setup -213.3 ps, hold -80.8 ps at FF | `make flat-timing` |
-| clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top: open on the new sources | `make clock-slew-tile` on tile-g |
+| clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top-r: 170.4 ps worst at SS against that pin's 227 ps, no pin over its limit in either mode at SS, TT or FF (CLOCK SLEW PASS) | `make clock-slew-tile` on tile-g; `make clock-slew-top` on top-r's final database (5298edf) |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
 | idle power | at most 15% of full load | 8.7% of the block (tiles 8.0%, top 12.8%) | tile-g routed with its SPEF and tree, top-q (0a8d1e0) after its tree; `scripts/power/run.py --sectors all` of b821d11, `runs/power_groups.rst` |
 | 25% occupancy power | at most 45% of full load | **52.8%, missed** (tiles 45.2%, top 96.3%: the spine distribution, 19.96 mW, switches in every round) | same run |
 | flops behind clock gates | at least 90% | tile 98.3%, top 92.7% | same run |
 | SLVT share | at most 25% | 0% at both levels | top-r with tile-g, `make check-slvt`; no SLVT cell is allowed in either flow |
 | top channels | at most 12 um | 2.16 um | top-r's final database, `make check-channels` |
-| scan chains | 26 chains, lockup latches at the tiles | tile-g: both chains of 1,863 flops pass the shift simulation; top: open on the new sources (top-i passed all 26) | `make scan-sim-tile`, `make scan-sim-top` |
+| scan chains | 26 chains, lockup latches at the tiles | tile-g: both chains of 1,863 flops pass the shift simulation; top-r: all 26 chains pass (SCAN PASS) | `make scan-sim-tile` on tile-g, `make scan-sim-top` on top-r's final database (5298edf) |
 
 ## Status
 
@@ -83,10 +83,10 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run and the project's remaining top checks
-  (flat timing, clock slew, scan shift simulation) on a routed top of the
-  new sources. top-r (5298edf) is routed, ECO'd and streamed by make, and
-  passes the channel and SLVT checks, but its final stage reads setup
+- The top's whole sign-off run and the flat timing check on a routed top
+  of the new sources. top-r (5298edf) is routed, ECO'd and streamed by
+  make, and passes the channel, SLVT, clock-slew and scan shift checks,
+  but its final stage reads setup
   -57.3 ps at SS and 43 slew violations, both on the weight bridges' nets
   into the western trunk columns (each bridge drives three column buffers
   over 37 to 41 fF), and hold -20.2 ps at FF. Its routing report and ECO
@@ -117,8 +117,11 @@ Open:
   exact-occupancy gating), and none reaches 45%.
 - Tile utilization 59.2% against 58%, from the hold buffers on the
   `wt_data` paths; tile-g's setup margin at SS is +1.7 ps.
-- The hand-off views and power figures have been built on top-n and tile-e
-  only, not on a signed-off top.
+- The hand-off views and power figures have been built on top-n and tile-e,
+  and the views also on top-r and tile-g (`runs/handoff.rst`), never on a
+  signed-off top. On top-r the LEF and netlist checks pass and the Liberty
+  check fails on one port, `scan_en`, whose model differs from the
+  database by 12.6 ps at SS and 5.5 ps at FF against 5 ps.
 
 ## RTL freeze
 
