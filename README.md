@@ -84,8 +84,8 @@ Closed:
 Open:
 
 - The top's whole sign-off run and the flat timing check on a routed top
-  of the new sources. top-r (5298edf) is routed, ECO'd and streamed by
-  make, and passes the channel, SLVT, clock-slew and scan shift checks,
+  of the new sources. top-r (5298edf) is routed, taken through its ECO
+  stage and streamed by make, and passes the channel, SLVT, clock-slew and scan shift checks,
   but its final stage reads setup
   -57.3 ps at SS and 43 slew violations, both on the weight bridges' nets
   into the western trunk columns (each bridge drives three column buffers
@@ -99,9 +99,11 @@ Open:
   Until a whole run, every top row of `signoff/pending` stands.
 - The in_* and out_* wires across the tiles: since bbfbdec their drivers
   are BUFx6f or INVx4 and top-r's global route leaves 5 pins over the
-  320 ps slew limit (233 in top-q); hold on the input paths behind the
-  sector fronts' clock gates is repaired only from global route on (about
-  230 buffers on the short nets at the pins).
+  320 ps slew limit (233 in top-q). Hold on the input paths into the
+  sector fronts, whose clocks come behind the fronts' gates, shows only on
+  routed parasitics (-30.6 ps at SS at global route): the global-route
+  stage repairs hold on placement parasitics and passes them, and top-r's
+  ECO stage added 264 hold buffers, but final hold is still -20.2 ps at FF.
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
