@@ -317,7 +317,12 @@ extracts again after the rename and reads every net. The worst paths run
 from the SRAM output register through the bridges and the western trunk
 columns into the tiles' ``wt_data`` pins (``sram_data[612]`` into sector
 4: bridge 64.8 ps, column buffer 119.8 ps with its input at over 300 ps
-of slew). Each bridge drives three column buffers over 37 to 41 fF.
+of slew). Each bridge drives three column buffers over 37 to 41 fF. The
+worst hold paths at FF are input pins into the sector fronts' pin
+registers (``in_first[8]`` -20.2 ps, ``in_valid[8]`` -19.9 ps,
+``in_data[162]`` -14.9 ps) and one scan hop between fronts
+(``g_sector[10].u_front.early_open_reg`` to sector 9's ``pin_first_reg``,
+-16.1 ps; ``reports/8_final_timing.txt``).
 
 Since 5e6f128 the routing stage renames those nets before it writes its
 database and SPEF, so the report and the ECO stage see the same wires as
