@@ -339,6 +339,17 @@ and corner, worst 170.4 ps at SS against that pin's 227 ps, none over its
 limit, CLOCK SLEW PASS. ``make flat-timing`` needs a sign-off run's
 folder of the top and was not run.
 
+The sign-off command's timing group alone was run on top-r's final files
+(``signoff run signoff/harrier_top.toml --only timing -j 6``, signoff
+1.6d; a partial run, no sign-off). It agrees with the final stage's own
+report: setup -57.3 ps at SS in the functional mode from
+``u_weights.sram_data[612]_reg`` to ``g_sector[4].u_tile/wt_data[612]``
+(138 of 17,288 endpoints, -2.029 ns in all); hold -11.2 ps at SS
+(``in_data[578]``), -14.1 ps at TT and -20.0 ps at FF (``in_first[8]``,
+144 endpoints), the same in the shift mode; slew 43 pins over 320 ps at
+SS, 10 at TT and 4 at FF, all on the bridges' nets (worst
+``wt_row_0_west_124/A``, 381.4 ps). Parasitics and corners passed.
+
 The tile's whole sign-off run was made again in top-r's build folder on
 tile-g's files (``signoff run signoff/harrier_tile.toml -j 6``, signoff
 1.6d): SIGNOFF PASS, 27 checks passed, setup +1.7 ps, hold +7.6 ps, as

@@ -21,8 +21,9 @@ boundary cells placed by script and a weight broadcast with its trunks
 placed by script. The latest build, top-r (sources of 5298edf, built by
 make from placement to GDS), routes without a violation after its ECO
 stage, but its final stage reads setup -57.3 ps at SS, hold -20.2 ps at
-FF and 43 slew violations on the weight bridges' nets, and its whole
-sign-off run has not been made. The top's rows in `signoff/pending` carry
+FF and 43 slew violations on the weight bridges' nets (the sign-off
+command's timing group, run alone on it, gives the same figures), and its
+whole sign-off run has not been made. The top's rows in `signoff/pending` carry
 the first pass's sign-off figures (top-i) beside top-r's own.
 
 ## Targets and results
