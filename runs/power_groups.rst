@@ -243,3 +243,33 @@ need, for example by moving the per-tile AND gate ahead of the per-gate
 buffer and branch (each buffer then an AND gate enabled by its tile's
 field enable), which leaves only the register and the trunk columns
 switching in every round. It was not tried.
+
+Both levels routed (tile-g, top-r)
+----------------------------------
+
+``scripts/power/run.py --sectors all --jobs 3`` (scripts as of 5298edf) on
+tile-g's ``8_final.odb`` with its ``8_final.spef`` and top-r's
+``8_final.odb`` with its ``8_final.spef`` (sources of 5298edf), both with
+their clock trees propagated; every sector replayed at gate level; run
+time 29 minutes. This is the first measurement with both levels routed
+and extracted. Summary of that run (mW, TT, the bench's window, cycles
+1338 to 2423):
+
+==================  ========  ========  ========  ===========  ============
+Level                   Full      Idle       25%  idle/full    25%/full
+==================  ========  ========  ========  ===========  ============
+tiles, all twelve    149.766    12.021    67.628  8.0%         45.2%
+top                   28.314     3.861    27.330  13.6%        96.5%
+block                178.080    15.881    94.959  8.9%         53.3%
+==================  ========  ========  ========  ===========  ============
+
+The script's verdict line reads ``POWER FAIL: tile quarter/full is 53.8%``
+(its most active tile, sector 5), ``top quarter/full is 96.5%``, ``block
+quarter/full is 53.3%``. The top's spine distribution draws 21.389 mW at
+full load and 20.779 mW at 25% (97.1%), the SRAM output register 1.098 mW
+in both, and the top's clock trunk 1.845 mW in every load. Flops behind
+clock gates: tile 98.3% (3,662 of 3,726), top 92.7% (3,126 of 3,371). The
+SRAMs, left out of every figure and an estimate from their typical-only
+view, read 8.944 mW at full load, 8.941 mW idle and 8.944 mW at 25%.
+top-r is not signed off (setup -57.3 ps at SS), so these figures describe
+its routed database as it stands.

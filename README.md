@@ -47,8 +47,8 @@ Each figure names the commit of the sources and the run that made it.
 | flat timing across the hierarchy | no negative slack | open on the new sources; top-i: func setup -213.3 ps, hold -80.8 ps at FF | `make flat-timing` |
 | clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top-r: 170.4 ps worst at SS against that pin's 227 ps, no pin over its limit in either mode at SS, TT or FF (CLOCK SLEW PASS) | `make clock-slew-tile` on tile-g; `make clock-slew-top` on top-r's final database (5298edf) |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
-| idle power | at most 15% of full load | 8.7% of the block (tiles 8.0%, top 12.8%) | tile-g routed with its SPEF and tree, top-q (0a8d1e0) after its tree; `scripts/power/run.py --sectors all` of b821d11, `runs/power_groups.rst` |
-| 25% occupancy power | at most 45% of full load | **52.8%, missed** (tiles 45.2%, top 96.3%: the spine distribution, 19.96 mW, switches in every round) | same run |
+| idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.6%); full load 178.1 mW of standard cells, SRAMs 8.9 mW more (estimate) | tile-g and top-r (5298edf) routed with their SPEF and trees; `scripts/power/run.py --sectors all`, `runs/power_groups.rst` |
+| 25% occupancy power | at most 45% of full load | **53.3%, missed** (tiles 45.2%, top 96.5%: the spine distribution, 21.4 mW, switches in every round) | same run |
 | flops behind clock gates | at least 90% | tile 98.3%, top 92.7% | same run |
 | SLVT share | at most 25% | 0% at both levels | top-r with tile-g, `make check-slvt`; no SLVT cell is allowed in either flow |
 | top channels | at most 12 um | 2.16 um | top-r's final database, `make check-channels` |
