@@ -109,8 +109,9 @@ Open:
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
   project's own reports clock wiring below M4.
-- Power at 25% occupancy, 52.8% against 45% on tile-g and top-q after its
-  tree (50.4% on tile-e and the placed top of c69c1af; `runs/power_groups.rst`). Each
+- Power at 25% occupancy, 53.3% against 45% with both levels routed and
+  extracted (tile-g, top-r; 52.8% with top-q after its tree, 50.4% on
+  tile-e and the placed top of c69c1af; `runs/power_groups.rst`). Each
   tile's input register and what feeds it load whenever the sector has a
   busy zone (69% of rounds at 25% occupancy), and the spine distribution
   (16.3 mW) and the tiles' clock trunks switch in every round. Gating from
