@@ -57,7 +57,10 @@ read_flow_constraints
 # A cell and its twin of the other threshold flavour share their layout but for the implant,
 # so a swap on the routed database moves no wire. Before any repair that needs routing, the
 # R cells on the worst setup paths and the drivers of slew violations become L cells, and a
-# round that costs hold below half its margin is taken back.
+# round that costs hold below half its margin is taken back. Cells that the flow marks
+# dont_touch (the top's clock structure) keep their masters: top-s's ECO stage stopped with
+# ODB-0368 on clock_group_delay_1_90_2, a delay cell of the top's clock that a hold path
+# named.
 proc fast_twin {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_R$} $name {_L} twin]} {
@@ -85,6 +88,7 @@ proc hold_swap_round {margin_ps} {
       set instance [$pin instance]
       if {$instance eq "NULL" || $instance eq [sta::top_instance]} continue
       set inst [sta::sta_to_db_inst $instance]
+      if {[$inst isDoNotTouch]} continue
       if {[slow_twin $inst] ne "NULL"} {
         dict set chosen [$inst getName] $inst
       }
@@ -115,6 +119,7 @@ proc swap_round {margin_ps} {
       set instance [$pin instance]
       if {$instance eq "NULL" || $instance eq [sta::top_instance]} continue
       set inst [sta::sta_to_db_inst $instance]
+      if {[$inst isDoNotTouch]} continue
       if {[fast_twin $inst] ne "NULL"} {
         dict set chosen [$inst getName] $inst
       }
@@ -127,6 +132,7 @@ proc swap_round {margin_ps} {
     set net [[get_pins $name] net]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [$driver instance]]
+      if {[$inst isDoNotTouch]} continue
       if {[fast_twin $inst] ne "NULL"} {
         dict set chosen [$inst getName] $inst
       }
