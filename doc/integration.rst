@@ -130,9 +130,8 @@ Clock
 ``clk`` is the only clock of the block, in both modes. There is no other
 functional clock, no clock output and no divided or generated clock. The
 functional mode runs at 943.4 ps and scan shift at 10 ns on the same pin.
-Both edges matter in shift: the lockup latches between the top's flops and
-the tiles are open while ``clk`` is low, so the clock is expected at a 50%
-duty cycle.
+The block has no lockup latch on its present chains (see Scan) and uses
+the rising edge only.
 
 The clock reaches the block's registers through its own tree. Its insertion
 delay from the ``clk`` pin, from the ``make handoff`` sessions on top-n
@@ -214,24 +213,24 @@ Scan
 The block has 26 mux-D scan chains on ``SDFHx1`` flops, whose only output
 is inverted, so each chain's polarity depends on its length and the
 inverters on the way (``make scan-sim-top`` prints it for every chain).
-Chain 2s+i starts at ``scan_in[2s+i]``, runs through 314 top flops near
-the tile of sector s, passes a lockup latch (``DLLx1``, named
-``scan_lockup_N``) into that tile's chain i of 1,863 flops, and leaves on
-``scan_out[2s+i]``. Chains 24 and 25 hold the remaining top flops, 2,173
-and 2,172 of them (top-n's chain report).
+Chain 2s+i starts at ``scan_in[2s+i]``, runs through chain i of the tile of
+sector s (1,863 flops) and leaves on ``scan_out[2s+i]``. Chains 24 and 25
+hold the top's 3,371 flops, 1,686 and 1,685 of them (top-s's chain
+report). No chain passes from the top's flops into a tile, so the block has
+no lockup latch; the stitcher would add one (``DLLx1``, named
+``scan_lockup_N``) if the top's flops outgrew chains 24 and 25.
 
 ==========  ======================================  ============
 Chains      Content                                 Length
 ==========  ======================================  ============
-0 to 23     314 top flops, latch, 1,863 tile flops  2,177 flops
-24          top flops                               2,173 flops
-25          top flops                               2,172 flops
+0 to 23     1,863 tile flops                        1,863 flops
+24          top flops                               1,686 flops
+25          top flops                               1,685 flops
 ==========  ======================================  ============
 
 Shift runs at 100 MHz with ``scan_en`` at 1 and ``rst_n`` high, so a full
-load or unload takes 2,177 cycles, 21.8 us, since the lockup latch adds no
-cycle. Capture runs on ``clk`` in the functional configuration with
-``scan_en`` at 0.
+load or unload takes 1,863 cycles, 18.6 us. Capture runs on ``clk`` in the
+functional configuration with ``scan_en`` at 0.
 
 ``scan_en`` is not registered at either level. It drives the scan enable of
 every flop and the test enable of every clock gate, through a chain of

@@ -349,18 +349,18 @@ Test
 
 Scan is full and mux-D on ``SDFHx1``, whose chains invert. The project's own
 scripts swap the flops after floorplan and stitch by placement after global
-placement. Each tile has two chains of 1,863 flops. The top has 26 chains
-of equal length. Chain 2s+i starts at ``scan_in[2s+i]``, runs through the
-top flops nearest to scan input i of the tile of sector s, then through a
-lockup latch (``DLLx1``, open while the clock is low, named
-``scan_lockup_N``) into that tile chain, and leaves the tile on
-``scan_out[2s+i]``. The top's share of each such chain brings it to the
-length of chains 24 and 25, which take the remaining top flops. The latch
-lets a tile's clock arrive up to half a cycle after the top's last flop
+placement. Each tile has two chains of 1,863 flops. The top has 26 chains.
+Chain 2s+i starts at ``scan_in[2s+i]``, enters chain i of the tile of
+sector s and leaves that tile on ``scan_out[2s+i]``. Chains 24 and 25 take
+the top's flops. Where the top's flops outnumber what chains 24 and 25 can
+hold at a tile chain's length, the stitcher puts the rest into chains 0 to
+23 ahead of their tiles, each through a lockup latch (``DLLx1``, open while
+the clock is low, named ``scan_lockup_N``) into the tile chain, so that a
+tile's clock may arrive up to half a cycle after the top's last flop
 without a shift hold race. The design has no synchronizer, so no chain can
 end on one. Resets are held inactive during shift.
 
-With 11,604 top flops and 12 tiles (synthesis of the commit that adds the
-pair-order register holds a few hundred more), the 26 chains come to about
-2,170 flops each, of which about 300 are top flops in chains 0 to 23. The
-placement stage writes the exact counts to its chain report.
+Since the weight banks left the spine the top has 3,371 flops, and the
+placement stage's chain report gives chains 24 and 25 1,686 and 1,685 of
+them: chains 0 to 23 carry no top flop and need no lockup latch, and the
+longest chain is a tile chain of 1,863 flops (top-s's chain report).
