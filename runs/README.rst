@@ -66,6 +66,9 @@ top-r, strong boundary     5298edf   clock tree       6.4       0.0        -0.2 
 top-r, strong boundary     5298edf   global route     -20.4     -62.5      -17.7     0         --     6,064
 top-r, strong boundary     5298edf   detailed route   (+5.3)    --         (-12.7)   --        39     6,064
 top-r, strong boundary     5298edf   ECO, final       -57.3     -2,029.0   -20.2     --        0      6,084
+top-s, trunk rule fixed    dbff06a   global route     -0.4      -0.4       -28.9     0         --     6,064
+top-s, trunk rule fixed    104bb22   detailed route   -67.4     -2,238.1   -17.4     --        0      6,064
+top-s, trunk rule fixed    efab318   ECO, final       -59.9     -597.1     5.5       --        506    6,108
 tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
 tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
 tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138
@@ -91,8 +94,9 @@ along the tiles' pin walls and beside the SRAM stack, and the tiles show as
 blocked. ``top_groute_congestion.png`` is now the congestion map of top-i
 (``top_route.rst``), which looks the same with more load south-east of the
 SRAMs. ``top_place.png`` is the placed floorplan (top-q, with placement density; made by ``scripts/layout_picture.tcl``).
-``top_final.png`` is top-r's final database (``8_final.png`` of its build,
-written by the flow's final stage); it was top-i's until top-r.
+``top_final.png`` is top-s's final database (``8_final.png`` of its build,
+written by the flow's final stage); it was top-r's before, and top-i's
+until top-r.
 
 top-r is the top built by make on the sources of 5298edf (tile-g inside,
 eight threads). Its detailed-route row reads the SPEF with the parasitics
@@ -101,6 +105,14 @@ its figures in brackets are too good; the ECO row is the final stage's
 own report on a fresh extraction with unique names. The route, the cause
 of its 39 violations and of the ECO's blind repair are in
 ``top_rebuild.rst``, section "Build top-r".
+
+top-s is the top built by make on the trunk rule without doubled width
+and with the nets renamed before the routing stage's SPEF (placement to
+global route on dbff06a, detailed route on 104bb22, ECO and final stage on
+efab318). Its detailed route ends clean at its seventh iteration, and its
+ECO stage meets hold but leaves setup at -59.9 ps on the weight bridges and
+506 router violations after a restart (``top_rebuild.rst``, section "Build
+top-s").
 
 top-g ran in a scratch folder with four threads on the working tree just
 before 9f9daa1, with the tile views of e8f0565; its clock tree trials are in

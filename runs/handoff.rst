@@ -152,3 +152,38 @@ it does not follow the database within the tolerance. The Liberty check
 is a listed miss of the hand-off on top-r; its cause (the model's table
 for a pin with that fan-out, or the check's treatment of a case-held pin)
 was not investigated.
+
+Hand-off views of top-s and tile-g
+----------------------------------
+
+``make handoff`` was run on the flow of efab318 with ``HANDOFF_TOP`` and
+``HANDOFF_TILE`` at copies of top-s's and tile-g's final files
+(``runs/top_rebuild.rst``, section "Build top-s"), after top-s's whole
+sign-off run had been started beside it. top-s is not signed off (setup
+-59.9 ps inside the block). The Liberty check stopped the target at SS;
+``make -k handoff`` then ran the netlist checks, and the Liberty check of
+the Makefile of the commit after efab318, which compares every corner even
+when another fails, gave the FF figures::
+
+    976 signal pins and 2 supply pins compared; metals used M1 M2 M3 M4 M5 M6 M7 M8 M9; 12 placements of harrier_tile
+    LEF PASS
+    FAIL scan_en setup: model -1131.85 ps, database -1119.23 ps, -12.62 ps
+    FAIL scan_en hold: model 171.13 ps, database 159.36 ps, +11.77 ps
+    LIBERTY FAIL ss: 1 of 975 ports differ by more than 5.0 ps or are missing
+    FAIL scan_en setup: model -343.64 ps, database -338.13 ps, -5.51 ps
+    FAIL scan_en hold: model 72.67 ps, database 67.16 ps, +5.51 ps
+    LIBERTY FAIL ff: 1 of 975 ports differ by more than 5.0 ps or are missing
+    50289 instances, 976 ports, macros: harrier_tile 12 fakeram7_64x256 3
+    NETLIST PASS harrier_top
+    27287 instances, 836 ports, macros:
+    NETLIST PASS harrier_tile
+
+Every other port agrees within 4.27 ps at SS and 4.65 ps at FF (both
+``scan_out[25]``). A look at the database (not a test) found ``scan_en``
+on a 72 um wire from its pin at x = 164.2 um on the south edge to its first
+buffer (``fanout15230``, BUFx6f, at x = 105.5 um), while ``rst_n``, which
+``buffer_ports`` buffers, meets its input buffer at the pin; the flow's
+``buffer_ports`` skips inputs under case analysis, as ``scan_en`` is in the
+functional SDC. A model that lumps that wire into the pin's capacitance
+would explain a difference of this size; a buffer at the pin, placed by
+script, would test it. Not done yet.

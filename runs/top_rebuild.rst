@@ -357,3 +357,179 @@ recorded for tile-g. The top's whole sign-off run on top-r was not made,
 since the 2 h 57 min route and the 75-minute ECO stage left no time for it
 before the runs had to stop, and its known setup and slew misses above come
 first.
+
+Build top-s (sources of dbff06a to efab318)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top-s is the first top built on the trunk rule without doubled width
+(dbff06a) and with the nets renamed before the routing stage's SPEF
+(5e6f128), tile-g inside, eight threads, by ``make top-gds``. Placement,
+clock tree and global route ran on the sources of dbff06a; the routing
+stage on those of 104bb22 (its global route kept, since 104bb22 changed only
+the detailed step of ``flow/route.tcl``, and the stage's input list was
+renewed by hand to that file's new hash); the ECO, final and GDS stages on
+efab318. tile-g's files in that build folder are byte-identical to top-r's
+(``8_final.odb`` and ``harrier_tile.gds`` compared by SHA-256).
+
+==========================  ======================================================
+Stage (time)                figures (``reports/*_figures.txt``)
+==========================  ======================================================
+placement, clock tree       as top-r: 44,217 cells; port registers 23.0 / 18.9 /
+                            21.2 ps from the mean at SS / TT / FF; setup +6.4 ps
+global route (28 min)       overflow 0; after the stage's repair (853 slew
+                            buffers, 47 hold buffers): setup -0.4 ps, hold
+                            -31.8 ps at SS and -28.9 ps at FF on global-route
+                            parasitics, worst slew pin 322.6 ps
+detailed route (1 h 41 min  10,508 nets renamed, no STA-1652 warning; router
+with extraction)            violations 12,789 / 4,170 / 3,772 / 355 / 26 / 12 /
+                            12 / 0 after iterations 0 to 7 (31, 36, 13 and 8
+                            minutes for the first four); on its SPEF: setup
+                            -67.4 ps, hold -30.1 ps at SS and -17.4 ps at FF,
+                            44 slew violations
+ECO (2 h 0 min)             see below: setup -59.9 ps, hold +5.0 ps, 16 slew
+                            violations, 506 router violations
+final stage (8 min), GDS    setup -59.9 ps at SS (TNS -597.1 ps), hold +7.6 ps
+                            at SS and +5.5 ps at FF, 50,239 cells, 6,108 um2
+==========================  ======================================================
+
+The trunk rule at minimum widths removed the router's stall: top-r's route
+stayed at 33 to 74 violations from its sixth iteration to its 30th, top-s's
+reached 0 at its seventh. With every net's parasitics in its SPEF, the
+routing stage now reads what the final stage of top-r read (setup -67.4 ps
+against -57.3 ps there, on the same weight paths).
+
+ECO stage of top-s
+^^^^^^^^^^^^^^^^^^
+
+The first ECO run (sources of 104bb22) stopped in its flavour swaps with
+``[ERROR ODB-0368] Attempt to change master of dont_touch instance
+clock_group_delay_1_90_2``: a hold path named a delay cell of the top's
+clock, which ``flow/harrier_top/clock.tcl`` marks dont_touch. efab318 makes
+both swap rounds skip dont_touch cells. tile-g's ECO stage was run again on
+efab318's ``flow/eco.tcl`` in a scratch folder (four threads): the same 29
+swaps, and every one of its 28,284 instances has the master and place of
+the build's ``7_eco.odb``, so the tile's input list was renewed by hand to
+the file's new hash instead of rebuilding the tile and the top under it.
+
+The second run (efab318) swapped nothing (each round cost hold and was
+taken back), then repaired on the routed SPEF with estimates for the nets
+that repair creates: 43 slew buffers, 192 cells resized (setup +0.006 ps on
+those estimates), 527 hold buffers (hold +6.0 ps), and 1,398 nets to route
+again. The detailed route went from 4,563 violations to 510 in two
+iterations and then stopped with ``[ERROR DRT-1231] Pin
+u_weights.sram_data\[649\]_reg/SE does not have access point``; the stage's
+retry destroyed that pin's net (``net14856``, a ``scan_en`` branch) and
+routed again, and this second route started over on every net: 13,655,
+4,822, 4,328, 782, 551, 507 violations after iterations 0 to 5, then 506
+from the 12th to the 30th. The markers (``reports/7_eco_drc.rpt``) are 427
+metal spacing, 33 shorts and 46 end-of-line and cut rules, 384 of them on
+M2 and 72 on M1, in three bands: x = 100 to 115 um (172, the spine's west
+edge where the sector fronts' pin registers, the weight gates and the
+fronts' clock buffers stand at full density), x = 175 to 195 um (200, the
+SRAM output registers) and x = 205 to 225 um (96). Most name a clock net of
+the fronts or the weight store (``clknet_0_g_sector[10].u_front.high_clock``)
+against ``VDD``, ``VSS`` or a weight column's net. The first route of the
+stage, on the same cells, stood at 510 when it stopped, so the cells that
+the repair placed into those full rows are the likely cause rather than the
+restart.
+
+With routed parasitics the repair's estimates did not hold at the weight
+bridges: the final stage's worst path is ``u_weights.sram_data[444]_reg``
+through ``wt_bridge_north_444`` (BUFx4) and a BUFx2 that repair added
+behind it (``wire18732``, 39.9 fF, 263 ps of slew at its output) into
+``wt_row_0_west_444`` and sector 0's ``wt_data[444]`` (-59.9 ps). Hold is
+met at every corner (+5.5 ps at FF): the input paths into the fronts' pin
+registers, which top-r's ECO stage could not see (their clock net
+``clock_row4_registers_8`` was one of the nets without parasitics), are
+repaired.
+
+Own checks on top-s's final database (``CHECKS_TOP_DB`` and
+``CHECKS_TILE_DB`` at the final databases): ``make check-channels`` 2.16 um,
+PASS; ``make check-slvt`` 0% at both levels, PASS; ``make scan-sim-top``
+SCAN PASS, 26 chains; ``make clock-slew-top`` 5,723 clock pins in each mode
+and corner, worst 162.7 ps at SS against that pin's 227 ps, CLOCK SLEW PASS.
+The power script was not run on top-s.
+
+Whole sign-off run of top-s
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/harrier_top.toml -j 10 --out build/signoff_top``
+(signoff 1.6d, 59 minutes) on top-s's final files, with tile-g's sign-off
+folder copied from top-r's build folder (the tile's files are
+byte-identical). The configuration was that of efab318.
+
+::
+
+    SIGNOFF FAIL harrier_top (not signed off): 22 passed; failed: structure, ir, drc, levels, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+==========  ========  ==========================================================
+Check       Result    Items
+==========  ========  ==========================================================
+slack       open      setup -59.9 ps at SS in the functional mode,
+                      ``u_weights.sram_data[444]_reg/QN`` to
+                      ``g_sector[0].u_tile/wt_data[444]``, 59 of 17,288
+                      endpoints, -597.1 ps in all; every other item passes,
+                      hold in both modes at SS, TT and FF included
+clocks      open      port registers 47.25 ps from the mean at SS against
+                      47.17 ps (one of 959,
+                      ``g_sector[11].u_front.data_low[7]_reg``), 30.1 ps at
+                      TT, 20.8 ps at FF; register clock slew 54.2 ps at TT
+                      against 60 ps
+electrical  open      16 pins over 320 ps at SS, 2 at TT, in both modes, all
+                      ``wt_row_*_west_*/A`` (worst ``wt_row_5_west_650/A``,
+                      368.9 ps)
+ir          fail      drop 1.28% on VDD and 1.27% on VSS against 2% (pass);
+                      the pending row has nothing left to cover
+drc         fail      GDS and database agree; the deck ran 258 rules on 330
+                      of the die's 1,650 windows with no judged marker
+                      (125,628 markers in 15 rules that stock blocks break
+                      too, not judged); the pending row has nothing left to
+                      cover
+levels      fail      tile-g's report passes; the pending row has nothing left
+                      to cover
+structure   fail      ``out_data[17]``, ``[35]``, ``[53]`` and ``[71]`` are
+                      constant and not listed; the latch allowance
+                      ``scan_lockup_*`` matches nothing
+record      fail      ten figures differ from the recorded ones, which are
+                      top-i's (setup -182.1 ps, 29,767 synthesized cells)
+others      pass      lock, size, design, equiv, bench, coverage, rtl,
+                      gatesim, placement, mutants, parasitics, corners, grid,
+                      crossings, power (196.6 mW at TT, tiles counted with
+                      12.5 mW each and the SRAMs' model), lvs, macros,
+                      exceptions, constrained, sdc, routing, goals
+==========  ========  ==========================================================
+
+After the run:
+
+- The rows ``harrier_top:ir``, ``harrier_top:drc`` and
+  ``harrier_top:levels`` leave ``signoff/pending``. The ECO stage's own
+  router still reports 506 violations (section "ECO stage of top-s"); the
+  deck's sampled windows did not meet them, and they stay open in the
+  README.
+- The four constant outputs are bit 17 of each candidate field, the zone
+  field's bit 2, which is zero with four zones a sector (the sorter takes
+  0 for it since e493913). They are listed in ``signoff/harrier_top.toml``
+  with that reason.
+- Chains 0 to 23 carry no top flop since the top's flops fell to 3,371
+  (chains 24 and 25 hold 1,686 and 1,685), so no chain passes between the
+  levels and the stitcher places no lockup latch. The latch allowance
+  leaves the configuration, and ``doc/plan.rst`` and
+  ``doc/integration.rst`` describe the chains as built.
+- The record stays top-i's until a run that passes.
+
+Flat timing of top-s
+~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` with top-s's sign-off folder and tile-g's (about
+seven minutes, two timing sessions at a time)::
+
+    FLAT FAIL func_ss_setup_worst_slack_ps is -77.8; func_ss_class_top_to_tile_slack_ps is -77.8
+
+In the functional mode at SS, 229 endpoints miss setup, -3,249.6 ps in all,
+every one top to tile (the weight broadcast into the tiles' input
+registers); inside the tiles +17.5 ps, top only +14.6 ps, tile to top
++131.6 ps. Hold is met flat: +5.5 ps at FF in the functional mode (top
+only, inside the tiles +7.6 ps, top to tile +11.2 ps) and +7.5 ps in the
+shift mode. The weight paths read 17.9 ps worse flat than at the tile's
+pins in sign-off (-59.9 ps), since flat timing follows them past the
+tile's pins to its input registers; they close with the bridges.

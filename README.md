@@ -9,7 +9,7 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
 (`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
 
-![Top level after the final stage (top-r, 5298edf)](runs/top_final.png)
+![Top level after the final stage (top-s, efab318)](runs/top_final.png)
 
 The design is **not signed off**. The tile is: tile-g, the resized
 91.152 x 77.76 um tile with the weight budgets of the broadcast without
@@ -18,13 +18,19 @@ run again with the same result in top-r's build folder, `runs/top_rebuild.rst`).
 The top has been rebuilt on the RTL without the spine's weight banks and
 with registered inputs, on a designed clock structure, a new supply grid,
 boundary cells placed by script and a weight broadcast with its trunks
-placed by script. The latest build, top-r (sources of 5298edf, built by
-make from placement to GDS), routes without a violation after its ECO
-stage, but its final stage reads setup -57.3 ps at SS, hold -20.2 ps at
-FF and 43 slew violations on the weight bridges' nets (the sign-off
-command's timing group, run alone on it, gives the same figures), and its
-whole sign-off run has not been made. The top's rows in `signoff/pending` carry
-the first pass's sign-off figures (top-i) beside top-r's own.
+placed by script. The latest build, top-s (built by make; ECO and final
+stage on efab318), had its first whole sign-off run on these sources:
+SIGNOFF FAIL, 22 checks passed. Hold, IR drop (1.28%), the grid, LVS, the
+sign-off DRC deck on its sampled windows, routing, macros, power and every
+functional check pass; open are setup (-59.9 ps at SS on 59 weight paths
+through the bridges), one port register 0.08 ps over its 47.17 ps skew
+limit, and 16 slew pins on the bridges' nets. The ECO's route also ended
+with 506 violations of its own router (M1 and M2 spacing in the full rows
+at the spine's west edge and beside the SRAM output registers), which the
+sign-off deck's sampled windows did not meet. The rest of the failed
+checks are configuration: four constant outputs and a stale latch
+allowance (fixed after the run), three pending rows that the run found
+passing (removed), and the record of top-i's figures.
 
 ## Targets and results
 
@@ -43,16 +49,16 @@ Each figure names the commit of the sources and the run that made it.
 | top placed timing at SS | WNS at least -47 ps | +4.2 ps, hold -7.9 ps at FF before the tree; 44,217 top cells; weight paths +51.3 ps (sector 4) to +373 ps | 0a8d1e0, top-q |
 | top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 23.0 / 18.9 / 21.2 ps from the mean at SS / TT / FF; skew 65.1 / 44.9 / 38.9 ps; register clock slew 36.7 ps worst at TT; SRAM clock slew 79.5 ps, SRAMs clocked 64.9 to 72.7 ps ahead of their launching registers at FF; after repair setup +6.4 ps, hold -0.9 ps at SS and -0.2 ps at FF, 1,415 hold buffers | 0a8d1e0, top-q, `reports/5_cts_taps.txt` |
 | top global route | no overflow | overflow 0 (stage with repair, 25 min); setup -20.4 ps, hold -30.6 ps at SS and -17.7 ps at FF on global-route parasitics; 5 pins over the 320 ps slew limit (top-q: 233, before the stronger boundary drivers) | 5298edf, top-r, `runs/top_rebuild.rst` |
-| top detailed route, ECO, sign-off | SIGNOFF PASS | open. top-r: detailed route 39 violations after 30 iterations, all rect-only at the clock trunk's doubled-width wires; ECO stage routes clean (0); final stage on a fresh extraction: setup -57.3 ps at SS (weight bridges into the western trunk columns), hold -10.9 ps SS / -20.2 ps FF, 43 slew violations on the bridges' nets; no whole sign-off run yet. First pass (top-i, 2d91d83): SIGNOFF FAIL, setup -182.1 ps, hold -65.4 ps, port registers 117.5 ps from the mean, 371 slew violations, 1,094 DRC markers at the via stacks, IR 2.02% / 2.13% | 5298edf, top-r, `runs/top_rebuild.rst`; top-i `runs/top_signoff.rst` |
-| flat timing across the hierarchy | no negative slack | open on the new sources; top-i: func setup -213.3 ps, hold -80.8 ps at FF | `make flat-timing` |
-| clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top-r: 170.4 ps worst at SS against that pin's 227 ps, no pin over its limit in either mode at SS, TT or FF (CLOCK SLEW PASS) | `make clock-slew-tile` on tile-g; `make clock-slew-top` on top-r's final database (5298edf) |
+| top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 22 passed. top-s: detailed route clean at its 7th iteration; ECO meets hold (+5.5 ps at FF) but leaves setup -59.9 ps at SS (59 endpoints, weight bridges), 16 slew pins, one port register 47.25 ps from the mean against 47.17 ps, and 506 router violations; IR drop 1.28% / 1.27% against 2%; sign-off DRC deck: 0 judged markers on 330 of 1,650 windows; LVS, grid, routing, macros, power (196.6 mW at TT with the tiles and SRAMs) pass. First pass (top-i, 2d91d83): setup -182.1 ps, hold -65.4 ps, 371 slew violations, 1,094 DRC markers, IR 2.02% / 2.13% | top-s (efab318), `signoff run signoff/harrier_top.toml -j 10`, `runs/top_rebuild.rst` "Build top-s" and "Whole sign-off run of top-s"; top-i `runs/top_signoff.rst` |
+| flat timing across the hierarchy | no negative slack | **missed**: func setup -77.8 ps at SS top to tile (229 endpoints, the weight paths), +17.5 ps inside the tiles, +14.6 ps top only; hold +5.5 ps at FF (func) and +7.5 ps (shift) | top-s with tile-g (efab318), `make flat-timing`, `runs/top_rebuild.rst` |
+| clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top-s: 162.7 ps worst at SS against that pin's 227 ps, no pin over its limit in either mode at SS, TT or FF (CLOCK SLEW PASS) | `make clock-slew-tile` on tile-g; `make clock-slew-top` on top-s's final database (efab318) |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
 | idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.6%); full load 178.1 mW of standard cells, SRAMs 8.9 mW more (estimate) | tile-g and top-r (5298edf) routed with their SPEF and trees; `scripts/power/run.py --sectors all`, `runs/power_groups.rst` |
 | 25% occupancy power | at most 45% of full load | **53.3%, missed** (tiles 45.2%, top 96.5%: the spine distribution, 21.4 mW, switches in every round) | same run |
 | flops behind clock gates | at least 90% | tile 98.3%, top 92.7% | same run |
-| SLVT share | at most 25% | 0% at both levels | top-r with tile-g, `make check-slvt`; no SLVT cell is allowed in either flow |
-| top channels | at most 12 um | 2.16 um | top-r's final database, `make check-channels` |
-| scan chains | 26 chains, lockup latches at the tiles | tile-g: both chains of 1,863 flops pass the shift simulation; top-r: all 26 chains pass (SCAN PASS) | `make scan-sim-tile` on tile-g, `make scan-sim-top` on top-r's final database (5298edf) |
+| SLVT share | at most 25% | 0% at both levels | top-s with tile-g, `make check-slvt`; no SLVT cell is allowed in either flow |
+| top channels | at most 12 um | 2.16 um | top-s's final database, `make check-channels` |
+| scan chains | 26 chains, a lockup latch where a chain passes between the top and a tile | chains 0 to 23 are the tiles' chains (1,863 flops) and 24 and 25 the top's 3,371 flops, so no chain passes between the levels and none needs a latch; tile-g: both chains pass the shift simulation; top-s: all 26 chains pass (SCAN PASS) | `make scan-sim-tile` on tile-g, `make scan-sim-top` on top-s's final database (efab318) |
 
 ## Status
 
@@ -84,27 +90,31 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run and the flat timing check on a routed top
-  of the new sources. top-r (5298edf) is routed, taken through its ECO
-  stage and streamed by make, and passes the channel, SLVT, clock-slew and scan shift checks,
-  but its final stage reads setup
-  -57.3 ps at SS and 43 slew violations, both on the weight bridges' nets
-  into the western trunk columns (each bridge drives three column buffers
-  over 37 to 41 fF), and hold -20.2 ps at FF. Its routing report and ECO
-  stage read a SPEF without the parasitics of nets named like instances,
-  so the ECO repaired those paths blind; 5e6f128 renames such nets before
-  the SPEF is written. The trunk rule's doubled width broke the deck's
-  width rule and left the router's last violations; the ECO stage of
-  5298edf mends that on a routed database and dbff06a builds the rule
-  without it. Neither dbff06a nor 5e6f128 has been built to GDS yet.
-  Until a whole run, every top row of `signoff/pending` stands.
-- The in_* and out_* wires across the tiles: since bbfbdec their drivers
-  are BUFx6f or INVx4 and top-r's global route leaves 5 pins over the
-  320 ps slew limit (233 in top-q). Hold on the input paths into the
-  sector fronts, whose clocks come behind the fronts' gates, shows only on
-  routed parasitics (-30.6 ps at SS at global route): the global-route
-  stage repairs hold on placement parasitics and passes them, and top-r's
-  ECO stage added 264 hold buffers, but final hold is still -20.2 ps at FF.
+- Top sign-off (top-s, efab318, whole run: SIGNOFF FAIL, 22 passed). Its
+  open items and their causes, each with the fix for the next build:
+  - setup -59.9 ps at SS on 59 weight paths and 16 slew pins, all behind
+    the weight bridges: each bridge (BUFx4) drives three western column
+    buffers over about 40 fF, and the ECO stage buffered those nets on
+    estimates (a BUFx2 into 39.9 fF, 263 ps of slew) that the routed nets
+    did not bear out. Next: a bridge sized for that load, or one bridge a
+    row, in `flow/harrier_top/place.tcl`, so that the routed stages need
+    no repair there.
+  - 506 violations left by the ECO stage's router (M1 and M2 spacing in
+    the full rows at the spine's west edge and beside the SRAM output
+    registers), after 527 hold buffers and 43 slew buffers went into those
+    rows and a DRT-1231 restart routed every net again. The sign-off DRC
+    deck, which runs on 330 of the die's 1,650 windows, judged none of
+    them, so the drc check passed; they are open all the same. Next:
+    repair hold on global-route parasitics in the global-route stage
+    (a trial on top-r's database: 229 buffers, hold +6.3 ps), so that the
+    hold buffers are placed before the detailed route.
+  - one port register (`g_sector[11].u_front.data_low[7]_reg`) 47.25 ps
+    from the mean at SS against 47.17 ps.
+  - flat timing: setup -77.8 ps top to tile at SS on the same weight
+    paths, hold met.
+- Hold is met at every corner on top-s (+5.5 ps at FF): the ECO stage now
+  sees the input paths into the sector fronts, whose clock nets lost their
+  parasitics in top-r's ECO.
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
@@ -122,10 +132,16 @@ Open:
 - Tile utilization 59.2% against 58%, from the hold buffers on the
   `wt_data` paths; tile-g's setup margin at SS is +1.7 ps.
 - The hand-off views and power figures have been built on top-n and tile-e,
-  and the views also on top-r and tile-g (`runs/handoff.rst`), never on a
-  signed-off top. On top-r the LEF and netlist checks pass and the Liberty
-  check fails on one port, `scan_en`, whose model differs from the
-  database by 12.6 ps at SS and 5.5 ps at FF against 5 ps.
+  and the views also on top-r, top-s and tile-g (`runs/handoff.rst`), never
+  on a signed-off top. On top-s the LEF and netlist checks pass and the
+  Liberty check fails on one port, `scan_en`, whose model differs from the
+  database by 12.6 ps at SS and 5.5 ps at FF against 5 ps. The likely cause,
+  not yet tested, is the port's 72 um wire to its first buffer
+  (`buffer_ports` skips an input under case analysis), which a model lumps
+  into one capacitance; a buffer at the pin, placed by script, would test
+  it. Until then the hand-off Liberty misstates `scan_en` by that much.
+- `make check-latch-negative` cannot run on the present top: it bypasses
+  chain 0's lockup latch, and no chain has one now (see the scan row).
 
 ## RTL freeze
 
