@@ -87,6 +87,11 @@ Closed:
   bridges beyond the SRAM stack, and the top's west and east pins on M6
   tracks clear of the grid's stacks: top-q routes globally without
   overflow (`runs/top_rebuild.rst`).
+- Top hold, IR drop and the supply grid in sign-off (top-s's whole run):
+  hold met in both modes at every corner (+5.5 ps at FF), IR drop 1.28% /
+  1.27% against 2%, grid, LVS, routing and macros pass. The ECO stage sees
+  every net's parasitics since the routing stage renames nets named like
+  instances (5e6f128).
 
 Open:
 
@@ -112,9 +117,6 @@ Open:
     from the mean at SS against 47.17 ps.
   - flat timing: setup -77.8 ps top to tile at SS on the same weight
     paths, hold met.
-- Hold is met at every corner on top-s (+5.5 ps at FF): the ECO stage now
-  sees the input paths into the sector fronts, whose clock nets lost their
-  parasitics in top-r's ECO.
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
