@@ -55,16 +55,26 @@ set tree_hold_margin 6
 # Hold repair at global route
 # With global-route parasitics the resizer routes every net that it changes again, and hold
 # repair on the top's 2,800 endpoints had not finished its first pass after 30 minutes. At
-# global route the top repairs hold on placement parasitics, and the stage estimates the
-# global-route ones again afterwards, so the routed database may keep a few misses for the ECO.
-# The hold buffers' nets then have no global route, on which the next incremental route
-# crashed (addDirtyNet), so the whole design is routed again first.
+# global route the top first repairs hold on placement parasitics. The hold buffers' nets
+# then have no global route, on which the next incremental route crashed (addDirtyNet), so
+# the whole design is routed again.
+# On the fresh route's parasitics the input registers of the sector fronts, whose clocks
+# come behind the fronts' gates up to 126 ps after the reference register of the port
+# budgets, still missed hold by 31.8 ps at SS (top-s, 6_groute), and the routed database
+# missed by 30.1 ps, so that the ECO stage inserted 527 hold buffers and routed 1,398 nets
+# again. A second pass repairs them on the fresh route's parasitics (a trial on top-r's
+# database: 229 buffers in 221 s, hold +6.3 ps at SS and +6.1 ps at FF), and the design is
+# routed again once more for the stage's own steps.
 if {[info commands ::repair_timing] ne "" && [info commands ::repair_timing_routed] eq ""} {
   rename ::repair_timing ::repair_timing_routed
   proc ::repair_timing {args} {
     if {"-hold" in $args && [info exists ::env(FLOW_STEP)] && $::env(FLOW_STEP) eq "global"} {
       estimate_parasitics -placement
       ::repair_timing_routed {*}$args
+      detailed_placement
+      global_route -allow_congestion
+      estimate_parasitics -global_routing
+      ::repair_timing_routed {*}$args -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
       detailed_placement
       global_route -allow_congestion
       estimate_parasitics -global_routing
@@ -523,10 +533,40 @@ proc hold_boundary_wires {} {
   utl::report "clock: $held boundary wires across the tiles kept whole"
 }
 
+# Scan enable pin
+# The scan_en tree's root net ran 72 um from the pin to its first buffer (top-s), since
+# port buffering leaves out inputs under case analysis and the CTS stage rebuilds the tree
+# from the pin. The hand-off Liberty model then put scan_en 12.6 ps (SS) and 5.5 ps (FF)
+# from the database's own timing at the pin, against a 5 ps tolerance. A buffer at the pin
+# drives the tree, so that the pin's net is short and the wire sits behind a timing arc.
+set scan_enable_pin_buffer BUFx12f_ASAP7_75t_R
+
+proc buffer_scan_enable_pin {} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm scan_en]
+  set port_net [$bterm getNet]
+  set cell [[ord::get_db] findMaster $::scan_enable_pin_buffer]
+  set buffer [odb::dbInst_create $block $cell scan_en_pin_buffer]
+  set tree_net [odb::dbNet_create $block scan_en_pin_tree]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $tree_net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$cell getWidth] / 2}]
+  $buffer setLocation $x [$core yMin]
+  $buffer setPlacementStatus PLACED
+  utl::report "clock: scan_en drives its tree through a buffer at the pin"
+}
+
 proc clock_tree_before {} {
   set ::inserted_clock_buffers {}
   set block [ord::get_db_block]
   hold_boundary_wires
+  buffer_scan_enable_pin
   set root [[$block findBTerm clk] getNet]
 
   # Macro clock pins

@@ -239,11 +239,16 @@ seed_band output_register $outputs [expr {[dict get $east_band_edge $output_row]
 #   their layers, with up to 368 ps of wire delay at SS.
 set weight_register_pattern {^u_weights\.sram_data\\?\[([0-9]+)\\?\]_reg$}
 set weight_row_buffer BUFx4_ASAP7_75t_R
+# A bridge drives the three western buffers of its half over about 40 fF. As a BUFx4, the
+# slew repair put a BUFx2 behind it, whose 263 ps slew into the row buffers left setup at
+# -59.9 ps at SS and 16 slew pins on wt_row_*_west_*/A (top-s, 8_final).
+set weight_bridge_buffer BUFx12f_ASAP7_75t_R
 set weight_bridge_span_um 60.0
 
 proc global_placement_after {} {
   global block core site_width row_pitch halo row_orients west_tiles east_tiles band_edge \
-    east_band_edge column_depth weight_register_pattern weight_row_buffer weight_bridge_span_um
+    east_band_edge column_depth weight_register_pattern weight_row_buffer weight_bridge_buffer \
+    weight_bridge_span_um
 
   # The gates of each bit, with their tile row and side
   set sinks [dict create]
@@ -291,6 +296,7 @@ proc global_placement_after {} {
   }
 
   set master [[ord::get_db] findMaster $weight_row_buffer]
+  set bridge_master [[ord::get_db] findMaster $weight_bridge_buffer]
   set bits [lsort -integer [dict keys $sinks]]
   set count [llength $bits]
 
@@ -327,7 +333,7 @@ proc global_placement_after {} {
       set y [expr {$bridge_low($end) + int(($index + 0.5) * $span / $count)}]
       set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_pitch) * $row_pitch}]
       set name "wt_bridge_${end}_$bit"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $bridge_master $name]
       set bridge($end) [odb::dbNet_create $block $name]
       [$buffer findITerm A] connect $register_net
       [$buffer findITerm Y] connect $bridge($end)
