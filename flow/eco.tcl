@@ -215,7 +215,24 @@ for {set round 1} {$round <= 8} {incr round} {
   if {[dict get $found setup_ps] >= 3.0 && [dict get $found slew_violations] == 0 && [dict get $found hold_ps] >= 1.0} break
 }
 utl::report "eco: $swapped cells swapped to their twins of the other flavour"
-if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0 && ![llength $rule_nets]} {
+
+# Level changes
+# A level's own flow/LEVEL/eco.tcl may define eco_before, which changes the routed database
+# before the repair and returns how many cells it added or changed. The layout is recorded
+# first, so that those cells are legalized and their nets routed again with the repair's.
+lassign [layout_state] cells_before nets_before
+set level_changes 0
+if {[file exists flow/$design/eco.tcl]} {
+  source flow/$design/eco.tcl
+  if {[llength [info procs eco_before]]} {
+    set level_changes [eco_before]
+  }
+}
+if {$level_changes} {
+  set found [report_violations 7_eco_level]
+}
+if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0 && ![llength $rule_nets] && \
+    !$level_changes} {
   if {$swapped} {
     write_db $out/7_eco.odb
   } else {
@@ -236,7 +253,6 @@ if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0 && ![lleng
 
 # Repair
 # Buffer removal, pin swaps and cloning stay off to keep the patch small.
-lassign [layout_state] cells_before nets_before
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning

@@ -1,0 +1,99 @@
+# harrier_top changes on the routed database, made by the ECO stage before its repair
+
+# Port registers on the routed clock
+# The clock stage balances its register groups on placement estimates, by which top-s's port
+# registers stood within 23.0 ps of the mean at SS. On extraction sign-off found sector 11's
+# front registers up to 47.25 ps ahead of the mean arrival of all registers, against its
+# 47.17 ps (5% of the period), with six of them within 0.2 ps of that (top-s). Here the
+# arrivals are measured as the port budgets measure them, on the routed SPEF, and each clock
+# gate whose port registers stand more than the margin ahead of the mean at SS gets delay
+# buffers in front of its clock pin, as the clock stage adds them, a step each, as many as
+# bring its earliest port register within the margin without taking any of its registers
+# more than the margin after the mean. Ungated groups are left alone.
+set eco_port_margin_ps 35.0
+
+# The clock gate that drives a register's clock pin through buffers, or ""
+proc eco_clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![regexp {^BUF} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc eco_before {} {
+  set margin [expr {$::eco_port_margin_ps * 1e-12}]
+  set step [delay_step ss]
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means ss]
+
+  # Offset of every register's clock pin from the mean at SS, by gate
+  set offsets {}
+  dict for {pin corners} $pins {
+    dict set offsets [sta::get_full_name $pin] [expr {[dict get $corners ss] - $mean}]
+  }
+  set port_pins {}
+  foreach pin [concat \
+      [get_fanout -from [get_ports {in_* rst_n}] -endpoints_only -flat -trace_arcs timing] \
+      [get_fanin -to [get_ports out_*] -startpoints_only -flat -trace_arcs timing]] {
+    set clock_pin "[get_full_name [$pin instance]]/CLK"
+    if {[dict exists $offsets $clock_pin]} {
+      dict set port_pins $clock_pin 1
+    }
+  }
+  set gates {}
+  set block [ord::get_db_block]
+  dict for {pin offset} $offsets {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
+    }
+    set gate [eco_clock_gate [$inst findITerm [string range $pin [expr {$split + 1}] end]]]
+    if {$gate eq ""} continue
+    set key [$gate getName]
+    if {![dict exists $gates $key]} {
+      dict set gates $key [dict create gate $gate latest -1 early 1]
+    }
+    dict with gates $key {
+      set latest [expr {max($latest, $offset)}]
+      if {[dict exists $port_pins $pin]} {
+        set early [expr {min($early, $offset)}]
+      }
+    }
+  }
+
+  set added 0
+  set index 0
+  set worst 0.0
+  dict for {key entry} $gates {
+    dict with entry {}
+    set worst [expr {min($worst, $early)}]
+    if {$early >= -$margin} continue
+    set count [expr {int(ceil((-$margin - $early) / $step))}]
+    while {$count > 0 && $latest + $count * $step > $margin} {
+      incr count -1
+    }
+    if {$count > 0} {
+      delay_chain [$gate findITerm CLK] $count eco_port_delay_[incr index]
+      incr added $count
+      utl::report [format "eco: %s, port registers from %.1f ps, %d delay buffers" \
+        $key [expr {$early * 1e12}] $count]
+    }
+  }
+  utl::report [format "eco: %d port registers, earliest %.1f ps from the mean at SS, %d delay buffers at %d gates" \
+    [dict size $port_pins] [expr {$worst * 1e12}] $added $index]
+  return $added
+}
