@@ -53,6 +53,16 @@ foreach corner {ss ff} {
 # mean clock arrival at the time it is read, as sign-off does on the extracted layout.
 read_flow_constraints
 
+# Level settings
+# A level's own flow/LEVEL/eco.tcl may define eco_setup, run here before any change, and
+# eco_before, run after the flavour swaps (see "Level changes" below).
+if {[file exists flow/$design/eco.tcl]} {
+  source flow/$design/eco.tcl
+  if {[llength [info procs eco_setup]]} {
+    eco_setup
+  }
+}
+
 # Flavour swaps
 # A cell and its twin of the other threshold flavour share their layout but for the implant,
 # so a swap on the routed database moves no wire. Before any repair that needs routing, the
@@ -217,16 +227,13 @@ for {set round 1} {$round <= 8} {incr round} {
 utl::report "eco: $swapped cells swapped to their twins of the other flavour"
 
 # Level changes
-# A level's own flow/LEVEL/eco.tcl may define eco_before, which changes the routed database
-# before the repair and returns how many cells it added or changed. The layout is recorded
-# first, so that those cells are legalized and their nets routed again with the repair's.
+# eco_before changes the routed database before the repair and returns how many cells it
+# added or changed. The layout is recorded first, so that those cells are legalized and
+# their nets routed again with the repair's.
 lassign [layout_state] cells_before nets_before
 set level_changes 0
-if {[file exists flow/$design/eco.tcl]} {
-  source flow/$design/eco.tcl
-  if {[llength [info procs eco_before]]} {
-    set level_changes [eco_before]
-  }
+if {[llength [info procs eco_before]]} {
+  set level_changes [eco_before]
 }
 if {$level_changes} {
   set found [report_violations 7_eco_level]

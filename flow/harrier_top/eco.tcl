@@ -1,4 +1,34 @@
-# harrier_top changes on the routed database, made by the ECO stage before its repair
+# harrier_top settings and changes of the ECO stage on the routed database
+
+# Clock cells
+# top-t's ECO stage swapped 436 cells to their L twins, among them the clock gates and leaf
+# buffers on the worst paths' launching clocks, and its route then kept 426 violations, 413
+# of them M2 spacing on the leaf clock nets of those gates (clknet_0_*, *group_clock,
+# *_clock), at x = 100 to 115 um and 180 to 225 um, from its first attempt's second
+# iteration to the 30th of its restart; the routing stage had left the same nets clean.
+# top-s, whose repair resized 192 cells, 87 of them to the other flavour, kept 506 of the same
+# kind. The cells of the clock network (every cell whose output is a clock pin: buffers,
+# inverters, gates and delay cells below the clock pin) are marked dont_touch here, so that
+# neither the swaps nor the repair change them, and their balance stays as the clock stage
+# and the port registers' delays leave it.
+proc eco_setup {} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set kept 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[sta::is_clock [sta_pin $iterm]]} {
+        $inst setDoNotTouch 1
+        incr kept
+        break
+      }
+    }
+  }
+  utl::report "eco: $kept cells of the clock network kept as they are"
+}
 
 # Port registers on the routed clock
 # The clock stage balances its register groups on placement estimates, by which top-s's port
@@ -87,7 +117,11 @@ proc eco_before {} {
       incr count -1
     }
     if {$count > 0} {
+      # The gate is kept by eco_setup, which also holds its pins' nets.
+      set kept [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
       delay_chain [$gate findITerm CLK] $count eco_port_delay_[incr index]
+      $gate setDoNotTouch $kept
       incr added $count
       utl::report [format "eco: %s, port registers from %.1f ps, %d delay buffers" \
         $key [expr {$early * 1e12}] $count]
