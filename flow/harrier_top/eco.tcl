@@ -120,8 +120,15 @@ proc eco_before {} {
       # The gate is kept by eco_setup, which also holds its pins' nets.
       set kept [$gate isDoNotTouch]
       $gate setDoNotTouch 0
-      delay_chain [$gate findITerm CLK] $count eco_port_delay_[incr index]
+      set name eco_port_delay_[incr index]
+      delay_chain [$gate findITerm CLK] $count $name
       $gate setDoNotTouch $kept
+      # clock_buffer names each new net after its buffer. Verilog and SPEF give instances
+      # and nets one name space: top-t's final netlist named eco_port_delay_1_1 twice, which
+      # stopped sign-off's gate simulation, and its SPEF lost that net's parasitics.
+      for {set step 1} {$step <= $count} {incr step} {
+        [$block findNet ${name}_$step] rename ${name}_${step}_net
+      }
       incr added $count
       utl::report [format "eco: %s, port registers from %.1f ps, %d delay buffers" \
         $key [expr {$early * 1e12}] $count]
