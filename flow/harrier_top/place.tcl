@@ -228,7 +228,8 @@ seed_band output_register $outputs [expr {[dict get $east_band_edge $output_row]
 # spine's free strip east of the SRAM stack, those of the western gates in one west of it,
 # each level with its gate, so that a branch runs straight to its gate. The register's net
 # runs up and down the eastern column and feeds the western one through two bridge
-# buffers, one beyond each end of the stack, so that no weight wire crosses the stack:
+# buffers, one for the rows north of the stack's middle and one for those south of it, so
+# that no weight wire crosses the stack:
 # - Left to repair, the 726 nets' trunks ran along the eastern band and the pin walls: the
 #   first global route of the clock-tree database of that placement overflowed by 81,970,
 #   nearly all vertical there, and its extra iterations ended at 311.
@@ -243,12 +244,17 @@ set weight_row_buffer BUFx4_ASAP7_75t_R
 # slew repair put a BUFx2 behind it, whose 263 ps slew into the row buffers left setup at
 # -59.9 ps at SS and 16 slew pins on wt_row_*_west_*/A (top-s, 8_final).
 set weight_bridge_buffer BUFx12f_ASAP7_75t_R
-set weight_bridge_span_um 60.0
+# The bridges first stood beyond the stack's ends, spread over its width and a 60 um span.
+# Their nets then ran up to 37 um west to the column and 116 um along it to the row beside
+# the stack: on top-t's routed SPEF that wire took 204 ps into wt_row_2_west_693, and the
+# weight paths missed setup by up to 52.9 ps at SS (7_route). Each bridge now stands in its
+# bit's western column, a row beyond the buffer of the middle row of its half, so that its
+# longest branch is one tile row (about 80 um). Those rows lie beyond the stack's ends, so
+# the register's net still crosses the spine clear of the stack.
 
 proc global_placement_after {} {
   global block core site_width row_pitch halo row_orients west_tiles east_tiles band_edge \
-    east_band_edge column_depth weight_register_pattern weight_row_buffer weight_bridge_buffer \
-    weight_bridge_span_um
+    east_band_edge column_depth weight_register_pattern weight_row_buffer weight_bridge_buffer
 
   # The gates of each bit, with their tile row and side
   set sinks [dict create]
@@ -300,7 +306,7 @@ proc global_placement_after {} {
   set bits [lsort -integer [dict keys $sinks]]
   set count [llength $bits]
 
-  # Bridges: spread over the stack's width, and over a span beyond each end of it
+  # Bridges: in the western column, a row beyond the middle western row of each half
   set stack_low ""
   set stack_high ""
   foreach inst [$block getInsts] {
@@ -309,9 +315,6 @@ proc global_placement_after {} {
     set stack_low [expr {$stack_low eq "" ? [$box yMin] : min($stack_low, [$box yMin])}]
     set stack_high [expr {$stack_high eq "" ? [$box yMax] : max($stack_high, [$box yMax])}]
   }
-  set span [ord::microns_to_dbu $weight_bridge_span_um]
-  set bridge_low(north) [expr {$stack_high + $halo + $margin}]
-  set bridge_low(south) [expr {$stack_low - $halo - $margin - $span}]
   set stack_middle [expr {($stack_low + $stack_high) / 2}]
 
   set made 0
@@ -327,11 +330,22 @@ proc global_placement_after {} {
     foreach sink [dict get $sinks $bit] {
       set register_net [[lindex $sink 2] getNet]
     }
+    set half_rows [dict create north {} south {}]
+    foreach sink [dict get $sinks $bit] {
+      lassign $sink side row input
+      if {$side ne "west"} continue
+      set y [lindex [[$input getInst] getLocation] 1]
+      dict lappend half_rows [expr {$y > $stack_middle ? "north" : "south"}] $y
+    }
     foreach end {north south} {
-      set x [expr {$sram_low + int(($index + 0.5) * ($sram_high - $sram_low) / $count)}]
-      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-      set y [expr {$bridge_low($end) + int(($index + 0.5) * $span / $count)}]
-      set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_pitch) * $row_pitch}]
+      set rows [lsort -integer [dict get $half_rows $end]]
+      if {![llength $rows]} {
+        error "place: bit $bit has no western gate $end of the stack's middle"
+      }
+      set y [lindex $rows [expr {[llength $rows] / 2}]]
+      set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_pitch) * $row_pitch \
+        + ($end eq "north" ? $row_pitch : -$row_pitch)}]
+      set x $column(west)
       set name "wt_bridge_${end}_$bit"
       set buffer [odb::dbInst_create $block $bridge_master $name]
       set bridge($end) [odb::dbNet_create $block $name]
