@@ -2,7 +2,7 @@ Harrier-MPC integration notes
 =============================
 
 ``harrier_top`` is placed once on the chip. It is a hard block of
-345.6 x 518.4 um on ASAP7 with one clock, ``clk``, at 1.06 GHz (943.4 ps),
+328.32 x 492.48 um on ASAP7 with one clock, ``clk``, at 1.06 GHz (943.4 ps),
 one synchronous reset, ``rst_n``, and 26 scan chains. Inside it twelve
 ``harrier_tile`` blocks stand in two columns of six on either side of a
 spine that holds the top logic and three ``fakeram7_64x256`` weight SRAMs.
@@ -13,11 +13,13 @@ ports carry is specified in the interface specification (``doc/interface.rst``),
 and this page gives what the chip top level needs to place, connect, clock,
 test and configure the block.
 
-Figures on this page name the run that made them. Those marked with top-n
-come from the top of commit 8473f5f with twelve instances of tile-e (see
-``runs/README.rst``), whose views were written and checked as recorded in
-``runs/handoff.rst``. That top is not signed off, and the figures will
-change with the final closure run.
+Figures on this page name the run that made them. Those marked with top-t
+come from the top built on 953df95 and 974fa3e with twelve instances of
+tile-g (see ``runs/README.rst`` and ``runs/top_rebuild.rst``), whose views
+were written and checked as recorded in ``runs/handoff.rst``; those marked
+with top-n come from an earlier top (8473f5f, tile-e) and have not been
+measured again. Neither top is signed off, and the figures will change
+with the final closure run.
 
 Views
 -----
@@ -55,7 +57,7 @@ Pins
 
 Every signal pin is a 0.24 um stub on the die edge, on one layer per edge.
 The LEF gives each position, and the tables below give the arrangement on
-top-n.
+top-t.
 
 =======  =====  ===================================================  =====
 Edge     Layer  Ports                                                Pins
@@ -64,18 +66,18 @@ west     M6     ``in_data``, ``in_valid``, ``in_first``              792
 east     M6     ``out_data``, ``out_valid``                          129
 south    M5     ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        55
                 ``scan_out``
-top      M9     ``VDD``, ``VSS``, 16 straps each                     32
+top      M9     ``VDD``, ``VSS``, 15 straps each                     30
 =======  =====  ===================================================  =====
 
 On the west edge each sector's 66 pins (``in_data[64s+63:64s]``,
 ``in_valid[s]``, ``in_first[s]``) share a band about 40 um tall, level with
-that sector's tile. Sector 0 is northmost (y = 473.4 to 513.0 um) and
-sector 11 southmost (y = 11.9 to 51.5 um). The east pins lie between
-y = 96.1 and 176.1 um, level with tile row 4. On the south edge the pins
-run from west to east in the order ``scan_in[0]`` to ``scan_in[25]``
-(x = 110.4 to 168.2 um), ``clk`` (170.5 um), ``scan_en`` (172.8 um),
-``scan_out[0]`` to ``scan_out[25]`` (175.1 to 232.8 um) and ``rst_n``
-(235.2 um).
+that sector's tile. Sector 0 is northmost (pin centres y = 449.7 to
+486.7 um) and sector 11 southmost (y = 12.2 to 49.2 um). The east pins lie
+between y = 91.7 and 167.4 um, level with tile row 4. On the south edge
+the pins run from west to east in the order ``scan_in[0]`` to
+``scan_in[25]`` (x = 103.5 to 159.7 um), ``clk`` (161.9 um), ``scan_en``
+(164.2 um), ``scan_out[0]`` to ``scan_out[25]`` (166.4 to 222.5 um) and
+``rst_n`` (224.8 um).
 
 Port timing
 -----------
@@ -99,30 +101,32 @@ Ports                           ``func`` input   ``func`` output  ``shift``, bot
 
 The block was built with a ``BUFx4_ASAP7_75t_R`` driving every input and a
 10 fF load on every output, and every net is held to 320 ps of slew. A data
-input pin loads the driver with about 0.55 to 0.62 fF (SS model). The chip
+input pin loads the driver with about 0.55 to 0.62 fF (SS model, top-n);
+``scan_en`` with 2.27 fF at SS and 2.70 fF at FF, the input of the buffer
+at its pin (top-t). The chip
 must keep the slew at the input pins within 320 ps and the load on each
 output within 10 fF, or time the difference. Bits 127 to 100 of
 ``out_data`` are tied low and have no timing.
 
 Sign-off's 5% derate on cells and wires, read on the routed block with
 ``scan_en`` free as the models are written, leaves these port slacks on
-top-n (``runs/handoff.rst``):
+top-t (``make handoff``, ``runs/handoff.rst``):
 
 ================  ===============  ==============
 Ports             setup at SS      hold at FF
 ================  ===============  ==============
-``in_data``       -92.7 ps         -30.5 ps
-``in_valid``      -98.3 ps         -15.0 ps
-``in_first``      -60.6 ps         -13.0 ps
-``rst_n``         +28.9 ps         +85.7 ps
-``scan_in``       +240.9 ps        -6.8 ps
-``out_data``      +8.3 ps          +97.4 ps
-``out_valid``     +292.4 ps        +102.2 ps
-``scan_out``      +1.1 ps          +109.3 ps
+``in_data``       +22.5 ps         +5.8 ps
+``in_valid``      +97.7 ps         +8.8 ps
+``in_first``      +102.5 ps        +9.0 ps
+``rst_n``         +91.9 ps         +91.9 ps
+``scan_in``       +247.0 ps        +21.4 ps
+``out_data``      +191.3 ps        +81.9 ps
+``out_valid``     +209.2 ps        +137.2 ps
+``scan_out``      +119.8 ps        +53.2 ps
 ================  ===============  ==============
 
-The negative figures are misses inside the block, which its sign-off run
-also reports, and not budget that the chip may use.
+These are the block's own margins inside its budgets, not budget that the
+chip may use.
 
 Clock
 -----
@@ -134,35 +138,37 @@ The block has no lockup latch on its present chains (see Scan) and uses
 the rising edge only.
 
 The clock reaches the block's registers through its own tree. Its insertion
-delay from the ``clk`` pin, from the ``make handoff`` sessions on top-n
+delay from the ``clk`` pin, from the ``make handoff`` sessions on top-t
 without the SDC's driver on the pin:
 
 ==========================================  ==========  ==========
 Arrival after the ``clk`` pin               SS          FF
 ==========================================  ==========  ==========
-mean over the registers                     590.4 ps    354.8 ps
-reference register, early and late          573.3 and   345.6 and
-                                            607.6 ps    364.0 ps
-the same with sign-off's 5% derate          544.7 and   328.3 and
-                                            638.0 ps    382.2 ps
+mean over the registers                     600.3 ps    345.6 ps
+reference register, early and late          583.6 and   337.5 and
+                                            617.0 ps    353.7 ps
+the same with sign-off's 5% derate          554.4 and   320.6 and
+                                            647.9 ps    371.4 ps
 ==========================================  ==========  ==========
 
 Sign-off places the port budgets on the reference register, the one
 nearest the mean, at its late arrival for maximum delays and its early
-arrival for minimum delays. The skew over the top's registers is 246.4 ps
-at SS (top-n, ``runs/top_signoff.rst``).
+arrival for minimum delays. Every register on a port path is within
+37.8 ps of the mean at SS, 24.9 ps at TT and 19.4 ps at FF, and the
+register skew is 87.5 ps at SS (top-t's sign-off run and final stage,
+``runs/top_rebuild.rst``).
 
 The chip's clock tree must therefore deliver ``clk`` to the pin about one
 insertion delay earlier than to the chip registers that drive ``in_*`` and
 capture ``out_*``, so that both sides of every port are clocked together.
-Balanced at SS, the block's registers then follow the pin by 235.6 ps less
+Balanced at SS, the block's registers then follow the pin by 254.7 ps less
 at FF. A chip tree of the same cells shrinks by a similar ratio, but hold
 at the ports must still be checked at FF with the chip's own figures. The pin loads the
-tree with 8.4 fF at SS and 8.9 fF at FF. The block was built with a
+tree with 2.49 fF at SS and 2.91 fF at FF (top-t). The block was built with a
 ``BUFx4_ASAP7_75t_R`` driving the pin, and the slew at the pin must stay
 within 320 ps. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 in the models are as OpenSTA writes them and do not agree with each other
-(at SS the latest rise, 416.2 ps, is below the earliest, 448.9 ps), so the
+(top-t, at SS: the latest rise, 380.2 ps, is below the earliest, 486.0 ps), so the
 chip's tree should be balanced against the mean in the table instead.
 
 Reset
@@ -186,10 +192,10 @@ scan shift.
 Power grid
 ----------
 
-``VDD`` and ``VSS`` are each 16 M9 straps, 1.6 um wide, running the full
-height of the block (y = 0.531 to 517.869 um) at a pitch of 21.6 um, with
+``VDD`` and ``VSS`` are each 15 M9 straps, 1.6 um wide, running the full
+height of the block (y = 0.531 to 491.949 um) at a pitch of 21.6 um, with
 ``VSS`` at x = 3.2 um plus multiples of 21.6 um and ``VDD`` 3.2 um east of
-each (top-n). Every M9 shape of the block is one of these pins. The chip
+each (top-t's LEF). Every M9 shape of the block is one of these pins. The chip
 must connect every strap. The block's static IR analysis fed each strap
 over its whole length, so a chip that feeds the straps at a few bump points
 will see more drop inside the block than the figures below.
@@ -203,9 +209,9 @@ count with about 3 mW each, the figure that the IR analysis also takes.
 
 The specification's 3% static drop per rail is shared as 1% inside the tile
 and 2% in the top, and the chip's own drop up to the M9 straps comes on top
-of that. The tile drops 0.22% (tile-e, ``runs/tile_signoff.rst``). The top
-dropped 2.02% on ``VDD`` and 2.13% on ``VSS`` in top-i's sign-off run,
-over its 2%, and top-n has not been analysed.
+of that. The tile drops 0.31% (tile-g, ``runs/tile_signoff.rst``). The top
+dropped 1.28% on ``VDD`` and 1.27% on ``VSS`` in top-s's sign-off run
+(``runs/top_rebuild.rst``); top-t's run did not reach its IR analysis.
 
 Scan
 ----
@@ -233,14 +239,13 @@ load or unload takes 1,863 cycles, 18.6 us. Capture runs on ``clk`` in the
 functional configuration with ``scan_en`` at 0.
 
 ``scan_en`` is not registered at either level. It drives the scan enable of
-every flop and the test enable of every clock gate, through a chain of
-buffers that takes about 12.5 ns at SS to reach the last of them on top-n.
-Sign-off holds it constant in each mode, so neither of its changes is timed
-there. The models carry its
-arcs: it must reach the pin 12.45 ns (SS) or 5.85 ns (FF) before the next
-rising edge at the ``clk`` pin, and stay 0.54 ns (SS) after it. With a
-10 ns shift clock the tester must therefore leave one clock period without
-an edge after each change of ``scan_en``.
+every flop and the test enable of every clock gate, through a buffer at
+its pin and a fanout tree that the clock-tree stage builds. Sign-off holds
+it constant in each mode, so neither of its changes is timed there. The
+models carry its arcs (top-t): it must reach the pin 1.01 ns (SS) or
+0.48 ns (FF) before the next rising edge at the ``clk`` pin, and stay
+0.39 ns (SS) or 0.24 ns (FF) after it, which a 10 ns shift clock leaves
+ample room for.
 
 Configuration after power-up
 ----------------------------
@@ -285,17 +290,18 @@ Using the models
 Each model was written with one corner loaded and the clock pin undriven,
 and then read by OpenSTA on its own with the hand-off SDC of its corner.
 Its port slacks were compared with the routed block's own, read without
-derates, in the same session that wrote the model. On top-n every port
-agreed within 4.8 ps at both corners, against a tolerance of 5 ps
-(``runs/handoff.rst``). Three limits of the models matter at the chip:
+derates, in the same session that wrote the model. On top-t every port
+agreed within 4.68 ps at SS and 2.37 ps at FF (``scan_en``, with the
+buffer at its pin), against a tolerance of 5 ps (``runs/handoff.rst``). Three limits of the models matter at the chip:
 
 - The arcs are nominal. ``write_timing_model`` leaves the SDC's 5% derates
   out, and with them sign-off's reading costs up to 78 ps at the inputs and
-  39 ps at the outputs at SS, and 50 and 23 ps at FF, against the model.
+  39 ps at the outputs at SS, and 50 and 23 ps at FF, against the model
+  (top-n).
   That gap is the difference between the table above and a chip reading
   of the models.
 - An output has one arc per edge, its latest change. Its earliest change
-  comes up to 50.8 ps sooner at SS and 27.9 ps sooner at FF (top-n), and
+  comes up to 45.3 ps sooner at SS and 21.6 ps sooner at FF (top-t), and
   hold at the receivers of ``out_*`` and ``scan_out`` must allow for that.
 - ``scan_en`` has arcs at the functional period, which only its settling
   time above uses.
@@ -347,21 +353,23 @@ What is not signed off or rests on an estimate
 =====================================  ==============================================================
 Item                                   Status and reason
 =====================================  ==============================================================
-top level                              not signed off: top-i ended in SIGNOFF FAIL (setup, hold,
-                                       clock skew at port registers, slew, DRC, IR), and top-n had
-                                       only part of the checks run, with setup -102.6 ps and hold
-                                       -71.3 ps at FF (``runs/top_signoff.rst``)
-port slacks above                      top-n's, on the flow's own extraction, not on sign-off's
+top level                              not signed off: top-t's whole run ended in SIGNOFF FAIL with
+                                       setup, hold and port-register clocks met, 13 slew pins over
+                                       320 ps on the weight columns, and a net of its ECO stage named
+                                       like its buffer, which stopped the netlist checks and is open
+                                       in LVS (``runs/top_rebuild.rst``)
+port slacks above                      top-t's, on the flow's own extraction, not on sign-off's
 weight SRAMs                           ``fakeram7_64x256`` is an abstract with a typical view only,
                                        timed with a 10% derate at every corner; it has no layout, so
                                        its cells in the GDS are empty and the chip must supply the
                                        memory's layout
 SRAM power                             3 mW each, an estimate that the IR analysis uses
 power figure                           standard-cell power of top-i (tile-d inside) at TT on the
-                                       bench's workload; top-n has no power figure, and the 25%
-                                       occupancy ratio misses its limit (50.9% against 45%)
-IR drop                                top-i over its 2% share; top-n not analysed; the analysis
-                                       feeds every M9 strap over its length
+                                       bench's workload; top-r and tile-g routed give 178.1 mW of
+                                       standard cells at full load (``runs/power_groups.rst``), and
+                                       the 25% occupancy ratio misses its limit (53.3% against 45%)
+IR drop                                top-s within its 2% share (1.28% / 1.27%); top-t not
+                                       analysed; the analysis feeds every M9 strap over its length
 models                                 nominal arcs, the latest output change only; the clock tree
                                        path arcs are not consistent; no transition limit on the
                                        pins, and ``VDD`` and ``VSS`` listed as plain input pins, as
@@ -369,9 +377,10 @@ models                                 nominal arcs, the latest output change on
 ``scan_en`` settling                   measured on the model only; sign-off does not time it
 SPEF                                   one extraction (OpenROAD's, with the kit's rules) serves both
                                        corners; sign-off extracts again
-flat timing across both levels         not run on top-n; top-i with tile-d failed (setup -213.3 ps,
-                                       hold -80.8 ps at FF)
-SRAM clock pins                        slew 428.6 ps on top-n against the SRAM's 227 ps
+flat timing across both levels         top-s with tile-g failed on setup (-77.8 ps at SS, the weight
+                                       paths), hold met; top-t: see ``runs/top_rebuild.rst``
+SRAM clock pins                        slew 79.5 ps at the clock stage of top-t against the SRAM's
+                                       227 ps; 162.7 ps worst clock pin slew on top-s's routed top
 LEF                                    no antenna data on the pins, since the abstract writer gives
                                        none; the M8 straps' edge stubs are left out
 =====================================  ==============================================================

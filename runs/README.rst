@@ -69,6 +69,13 @@ top-r, strong boundary     5298edf   ECO, final       -57.3     -2,029.0   -20.2
 top-s, trunk rule fixed    dbff06a   global route     -0.4      -0.4       -28.9     0         --     6,064
 top-s, trunk rule fixed    104bb22   detailed route   -67.4     -2,238.1   -17.4     --        0      6,064
 top-s, trunk rule fixed    efab318   ECO, final       -59.9     -597.1     5.5       --        506    6,108
+top-t, BUFx12f bridges     953df95   clock tree       7.3       0.0        -0.3      --        --     6,076
+top-t, BUFx12f bridges     953df95   global route     -11.8     -25.1      -20.8     0         --     6,204
+top-t, BUFx12f bridges     953df95   detailed route   -52.9     -1,239.7   -11.8     --        0      6,204
+top-t, BUFx12f bridges     974fa3e   ECO, final       8.6       0.0        4.9       --        426    6,216
+top-u, bridges at mid row  d80b0db   placement        4.5       0.0        -7.9      --        --     5,726
+top-u, bridges at mid row  d80b0db   clock tree       7.2       0.0        -0.3      --        --     6,195
+top-u, bridges at mid row  d80b0db   global route     -13.0     -22.0      -20.8     0         --     6,262
 tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
 tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
 tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138
@@ -94,9 +101,9 @@ along the tiles' pin walls and beside the SRAM stack, and the tiles show as
 blocked. ``top_groute_congestion.png`` is now the congestion map of top-i
 (``top_route.rst``), which looks the same with more load south-east of the
 SRAMs. ``top_place.png`` is the placed floorplan (top-q, with placement density; made by ``scripts/layout_picture.tcl``).
-``top_final.png`` is top-s's final database (``8_final.png`` of its build,
-written by the flow's final stage); it was top-r's before, and top-i's
-until top-r.
+``top_final.png`` is top-t's final database (``8_final.png`` of its build,
+written by the flow's final stage); it was top-s's and top-r's before, and
+top-i's until top-r.
 
 top-r is the top built by make on the sources of 5298edf (tile-g inside,
 eight threads). Its detailed-route row reads the SPEF with the parasitics
@@ -113,6 +120,15 @@ efab318). Its detailed route ends clean at its seventh iteration, and its
 ECO stage meets hold but leaves setup at -59.9 ps on the weight bridges and
 506 router violations after a restart (``top_rebuild.rst``, section "Build
 top-s").
+
+top-t is top-s with BUFx12f bridges, a second hold repair in the
+global-route stage on the fresh route's parasitics and a buffer at the
+``scan_en`` pin (953df95), and an ECO stage that delays clock gates whose
+port registers run early (974fa3e). Its final stage meets setup and hold;
+its sign-off run, the ECO's 426 router violations and the faults found in
+them are in ``top_rebuild.rst``, section "Build top-t". top-u moves the
+bridges into the western column at the middle row of each half (d80b0db)
+and has been built to global route.
 
 top-g ran in a scratch folder with four threads on the working tree just
 before 9f9daa1, with the tile views of e8f0565; its clock tree trials are in

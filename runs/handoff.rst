@@ -187,3 +187,33 @@ buffer (``fanout15230``, BUFx6f, at x = 105.5 um), while ``rst_n``, which
 functional SDC. A model that lumps that wire into the pin's capacitance
 would explain a difference of this size; a buffer at the pin, placed by
 script, would test it. Not done yet.
+
+Hand-off views of top-t and tile-g
+----------------------------------
+
+``make handoff`` was run on the flow of 974fa3e with ``HANDOFF_TOP`` and
+``HANDOFF_TILE`` at copies of top-t's and tile-g's final files
+(``runs/top_rebuild.rst``, section "Build top-t"), beside top-t's whole
+sign-off run. top-t has a BUFx12f at the ``scan_en`` pin (953df95), the
+test named in the section above::
+
+    976 signal pins and 2 supply pins compared; metals used M1 M2 M3 M4 M5 M6 M7 M8 M9; 12 placements of harrier_tile
+    LEF PASS
+      scan_en    hold    +4.38 ps at scan_en (database slack 183.91 ps)
+      scan_en    setup   -4.68 ps at scan_en (database slack -1186.12 ps)
+    LIBERTY PASS ss: 975 ports within 5.0 ps
+      scan_en    hold    +2.36 ps at scan_en (database slack 86.55 ps)
+      scan_en    setup   -2.37 ps at scan_en (database slack -386.81 ps)
+    LIBERTY PASS ff: 975 ports within 5.0 ps
+    FAIL 1 loaded drivers without parasitics from build/handoff_t/harrier_top_ss.spef, for example eco_port_delay_1_1/Y
+    NETLIST FAIL harrier_top: 1 findings
+
+With the buffer at the pin, ``scan_en``'s model agrees with the database
+within 4.68 ps at SS and 2.37 ps at FF (top-s: 12.62 and 5.51 ps), so the
+pin's wire was the cause, and the Liberty check passes at both corners.
+The other ports agree within 4.29 ps (``scan_out[25]``). The netlist check
+found the net of the ECO stage's new delay buffer without parasitics in
+the SPEF: the net had its buffer's name, which the SPEF reader takes for
+the instance (see "ECO stage of top-t" in ``runs/top_rebuild.rst``);
+9638658 gives such nets names of their own. The tile's netlist check was
+not reached, since the target stops at the top's.

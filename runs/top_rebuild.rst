@@ -23,12 +23,12 @@ below:
   stood in a band 2.16 um deep. Global routes with three extra iterations
   after placement then gave:
 
-  =================================  ==========  ============  =========
-  Weight gates (placement of 516fe56)  total      vertical      M6
-  =================================  ==========  ============  =========
+  ===================================  ==========  ============  =========
+  Weight gates (placement of 516fe56)  total       vertical      M6
+  ===================================  ==========  ============  =========
   band 8.6 um deep, 15% full           1,544       0             1,344
   placed freely, no band               11,079      20            9,443
-  =================================  ==========  ============  =========
+  ===================================  ==========  ============  =========
 
   The band is now 15% full, and the stacks over the tiles have four rows
   instead of eight, to give back M6 where the eastern sectors' inputs cross
@@ -533,3 +533,249 @@ only, inside the tiles +7.6 ps, top to tile +11.2 ps) and +7.5 ps in the
 shift mode. The weight paths read 17.9 ps worse flat than at the tile's
 pins in sign-off (-59.9 ps), since flat timing follows them past the
 tile's pins to its input registers; they close with the bridges.
+
+Build top-t (sources of 953df95 and 974fa3e)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top-t is built by ``make top-gds FLOW_THREADS=8`` from the placement on,
+synthesis and floorplan kept from top-s, tile-g inside (the tile's files
+copied from top-s's build folder). Placement to detailed route ran on the
+sources of 953df95, which make three changes in the top's own flow files,
+each from a cause read on top-s:
+
+- the weight bridges are BUFx12f instead of BUFx4
+  (``flow/harrier_top/place.tcl``);
+- the global-route stage repairs hold a second time, on the fresh global
+  route's parasitics (``flow/harrier_top/clock.tcl``);
+- a BUFx12f at the ``scan_en`` pin drives its tree (``flow/harrier_top/clock.tcl``).
+
+The ECO, final and GDS stages ran on 974fa3e, which adds the ECO stage's
+level hook: ``flow/harrier_top/eco.tcl`` measures the port registers' clock
+arrivals on the routed SPEF as the port budgets do, and puts delay buffers
+in front of each clock gate whose port registers stand more than 35 ps
+ahead of the mean at SS. 974fa3e also changes ``flow/eco.tcl``, which the
+tile's ECO stage reads: tile-g's ECO stage was run again on 974fa3e in a
+scratch folder (eight threads, 25 s) and wrote a ``7_eco.odb`` with the
+same SHA-256 as the build's, so the tile's stage input list was renewed by
+hand to the file's new hash rather than rebuilding the tile and the top
+under it.
+
+==========================  ======================================================
+Stage (time)                figures (``reports/*_figures.txt``, ``5_cts_taps.txt``)
+==========================  ======================================================
+placement (3 min)           44,279 cells, setup +4.5 ps, hold -8.1 ps before the
+                            tree
+clock tree (5 min)          port registers 23.4 / 18.7 / 21.1 ps from the mean at
+                            SS / TT / FF, skew 64.8 / 44.5 / 38.9 ps, SRAM clock
+                            slew 79.5 ps and 67.2 to 72.3 ps ahead at FF; 2,372
+                            hold buffers; setup +7.3 ps, hold +2.2 ps at SS and
+                            -0.3 ps at FF; ``scan_en`` buffered at its pin
+global route (21 min)       overflow 0; 345 slew buffers (top-s 853); hold on
+                            placement parasitics 55 buffers, then on the fresh
+                            route's parasitics 419 endpoints, 621 buffers, +6.0
+                            ps; after the stage's last route: setup -11.8 ps
+                            (reset register to three clock gates' enables), the
+                            weight paths +1.6 ps, hold -31.6 ps at SS and -20.8
+                            ps at FF (TNS -809.5 ps against top-s's -4,415.5 ps)
+detailed route (1 h 5 min   10,508 nets renamed; router violations 15,171 /
+with extraction)            4,259 / 4,129 / 282 / 47 / 12 / 11 / 11 / 0 after
+                            iterations 0 to 8 (19, 25, 9 and 5 minutes for the
+                            first four); on its SPEF: setup -52.9 ps at SS (TNS
+                            -1,239.7 ps), hold -24.8 ps at SS and -11.8 ps at FF,
+                            27 slew violations
+ECO (1 h 52 min)            see below: setup +8.6 ps, hold +4.6 ps, 13 slew
+                            violations, 426 router violations
+final stage (7 min), GDS    setup +8.6 ps at SS (TNS 0), hold +4.6 ps at SS and
+                            +4.9 ps at FF, 13 pins over the slew limit (worst
+                            ``wt_row_0_west_122/A``, 402.0 ps), 49,935 cells,
+                            6,216 um2; register skew 87.5 ps at SS and 45.8 ps
+                            at FF (``8_final_figures.txt``)
+==========================  ======================================================
+
+The hold figures of the global-route stage are read with the SDC that the
+stage reads on placement parasitics, whose reference register for the
+port budgets (``staged_word[44]_reg``) is not the one nearest the mean on
+global-route parasitics. A session that read the stage's database, routed
+it again and read the SDC after the global-route parasitics (out of make,
+four threads) gave hold -15.0 ps at SS and -13.6 ps at FF. Either way the
+repair on the fresh route's parasitics left the ECO stage 143 hold buffers
+to place instead of top-s's 527.
+
+The BUFx12f bridges did not close the weight paths by themselves. On the
+routed SPEF the worst, ``u_weights.sram_data[693]_reg`` to sector 4's
+``wt_data[693]``, spends 350 ps in the register's net (six repeaters up the
+eastern column to the north end), 44 ps in the bridge, whose output slew is
+18.4 ps into 38.2 fF, and then 204.3 ps to the input of
+``wt_row_2_west_693``. The bridge stands at (180.1, 373.7) um, beyond the
+stack's north end; its net runs 37 um west to the column and 116 um down it
+to row 2, beside the stack (rows 0, 1 and 2 at y = 418, 338 and 258 um).
+That wire is the cause, and it leads to d80b0db (bridges in the column at
+the middle row of their half), built so far to global route as top-u.
+
+ECO stage of top-t
+^^^^^^^^^^^^^^^^^^
+
+The flavour swaps (one round, 436 cells) raised setup on the routed SPEF
+from -52.9 ps to +7.4 ps and left 21 slew violations. The top's
+port-register step then found sector 11's low clock gate with port
+registers 46.1 ps ahead of the mean at SS (956 port registers measured) and
+put one delay buffer in front of it. The repair added 15 slew buffers on 21
+nets, no setup change, and 143 hold buffers, and 317 nets lost their wires.
+
+The first detailed route went to 665 and 426 violations after iterations 0
+and 1 and stopped in iteration 2 with ``[ERROR DRT-1231] Pin
+u_weights.sram_data\[268\]_reg/SE does not have access point``. The
+stage's retry routed every net again, as in top-s: 15,561 / 4,856 / 4,522
+/ 700 / 445 / 435 violations after iterations 0 to 5, 427 from the 8th and
+426 from the 16th to the 30th. The 426 are the same by layer and rule as
+those after the first route's second iteration (343 M2 and 65 M1 metal
+spacing, 9 shorts, 2 cut spacing), so the restart did not cause them. 413
+of them name a leaf clock net (``clknet_0_*``, ``*group_clock``,
+``*_clock``) at x = 100 to 115 um (147, the sector fronts' gates) and 175
+to 225 um (the weight store's groups and the sorter), mostly against
+``VDD`` or a weight column's net. The routing stage had left the same nets
+clean. Among the 436 swapped cells were clock gates and leaf buffers on the
+worst paths' launching clocks (``u_weights.u_sram.g_group[20].u_gate.u_icg``
+and its ``clkbuf_*`` as ``_L`` cells in the final stage's worst path); the
+kit's R and L views of those cells differ only in the implant layer, so the
+swap moves no pin, but the router takes a changed instance's pins afresh.
+top-s, whose repair changed 87 cells' flavour, kept 506 violations of the
+same kind. This is a finding from the markers and the swap list, not a
+tested cause: 6bb8d6a keeps every cell of the clock network out of the
+swaps and the repair, and top-t2 (below) tests it.
+
+The delay buffer's net, which ``clock_buffer`` names after its buffer, was
+a second fault of the stage: the final netlist names
+``eco_port_delay_1_1`` twice, and the SPEF drops the net's parasitics.
+9638658 renames it.
+
+Own checks on top-t's final database: ``make check-channels`` PASS
+(2.16 um), ``make check-slvt`` PASS (0%), ``make scan-sim-top`` SCAN PASS
+(26 chains); ``make clock-slew-top`` stopped in every session with
+``8_final.spef leaves 1 drivers of the clock tree without parasitics, for
+example eco_port_delay_1_1/Y`` (CLOCK SLEW FAIL).
+
+Whole sign-off run of top-t
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/harrier_top.toml -j 10 --record --out
+build/signoff_top`` (signoff 1.6d, 66 minutes) on top-t's final files, with
+tile-g's sign-off folder copied from top-s's build folder, beside the
+hand-off target, the own checks, top-t2's ECO stage for its first minutes,
+two attempts at top-u's detailed route (each ended by the kernel's
+out-of-memory killer, at 25 GB, while sign-off's tools held up to 16 GB)
+and, for its first 24 minutes, the power script (stopped to free memory). The
+configuration was that of 974fa3e. ``--record`` was given so that a
+passing run would renew ``runs/signoff.csv``; the run failed, and the file
+as committed keeps the earlier figures::
+
+    SIGNOFF FAIL harrier_top (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure, crossings, routing, power, ir, lvs, parasitics, slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========  ========  =========================================================
+Check        Result    Items
+===========  ========  =========================================================
+slack        fail      every item passes: setup +8.6 ps at SS in the functional
+                       mode (``u_weights.sram_data[660]_reg/QN`` to sector 4's
+                       ``wt_data[660]``), hold +4.6 ps at FF (``in_data[706]``
+                       to ``g_sector[11].u_front.data_low[2]_reg/D``), output
+                       hold +53.2 ps; the check fails only because the pending
+                       row ``harrier_top:slack`` covers nothing (removed)
+clocks       fail      every item passes: port registers 37.8 / 24.9 / 19.4 ps
+                       from the mean at SS / TT / FF against 47.17 ps (top-s:
+                       47.25 ps at SS), register clock slew 40.4 ps at TT
+                       against 60 ps; the pending row ``harrier_top:clocks``
+                       covers nothing (removed)
+electrical   open      13 pins over 320 ps at SS, 5 at TT, 4 at FF in both
+                       modes, all ``wt_row_*_west_*/A`` in rows 0, 1 and 5
+                       (worst ``wt_row_0_west_122/A``, 402.0 ps)
+seven        error     rtl, structure, crossings, equiv, gatesim, power and ir:
+                       yosys stops on the final netlist (``Cannot add cell
+                       \eco_port_delay_1_1' because a signal with the same
+                       name was already created``)
+lvs          fail      ``eco_port_delay_1_1`` open: the clock pin of
+                       ``g_sector[11].u_front.u_low_gate.u_icg`` does not reach
+                       the delay buffer's output
+routing      fail      the same open
+parasitics   fail      ``eco_port_delay_1_1`` has no parasitics at SS, TT, FF
+drc          pass      0 judged markers on 330 of the die's 1,650 windows
+                       (125,801 markers in 15 rules that stock blocks break
+                       too, not judged); the ECO router's 426 violations were
+                       not met by the sampled windows
+others       pass      lock, size, design, bench, coverage, mutants,
+                       placement, corners, grid, exceptions, constrained, sdc,
+                       macros, levels (tile-g's report), goals
+===========  ========  =========================================================
+
+The delay buffer's net lies on the clock of sector 11's low front
+registers, so slack and clocks timed those registers without that net's
+wire (a few um at the gate); the figures above stand with that caveat.
+After the run the two pending rows leave ``signoff/pending`` and the
+electrical row carries top-t's figures.
+
+Flat timing of top-t
+^^^^^^^^^^^^^^^^^^^^
+
+``make flat-timing`` with top-t's sign-off folder and tile-g's, after the
+sign-off run::
+
+    FLAT FAIL func_ss has 1 unannotated drivers; func_ss_setup_worst_slack_ps is -10.5; func_ss_class_top_to_tile_slack_ps is -10.5; func_ss_class_top_only_slack_ps is -9.6; func_ff has 1 unannotated drivers; shift_ss has 1 unannotated drivers; shift_ff has 1 unannotated drivers
+
+In the functional mode at SS 9 endpoints miss setup: the weight paths
+followed into the tiles' input registers (``u_weights.sram_data[452]_reg``
+to ``g_sector[0].u_tile/g_layer1_weights[3].field[68]_reg``, -10.5 ps;
+top-s -77.8 ps) and ``in_data[748]`` into
+``g_sector[11].u_front.data_high[12]_reg`` (-9.6 ps); inside the tiles
++17.5 ps, tile to top +136.7 ps. Hold is met flat: +6.0 ps at FF in the
+functional mode and +11.3 ps in the shift mode. The unannotated driver is
+the ECO's delay buffer on the net named like it.
+
+ECO of top-t2 (stopped)
+^^^^^^^^^^^^^^^^^^^^^^^
+
+top-t2 is top-t's routed database (``7_route.odb`` and ``7_route.spef``
+copied) through the ECO stage of 6bb8d6a and then 9638658, by ``make
+top-gds FLOW_THREADS=8`` in a build folder of its own. tile-g's ECO stage
+ran again there on each commit's ``flow/eco.tcl`` and wrote the same
+``7_eco.odb`` (SHA-256 ``f4b2753c...``) as top-t's build, so nothing of the
+tile ran after it. On 6bb8d6a the stage kept 587 cells of the clock network
+out of its changes, swapped 389 cells (setup +4.2 ps on the routed SPEF, 21
+slew violations, hold -24.8 ps) and found sector 11's low gate 47.8 ps
+ahead; it was stopped there to add 9638658's net names, and stopped again
+in its swaps on 9638658 to give the machine to top-u's detailed route, so
+its route has not run. Whether the clock network's cells were the cause
+of the 426 router violations is still open.
+
+Build top-u to global route (sources of d80b0db)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top-u is top-t with the weight bridges in their bits' western columns at
+the middle row of each half (d80b0db), synthesis and floorplan kept from
+top-t, eight threads, by make to the global-route stage. Those stages ran
+on a tree whose only difference from d80b0db was the absence of the ECO
+commits 6bb8d6a and 9638658, whose files none of them reads (their input
+lists are the same).
+
+==========================  ======================================================
+Stage (time)                figures (``reports/*_figures.txt``, ``5_cts_taps.txt``)
+==========================  ======================================================
+placement (4 min)           45,772 cells (top-t 44,279: repair buffered the
+                            register nets that now cross the spine beyond the
+                            stack's ends), setup +4.5 ps, hold -7.9 ps
+clock tree (5 min)          port registers 23.3 / 18.9 / 21.2 ps from the mean at
+                            SS / TT / FF, skew 65.4 / 45.1 / 39.0 ps, SRAMs 64.1
+                            to 72.7 ps ahead at FF; setup +7.2 ps, hold +2.2 ps
+                            at SS and -0.3 ps at FF
+global route (20 min)       overflow 0; 185 slew buffers (top-t 345); hold
+                            buffers 56 and 535; setup -13.0 ps (input paths
+                            into sector 10's front, behind their hold buffers),
+                            no weight path among the 5 worst; hold -25.0 ps at
+                            SS and -20.8 ps at FF
+==========================  ======================================================
+
+Two detailed routes of top-u (``make build/harrier_top/7_route.odb``) were
+started beside top-t's sign-off run and both were ended by the kernel's
+out-of-memory killer, at about 25 GB each, in their first iteration
+(8,551 and 8,858 violations at 50% and 70% of it), while sign-off's tools
+held up to 16 GB and the power script 5 GB. The detailed route of the top
+needs about 29 GB and runs alone. With no routed figures, the bridges'
+effect on the weight paths and the slew pins is still to be measured.

@@ -9,7 +9,7 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
 (`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
 
-![Top level after the final stage (top-s, efab318)](runs/top_final.png)
+![Top level after the final stage (top-t, 974fa3e)](runs/top_final.png)
 
 The design is **not signed off**. The tile is: tile-g, the resized
 91.152 x 77.76 um tile with the weight budgets of the broadcast without
@@ -18,19 +18,31 @@ run again with the same result in top-r's build folder, `runs/top_rebuild.rst`).
 The top has been rebuilt on the RTL without the spine's weight banks and
 with registered inputs, on a designed clock structure, a new supply grid,
 boundary cells placed by script and a weight broadcast with its trunks
-placed by script. The latest build, top-s (built by make; ECO and final
-stage on efab318), had its first whole sign-off run on these sources:
-SIGNOFF FAIL, 22 checks passed. Hold, IR drop (1.28%), the grid, LVS, the
-sign-off DRC deck on its sampled windows, routing, macros, power and every
-functional check pass; open are setup (-59.9 ps at SS on 59 weight paths
-through the bridges), one port register 0.08 ps over its 47.17 ps skew
-limit, and 16 slew pins on the bridges' nets. The ECO's route also ended
-with 506 violations of its own router (M1 and M2 spacing in the full rows
-at the spine's west edge and beside the SRAM output registers), which the
-sign-off deck's sampled windows did not meet. The rest of the failed
-checks are configuration: four constant outputs and a stale latch
-allowance (fixed after the run), three pending rows that the run found
-passing (removed), and the record of top-i's figures.
+placed by script. The latest build, top-t (placement to detailed route on
+953df95, ECO and final stage on 974fa3e, built by make), is the first top
+whose whole sign-off run finds setup, hold and the port registers' clock
+arrivals met at every corner and mode (the slack and clocks checks pass but
+for their now empty pending rows; one short clock net, below, was timed
+without its parasitics), with the grid, the sampled DRC deck, placement,
+macros, bench, coverage and mutants passing too. Its hand-off Liberty
+model agrees with the database at every port. The run is SIGNOFF FAIL all
+the same:
+
+- 13 pins over the 320 ps slew limit at SS (worst 402 ps), all inputs of
+  western weight-column buffers in the rows farthest from their bridge;
+- the ECO stage's new delay buffer for sector 11's port registers shared
+  its name with its net, so the final netlist stopped sign-off's yosys
+  reads (rtl, structure, crossings, equiv, gatesim, power, ir), and that
+  net is open in LVS and has no parasitics;
+- the ECO's router ended with 426 violations of its own, 413 on leaf clock
+  nets, which the sampled DRC deck did not meet.
+
+Each has a committed fix that has not been through a whole build yet:
+6bb8d6a keeps the clock network's cells out of the ECO's changes,
+9638658 names the new nets apart, and d80b0db moves each weight bridge to
+the middle row of its half. The sources at HEAD have been built to global
+route only (top-u; its detailed route was stopped by the machine's memory
+while top-t's sign-off ran). Every figure below names its run and commit.
 
 ## Targets and results
 
@@ -47,10 +59,10 @@ Each figure names the commit of the sources and the run that made it.
 | tile utilization | 58% | **59.2%** (`make check-utilization`), 59.6% (sign-off's count) | tile-g |
 | die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,690 um2 | top floorplan from tile-g's LEF |
 | top placed timing at SS | WNS at least -47 ps | +4.2 ps, hold -7.9 ps at FF before the tree; 44,217 top cells; weight paths +51.3 ps (sector 4) to +373 ps | 0a8d1e0, top-q |
-| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 23.0 / 18.9 / 21.2 ps from the mean at SS / TT / FF; skew 65.1 / 44.9 / 38.9 ps; register clock slew 36.7 ps worst at TT; SRAM clock slew 79.5 ps, SRAMs clocked 64.9 to 72.7 ps ahead of their launching registers at FF; after repair setup +6.4 ps, hold -0.9 ps at SS and -0.2 ps at FF, 1,415 hold buffers | 0a8d1e0, top-q, `reports/5_cts_taps.txt` |
-| top global route | no overflow | overflow 0 (stage with repair, 25 min); setup -20.4 ps, hold -30.6 ps at SS and -17.7 ps at FF on global-route parasitics; 5 pins over the 320 ps slew limit (top-q: 233, before the stronger boundary drivers) | 5298edf, top-r, `runs/top_rebuild.rst` |
-| top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 22 passed. top-s: detailed route clean at its 7th iteration; ECO meets hold (+5.5 ps at FF) but leaves setup -59.9 ps at SS (59 endpoints, weight bridges), 16 slew pins, one port register 47.25 ps from the mean against 47.17 ps, and 506 router violations; IR drop 1.28% / 1.27% against 2%; sign-off DRC deck: 0 judged markers on 330 of 1,650 windows; LVS, grid, routing, macros, power (196.6 mW at TT with the tiles and SRAMs) pass. First pass (top-i, 2d91d83): setup -182.1 ps, hold -65.4 ps, 371 slew violations, 1,094 DRC markers, IR 2.02% / 2.13% | top-s (efab318), `signoff run signoff/harrier_top.toml -j 10`, `runs/top_rebuild.rst` "Build top-s" and "Whole sign-off run of top-s"; top-i `runs/top_signoff.rst` |
-| flat timing across the hierarchy | no negative slack | **missed**: func setup -77.8 ps at SS top to tile (229 endpoints, the weight paths), +17.5 ps inside the tiles, +14.6 ps top only; hold +5.5 ps at FF (func) and +7.5 ps (shift) | top-s with tile-g (efab318), `make flat-timing`, `runs/top_rebuild.rst` |
+| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 23.4 / 18.7 / 21.1 ps from the mean at SS / TT / FF by the stage's placement estimate; skew 64.8 / 44.5 / 38.9 ps; SRAM clock slew 79.5 ps, SRAMs clocked 67.2 to 72.3 ps ahead of their launching registers at FF; after repair setup +7.3 ps, hold +2.2 ps at SS and -0.3 ps at FF, 2,372 hold buffers. In sign-off on the routed top-t, after the ECO stage delayed sector 11's low clock gate by one buffer, every port register is within the limit at SS, TT and FF (top-s: 47.25 ps against 47.17 ps at SS) | 953df95, top-t, `reports/5_cts_taps.txt`; sign-off on 974fa3e, `runs/top_rebuild.rst` "Whole sign-off run of top-t" |
+| top global route | no overflow | overflow 0 (stage with repair, 21 min); 345 slew buffers; hold repaired again on the fresh route's parasitics (621 buffers); setup -11.8 ps, the weight paths +1.6 ps, hold -31.6 ps at SS and -20.8 ps at FF on global-route parasitics against the SDC read on placement parasitics (-15.0 / -13.6 ps with the SDC read again) | 953df95, top-t, `runs/top_rebuild.rst` "Build top-t" |
+| top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF FAIL**. top-t: detailed route clean at its 8th iteration; the ECO's flavour swaps take setup from -52.9 to +7.4 ps on the routed SPEF; final setup +8.6 ps at SS, hold +4.6 ps at SS and +4.9 ps at FF. Sign-off: slack and port-register clocks met (their pending rows empty); grid, sampled DRC deck (0 judged markers on 330 of 1,650 windows), placement, macros, exceptions, sdc pass; open: 13 slew pins (worst 402.0 ps, weight columns' far rows); failed: the netlist names `eco_port_delay_1_1` as cell and net (yosys stops rtl, structure, crossings, equiv, gatesim, power and ir; LVS finds that net open, parasitics finds it unextracted); 426 ECO router violations outside the deck's windows. top-s (efab318): setup -59.9 ps, IR 1.28% / 1.27%, power 196.6 mW. First pass (top-i, 2d91d83): setup -182.1 ps, hold -65.4 ps | top-t (953df95 / 974fa3e), `signoff run signoff/harrier_top.toml -j 10`, `runs/top_rebuild.rst` "Build top-t" and "Whole sign-off run of top-t"; top-s and top-i in the same file and `runs/top_signoff.rst` |
+| flat timing across the hierarchy | no negative slack | **missed**: top-t: func setup -10.5 ps at SS top to tile (weight paths into the tiles' input registers) and -9.6 ps top only (`in_data[748]` into sector 11's front), 9 endpoints; +17.5 ps inside the tiles; hold +6.0 ps at FF (func) and +11.3 ps (shift); one driver unannotated (`eco_port_delay_1_1`). top-s: setup -77.8 ps | top-t with tile-g (953df95 / 974fa3e), `make flat-timing`, `runs/top_rebuild.rst` "Whole sign-off run of top-t" |
 | clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top-s: 162.7 ps worst at SS against that pin's 227 ps, no pin over its limit in either mode at SS, TT or FF (CLOCK SLEW PASS) | `make clock-slew-tile` on tile-g; `make clock-slew-top` on top-s's final database (efab318) |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
 | idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.6%); full load 178.1 mW of standard cells, SRAMs 8.9 mW more (estimate) | tile-g and top-r (5298edf) routed with their SPEF and trees; `scripts/power/run.py --sectors all`, `runs/power_groups.rst` |
@@ -95,28 +107,31 @@ Closed:
 
 Open:
 
-- Top sign-off (top-s, efab318, whole run: SIGNOFF FAIL, 22 passed). Its
-  open items and their causes, each with the fix for the next build:
-  - setup -59.9 ps at SS on 59 weight paths and 16 slew pins, all behind
-    the weight bridges: each bridge (BUFx4) drives three western column
-    buffers over about 40 fF, and the ECO stage buffered those nets on
-    estimates (a BUFx2 into 39.9 fF, 263 ps of slew) that the routed nets
-    did not bear out. Next: a bridge sized for that load, or one bridge a
-    row, in `flow/harrier_top/place.tcl`, so that the routed stages need
-    no repair there.
-  - 506 violations left by the ECO stage's router (M1 and M2 spacing in
-    the full rows at the spine's west edge and beside the SRAM output
-    registers), after 527 hold buffers and 43 slew buffers went into those
-    rows and a DRT-1231 restart routed every net again. The sign-off DRC
-    deck, which runs on 330 of the die's 1,650 windows, judged none of
-    them, so the drc check passed; they are open all the same. Next:
-    repair hold on global-route parasitics in the global-route stage
-    (a trial on top-r's database: 229 buffers, hold +6.3 ps), so that the
-    hold buffers are placed before the detailed route.
-  - one port register (`g_sector[11].u_front.data_low[7]_reg`) 47.25 ps
-    from the mean at SS against 47.17 ps.
-  - flat timing: setup -77.8 ps top to tile at SS on the same weight
-    paths, hold met.
+- Top sign-off (top-t, 953df95 / 974fa3e, whole run: SIGNOFF FAIL). Setup,
+  hold and the port registers' clock arrivals are met in sign-off; what
+  stays open, each with its cause and the committed fix that no whole build
+  has run yet:
+  - 13 slew pins at SS (worst `wt_row_0_west_122/A`, 402.0 ps) and the
+    weight paths' dependence on the ECO's flavour swaps (-52.9 ps on the
+    routed SPEF before them): each bridge stood beyond the stack's end, and
+    its net ran up to 37 um to the western column and 116 um along it
+    (204 ps into `wt_row_2_west_693`). d80b0db places each bridge in the
+    column at the middle row of its half (top-u, built to global route:
+    overflow 0, no weight path among the five worst).
+  - the ECO stage's delay buffer and its net shared a name
+    (`eco_port_delay_1_1`), which stopped sign-off's yosys reads, left the
+    net open in LVS and unextracted, and stopped `make clock-slew-top` and
+    the hand-off netlist check. 9638658 renames such nets.
+  - 426 violations left by the ECO stage's router (413 on leaf clock nets,
+    M2 spacing, at the sector fronts' gates and the weight store's groups),
+    the same after its first route's second iteration and after the
+    DRT-1231 restart that routed every net again; the routing stage had
+    left those nets clean. The swaps had changed clock gates and leaf
+    buffers; 6bb8d6a keeps every cell of the clock network out of the ECO's
+    changes. Not yet tested. The sampled DRC deck did not meet the markers.
+  - IR drop and power were not measured on top-t (yosys stopped); top-s's
+    run gave IR 1.28% / 1.27% against 2%.
+  - flat timing: see the flat timing row.
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
@@ -134,14 +149,12 @@ Open:
 - Tile utilization 59.2% against 58%, from the hold buffers on the
   `wt_data` paths; tile-g's setup margin at SS is +1.7 ps.
 - The hand-off views and power figures have been built on top-n and tile-e,
-  and the views also on top-r, top-s and tile-g (`runs/handoff.rst`), never
-  on a signed-off top. On top-s the LEF and netlist checks pass and the
-  Liberty check fails on one port, `scan_en`, whose model differs from the
-  database by 12.6 ps at SS and 5.5 ps at FF against 5 ps. The likely cause,
-  not yet tested, is the port's 72 um wire to its first buffer
-  (`buffer_ports` skips an input under case analysis), which a model lumps
-  into one capacitance; a buffer at the pin, placed by script, would test
-  it. Until then the hand-off Liberty misstates `scan_en` by that much.
+  and the views also on top-r, top-s, top-t and tile-g (`runs/handoff.rst`),
+  never on a signed-off top. On top-t the LEF and Liberty checks pass at
+  both corners: the buffer at the `scan_en` pin (953df95) brought that
+  port's model within 4.68 ps of the database at SS and 2.37 ps at FF
+  (top-s: 12.6 and 5.5 ps). Its netlist check fails on the unextracted
+  net above. Power was not run on top-t (stopped to free memory).
 - `make check-latch-negative` cannot run on the present top: it bypasses
   chain 0's lockup latch, and no chain has one now (see the scan row).
 
