@@ -729,6 +729,28 @@ top-s -77.8 ps) and ``in_data[748]`` into
 functional mode and +11.3 ps in the shift mode. The unannotated driver is
 the ECO's delay buffer on the net named like it.
 
+Power of top-t
+^^^^^^^^^^^^^^
+
+``python3 scripts/power/run.py --sectors all --jobs 3`` on tile-g's and
+top-t's final databases and SPEF (TT, clock propagated through the trees,
+bench activity; 1,056 s, run after the sign-off run, since the first
+attempt beside it was stopped to free memory)::
+
+    block            workload     102.417     76.083      0.078    178.578
+    block            idle           9.947      5.833      0.107     15.887
+    block            quarter       50.916     44.445      0.082     95.443
+    top                            13.4%   ok     96.5% MISS
+    block                           8.9%   ok     53.4% MISS
+    gated flops tile    3662 of   3726   98.3%  ok (limit 90%)
+    gated flops top     3126 of   3371   92.7%  ok (limit 90%)
+    POWER FAIL: tile quarter/full is 53.8%, limit 45%; top quarter/full is 96.5%, limit 45%; block quarter/full is 53.4%, limit 45%
+
+The spine distribution takes 21.80 mW at full load and 21.19 mW at 25%
+occupancy, as on top-r. The SRAMs (8.94 mW, typical-only model) are left
+out of every figure. The top's SPEF lacks the parasitics of one short
+clock net (``eco_port_delay_1_1``).
+
 ECO of top-t2 (stopped)
 ^^^^^^^^^^^^^^^^^^^^^^^
 

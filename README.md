@@ -65,8 +65,8 @@ Each figure names the commit of the sources and the run that made it.
 | flat timing across the hierarchy | no negative slack | **missed**: top-t: func setup -10.5 ps at SS top to tile (weight paths into the tiles' input registers) and -9.6 ps top only (`in_data[748]` into sector 11's front), 9 endpoints; +17.5 ps inside the tiles; hold +6.0 ps at FF (func) and +11.3 ps (shift); one driver unannotated (`eco_port_delay_1_1`). top-s: setup -77.8 ps | top-t with tile-g (953df95 / 974fa3e), `make flat-timing`, `runs/top_rebuild.rst` "Whole sign-off run of top-t" |
 | clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top-s: 162.7 ps worst at SS against that pin's 227 ps, no pin over its limit in either mode at SS, TT or FF (CLOCK SLEW PASS) | `make clock-slew-tile` on tile-g; `make clock-slew-top` on top-s's final database (efab318) |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
-| idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.6%); full load 178.1 mW of standard cells, SRAMs 8.9 mW more (estimate) | tile-g and top-r (5298edf) routed with their SPEF and trees; `scripts/power/run.py --sectors all`, `runs/power_groups.rst` |
-| 25% occupancy power | at most 45% of full load | **53.3%, missed** (tiles 45.2%, top 96.5%: the spine distribution, 21.4 mW, switches in every round) | same run |
+| idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.4%); full load 178.6 mW of standard cells, SRAMs 8.9 mW more (estimate) | tile-g and top-t (953df95 / 974fa3e) routed with their SPEF and trees, `scripts/power/run.py --sectors all` (17.6 min, three jobs), `runs/top_rebuild.rst` "Power of top-t"; top-r gave 8.9% and 178.1 mW (`runs/power_groups.rst`) |
+| 25% occupancy power | at most 45% of full load | **53.4%, missed** (tiles 45.2%, top 96.5%: the spine distribution switches in every round); top-r: 53.3% | same run |
 | flops behind clock gates | at least 90% | tile 98.3%, top 92.7% | same run |
 | SLVT share | at most 25% | 0% at both levels | top-s with tile-g, `make check-slvt`; no SLVT cell is allowed in either flow |
 | top channels | at most 12 um | 2.16 um | top-s's final database, `make check-channels` |
@@ -129,8 +129,9 @@ Open:
     left those nets clean. The swaps had changed clock gates and leaf
     buffers; 6bb8d6a keeps every cell of the clock network out of the ECO's
     changes. Not yet tested. The sampled DRC deck did not meet the markers.
-  - IR drop and power were not measured on top-t (yosys stopped); top-s's
-    run gave IR 1.28% / 1.27% against 2%.
+  - sign-off's IR and power checks did not run on top-t (yosys stopped);
+    top-s's run gave IR 1.28% / 1.27% against 2%. The project's own power
+    script ran on top-t (power rows).
   - flat timing: see the flat timing row.
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
@@ -154,7 +155,7 @@ Open:
   both corners: the buffer at the `scan_en` pin (953df95) brought that
   port's model within 4.68 ps of the database at SS and 2.37 ps at FF
   (top-s: 12.6 and 5.5 ps). Its netlist check fails on the unextracted
-  net above. Power was not run on top-t (stopped to free memory).
+  net above. Power on top-t's routed databases: see the power rows.
 - `make check-latch-negative` cannot run on the present top: it bypasses
   chain 0's lockup latch, and no chain has one now (see the scan row).
 
