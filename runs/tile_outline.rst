@@ -84,3 +84,46 @@ access point for every pin (``stdCellPinNoAp 0``) and ended with no
 violations, so each port was reached. An abstract written from the routed
 database and placed alone in an empty block, as the top will see it, gave
 4,180 access points on M4 and no pin without one (``macroNoAp 0``).
+
+Hold buffers and the 58% target (trials on tile-g's placement)
+--------------------------------------------------------------
+
+tile-g ends at 59.2% (``make check-utilization``, 4,138.4 of 6,989.5 um2);
+58% allows 4,053.9 um2, so about 85 um2 would have to go. Its final
+database holds 1,725 hold buffers (1,712 BUFx2 of the R flavour, about
+125 um2), most of them on the ``wt_data`` paths between the pin buffers
+and the input registers at the pin edge, where the budget's minimum is
+0 ps. Two ways to shed them were measured; neither gains.
+
+The minimum budget. A session on top-t's final database and SPEF (sources
+953df95 / 974fa3e) took the earliest arrival at every tile's ``wt_data``
+pins and ``clk`` pin at FF. Against the tile's own mean register latency at
+FF (159.1 ps, ``8_final_figures.txt``) added to each tile's ``clk`` arrival,
+the earliest weight bit reaches the pins between 17.2 ps before (sector 11)
+and 22.1 ps after (sector 7) the tile's mean register clock. The 0 ps
+minimum is what the top delivers; a larger one would move the hold repair
+from the tile into the top, not remove it.
+
+The kit's hold cells. The platform's list of cells kept out of the flow
+bars every fractional drive, HB1xp67 to HB4xp67 among them, although they
+give more delay per area than BUFx2 (0.0729 um2; HB4xp67 0.1021 um2). The
+tile's clock-tree stage ran again from its placement, identical to tile-g's
+(``3_place.odb`` byte for byte), with the hold repair allowed those four
+cells, in a build folder of its own:
+
+=============================  ===================  ======================  ======================
+Figure, 5_cts                  tile-g               hold cells allowed      hold cells, then BUFx2
+=============================  ===================  ======================  ======================
+hold buffers                   1,590 BUFx2          546 HB4xp67             546 HB4xp67, 783 BUFx2
+hold after repair             +9.6 ps at FF        -4.0 ps (margin not     +10.9 ps at FF
+                                                    reached, RSZ-0064)
+setup at SS                    +18.3 ps             --                      -8.3 ps
+cell area                      4,084.1 um2          --                      4,081.0 um2
+utilization (stage's count)    58.8%                --                      58.8%
+=============================  ===================  ======================  ======================
+
+The repair took HB4xp67 alone and stopped with 602 endpoints short of the
+margin (why it gave up on them was not analysed); a second repair with the
+ordinary buffers closed them, and the two together used 3 um2 less than
+tile-g's repair, while setup lost 26.6 ps. The trial's flow change was not
+kept. The target stays in ``signoff/pending``.

@@ -801,3 +801,38 @@ out-of-memory killer, at about 25 GB each, in their first iteration
 held up to 16 GB and the power script 5 GB. The detailed route of the top
 needs about 29 GB and runs alone. With no routed figures, the bridges'
 effect on the weight paths and the slew pins is still to be measured.
+
+Flat timing: the port reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's SDC times its ports against the register nearest the mean clock
+arrival. In the top's stages and sign-off the tiles are macros and their
+registers are not counted; linked flat, they joined the mean, and
+top-t's flat run took ``g_sector[4].u_tile/g_layer1_weights[3].field[6]_reg``
+(late arrival 689.7 ps at SS) as the reference for every port. The top-only
+miss of that run (``in_data[748]`` into sector 11's front, -9.6 ps) came
+from that shift: the path, its parasitics and its clocks are the top's own.
+``scripts/flat_timing/session.tcl`` now reads a copy of the SDC in which
+the reference register is chosen the same way over the top's registers only.
+Run again on top-t's and tile-g's sign-off folders (``flat_timing.py
+--modes func --corners SS``, and ``--negative``):
+
+==========================  ============================  ============================
+Figure, func SS             all registers (before)        top's registers (now)
+==========================  ============================  ============================
+mean clock arrival          636.6 ps                      612.3 ps
+reference register          a tile's ``field[6]_reg``     ``u_weights.g_tile[6]
+                                                          .g_field[18].field_enable_reg``
+top only                    -9.6 ps                       +14.1 ps
+tile to top                 +136.7 ps                     +114.2 ps
+top to tile                 -10.5 ps                      -10.5 ps
+in tile                     +17.5 ps                      +17.5 ps
+violating endpoints         9                             8
+==========================  ============================  ============================
+
+The top-to-tile miss stays: the weight path from ``u_weights.sram_data[452]_reg``
+through the north bridge, 190 ps of wire into ``wt_row_0_west_452`` and the
+last AND gate into sector 0's input register, which top-t's own sign-off
+passed with the tile's Liberty model. The negative test (the shift mode at a
+tenth of its period) still fails the check, as it must
+(``shift_ss_setup_worst_slack_ps`` -3,454.6 ps).
