@@ -1,4 +1,4 @@
-# Stage 8: fill, final database and netlist, parasitics and timing; views for the top
+# Stage 8: fill, final database and netlist, parasitics and timing
 
 source flow/common.tcl
 
@@ -72,36 +72,6 @@ if {$step eq "final"} {
   close $handle
   save_layout_image 8_final
 
-} elseif {$step eq "view"} {
-  # Each view is written in a session of its own with one corner loaded, because with
-  # several the fast model takes the slow clock-to-output.
-  set view $::env(FLOW_VIEW)
-  if {$view eq "lef"} {
-    load_design $out/8_final.odb SS
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef.tmp
-    file rename -force $out/$design.lef.tmp $out/$design.lef
-  } else {
-    load_design $out/8_final.odb [string toupper $view]
-
-    # The model is written from a copy of the SDC without the clock pin's driver, which
-    # write_timing_model would otherwise count into every arc, as for the early views.
-    set handle [open $sdc_func]
-    set text [read $handle]
-    close $handle
-    if {[regsub -all -line {^set_driving_cell .*\[get_ports clk\]$} $text "" text] != 1} {
-      error "$sdc_func has no single set_driving_cell line for clk"
-    }
-    set copy $out/views_final_${view}.sdc
-    set handle [open $copy w]
-    puts $handle $text
-    close $handle
-    read_constraints $copy
-    unset_case_analysis [get_ports scan_en]
-    read_spef $out/8_final.spef
-    write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib.tmp
-    file rename -force $out/${design}_$view.lib.tmp $out/${design}_$view.lib
-  }
-
 } else {
-  error "FLOW_STEP must be final or view, not $step"
+  error "FLOW_STEP must be final, not $step"
 }
