@@ -20,6 +20,19 @@ flat-timing`` after both sign-off runs, and ``FLAT_TILE_DIR`` or
 ``FLAT_TOP_DIR`` point it at other sign-off folders. A functional session
 takes about 10 minutes and a shift session about 3.
 
+The tile's model
+----------------
+
+``write_timing_model`` leaves the SDC's derates out of the arcs it writes.
+The tile's views (``flow/views.tcl``) therefore add to each port's arcs the
+difference that the derates make to its slack (``flow/model_ocv.tcl``,
+``reports/views_final_*_ocv.txt``). Before that change the top timed the
+tile's boundary paths with nominal arcs: on top-t the weight path into
+``g_sector[0].u_tile/wt_data[452]`` read +9.4 ps in the top and -10.5 ps in
+this check, and -8.6 ps in the top with the corrected model. What remains
+between the two is the model's scalar constraint, which does not follow the
+slew at the pin.
+
 Parasitics
 ----------
 
@@ -68,11 +81,16 @@ A class without any path reports ``none``. Unconstrained endpoints are
 reported but not judged.
 
 The SDCs set the port budgets against the register nearest the mean clock
-arrival (``at_mean_arrival``). In the flat netlist that mean is taken over
-the tiles' registers as well as the top's, so it differs from the one that
-sign-off uses, and the reference register may sit inside a tile.
-``port_reference`` and ``mean_clock_arrival_ps`` in the summary give the
-register and the mean.
+arrival (``at_mean_arrival``). In the top's own timing and in sign-off the
+tiles are macros, and the mean is taken over the top's registers. Linked
+flat, the tiles' registers would join it and the reference register could
+sit inside a tile (top-t: 636.6 ps against 612.3 ps at SS), which times
+every port against a budget that sign-off does not use. The session
+therefore reads a copy of the SDC (``MODE_CORNER/constraints.sdc``) in
+which ``at_mean_arrival`` is replaced by the same choice made over the
+top's registers only. ``port_reference`` and ``top_mean_clock_arrival_ps``
+in the summary give that register and its mean; ``mean_clock_arrival_ps``
+is the mean over all registers, for comparison.
 
 Negative test
 -------------
