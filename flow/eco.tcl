@@ -229,8 +229,11 @@ utl::report "eco: $swapped cells swapped to their twins of the other flavour"
 # Level changes
 # eco_before changes the routed database before the repair and returns how many cells it
 # added or changed. The layout is recorded first, so that those cells are legalized and
-# their nets routed again with the repair's.
+# their nets routed again with the repair's. The incremental global route starts before it:
+# a net created before the start gets no guides, and top-t's and top-u's delay buffers before
+# a clock gate drove their gate over a net that was never routed (eco_port_delay_1_1).
 lassign [layout_state] cells_before nets_before
+global_route -start_incremental
 set level_changes 0
 if {[llength [info procs eco_before]]} {
   set level_changes [eco_before]
@@ -260,7 +263,6 @@ if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0 && ![lleng
 
 # Repair
 # Buffer removal, pin swaps and cloning stay off to keep the patch small.
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $tree_hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning

@@ -76,6 +76,11 @@ top-t, BUFx12f bridges     974fa3e   ECO, final       8.6       0.0        4.9  
 top-u, bridges at mid row  d80b0db   placement        4.5       0.0        -7.9      --        --     5,726
 top-u, bridges at mid row  d80b0db   clock tree       7.2       0.0        -0.3      --        --     6,195
 top-u, bridges at mid row  d80b0db   global route     -13.0     -22.0      -20.8     0         --     6,262
+top-u, bridges at mid row  555e9e2   detailed route   -45.6     -403.4     -11.1     --        0      6,262
+top-u, bridges at mid row  555e9e2   ECO, final       -7.5      -13.3      5.4       --        470    6,271
+top-v, tile models + OCV   b999664   placement        4.5       0.0        -7.9      --        --     5,726
+top-v, tile models + OCV   b999664   clock tree       7.2       0.0        -0.3      --        --     6,197
+top-v, tile models + OCV   b999664   global route     -16.8     -47.9      -20.3     0         --     6,267
 tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
 tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
 tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138
@@ -101,9 +106,9 @@ along the tiles' pin walls and beside the SRAM stack, and the tiles show as
 blocked. ``top_groute_congestion.png`` is now the congestion map of top-i
 (``top_route.rst``), which looks the same with more load south-east of the
 SRAMs. ``top_place.png`` is the placed floorplan (top-q, with placement density; made by ``scripts/layout_picture.tcl``).
-``top_final.png`` is top-t's final database (``8_final.png`` of its build,
-written by the flow's final stage); it was top-s's and top-r's before, and
-top-i's until top-r.
+``top_final.png`` is top-u's final database (``8_final.png`` of its build,
+written by the flow's final stage); it was top-t's, top-s's and top-r's
+before, and top-i's until top-r.
 
 top-r is the top built by make on the sources of 5298edf (tile-g inside,
 eight threads). Its detailed-route row reads the SPEF with the parasitics
@@ -127,8 +132,12 @@ global-route stage on the fresh route's parasitics and a buffer at the
 port registers run early (974fa3e). Its final stage meets setup and hold;
 its sign-off run, the ECO's 426 router violations and the faults found in
 them are in ``top_rebuild.rst``, section "Build top-t". top-u moves the
-bridges into the western column at the middle row of each half (d80b0db)
-and has been built to global route.
+bridges into the western column at the middle row of each half (d80b0db);
+its detailed route and ECO ran on 555e9e2 (records and 01bcd6b's flat-timing
+script do not touch the flow), section "Build top-u" there. top-v is top-u's
+sources with the tile's Liberty models carrying the derates (b999664), built
+to global route; the four placement trials on the weight broadcast that
+followed are recorded there and were not kept.
 
 top-g ran in a scratch folder with four threads on the working tree just
 before 9f9daa1, with the tile views of e8f0565; its clock tree trials are in
