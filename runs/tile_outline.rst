@@ -115,7 +115,7 @@ cells, in a build folder of its own:
 Figure, 5_cts                  tile-g               hold cells allowed      hold cells, then BUFx2
 =============================  ===================  ======================  ======================
 hold buffers                   1,590 BUFx2          546 HB4xp67             546 HB4xp67, 783 BUFx2
-hold after repair             +9.6 ps at FF        -4.0 ps (margin not     +10.9 ps at FF
+hold after repair              +9.6 ps at FF        -4.0 ps (margin not     +10.9 ps at FF
                                                     reached, RSZ-0064)
 setup at SS                    +18.3 ps             --                      -8.3 ps
 cell area                      4,084.1 um2          --                      4,081.0 um2

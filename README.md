@@ -9,7 +9,7 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
 (`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
 
-![Top level after the final stage (top-t, 974fa3e)](runs/top_final.png)
+![Top level after the final stage (top-u, 555e9e2)](runs/top_final.png)
 
 The design is **not signed off**. The tile is: tile-g, the resized
 91.152 x 77.76 um tile with the weight budgets of the broadcast without
@@ -17,32 +17,31 @@ banks, ends its whole sign-off run in SIGNOFF PASS (`runs/tile_signoff.rst`;
 run again with the same result in top-r's build folder, `runs/top_rebuild.rst`).
 The top has been rebuilt on the RTL without the spine's weight banks and
 with registered inputs, on a designed clock structure, a new supply grid,
-boundary cells placed by script and a weight broadcast with its trunks
-placed by script. The latest build, top-t (placement to detailed route on
-953df95, ECO and final stage on 974fa3e, built by make), is the first top
-whose whole sign-off run finds setup, hold and the port registers' clock
-arrivals met at every corner and mode (the slack and clocks checks pass but
-for their now empty pending rows; one short clock net, below, was timed
-without its parasitics), with the grid, the sampled DRC deck, placement,
-macros, bench, coverage and mutants passing too. Its hand-off Liberty
-model agrees with the database at every port. The run is SIGNOFF FAIL all
-the same:
+boundary cells placed by script and a weight broadcast placed by script.
+top-t (953df95 / 974fa3e) was the first top whose whole sign-off run found
+setup, hold and the port registers' clock arrivals met. The latest whole
+build, top-u (placement to global route on d80b0db, detailed route to GDS
+on 555e9e2, built by make), took the weight-column slew pins away
+(13 on top-t, none now) but ends at -7.5 ps of setup on three weight paths
+into sector 0 after the ECO's router restarted, with 6 slew pins on input
+wires, 470 ECO router violations on clock nets, and the ECO's delay buffer
+driving its clock gate over a net that was never routed. Its whole
+sign-off run is in `runs/top_rebuild.rst`, section "Whole sign-off run of
+top-u".
 
-- 13 pins over the 320 ps slew limit at SS (worst 402 ps), all inputs of
-  western weight-column buffers in the rows farthest from their bridge;
-- the ECO stage's new delay buffer for sector 11's port registers shared
-  its name with its net, so the final netlist stopped sign-off's yosys
-  reads (rtl, structure, crossings, equiv, gatesim, power, ir), and that
-  net is open in LVS and has no parasitics;
-- the ECO's router ended with 426 violations of its own, 413 on leaf clock
-  nets, which the sampled DRC deck did not meet.
+Found and changed since, none of it through a whole top build yet:
 
-Each has a committed fix that has not been through a whole build yet:
-6bb8d6a keeps the clock network's cells out of the ECO's changes,
-9638658 names the new nets apart, and d80b0db moves each weight bridge to
-the middle row of its half. The sources at HEAD have been built to global
-route only (top-u; its detailed route was stopped by the machine's memory
-while top-t's sign-off ran). Every figure below names its run and commit.
+- the tile's Liberty models carried no on-chip variation, since
+  `write_timing_model` leaves the derates out, so the top read the tile's
+  boundary paths 15 to 20 ps better than flat timing does; the tile's
+  views now add each port's derate cost to its arcs (b999664);
+- the ECO stage's new nets got no global-route guides when the level's
+  hook made them before the incremental route started (70cbcb7);
+- flat timing took its port reference over the tiles' registers as well,
+  unlike sign-off (01bcd6b).
+
+top-v (b999664: tile-g with the corrected models) is built to global route.
+Every figure below names its run and commit.
 
 ## Targets and results
 
@@ -59,14 +58,14 @@ Each figure names the commit of the sources and the run that made it.
 | tile utilization | 58% | **59.2%** (`make check-utilization`), 59.6% (sign-off's count) | tile-g |
 | die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,690 um2 | top floorplan from tile-g's LEF |
 | top placed timing at SS | WNS at least -47 ps | +4.2 ps, hold -7.9 ps at FF before the tree; 44,217 top cells; weight paths +51.3 ps (sector 4) to +373 ps | 0a8d1e0, top-q |
-| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 23.4 / 18.7 / 21.1 ps from the mean at SS / TT / FF by the stage's placement estimate; skew 64.8 / 44.5 / 38.9 ps; SRAM clock slew 79.5 ps, SRAMs clocked 67.2 to 72.3 ps ahead of their launching registers at FF; after repair setup +7.3 ps, hold +2.2 ps at SS and -0.3 ps at FF, 2,372 hold buffers. In sign-off on the routed top-t, after the ECO stage delayed sector 11's low clock gate by one buffer, every port register is within the limit at SS, TT and FF (top-s: 47.25 ps against 47.17 ps at SS) | 953df95, top-t, `reports/5_cts_taps.txt`; sign-off on 974fa3e, `runs/top_rebuild.rst` "Whole sign-off run of top-t" |
+| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 23.4 / 18.7 / 21.1 ps from the mean at SS / TT / FF by the stage's placement estimate; skew 64.8 / 44.5 / 38.9 ps; SRAM clock slew 79.5 ps, SRAMs clocked 67.2 to 72.3 ps ahead of their launching registers at FF; after repair setup +7.3 ps, hold +2.2 ps at SS and -0.3 ps at FF, 2,372 hold buffers. In sign-off on the routed top-t, after the ECO stage delayed sector 11's low clock gate by one buffer, every port register is within the limit at SS, TT and FF (top-s: 47.25 ps against 47.17 ps at SS); on top-u the ECO treated sector 10's high gate instead and sector 11's low gate ends **55.2 ps** from the mean at SS; top-u's tree gave 23.3 / 18.9 / 21.2 ps | 953df95, top-t, `reports/5_cts_taps.txt`; sign-off on 974fa3e and on 555e9e2 (top-u), `runs/top_rebuild.rst` "Whole sign-off run of top-t" and "... of top-u" |
 | top global route | no overflow | overflow 0 (stage with repair, 21 min); 345 slew buffers; hold repaired again on the fresh route's parasitics (621 buffers); setup -11.8 ps, the weight paths +1.6 ps, hold -31.6 ps at SS and -20.8 ps at FF on global-route parasitics against the SDC read on placement parasitics (-15.0 / -13.6 ps with the SDC read again) | 953df95, top-t, `runs/top_rebuild.rst` "Build top-t" |
-| top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF FAIL**. top-t: detailed route clean at its 8th iteration; the ECO's flavour swaps take setup from -52.9 to +7.4 ps on the routed SPEF; final setup +8.6 ps at SS, hold +4.6 ps at SS and +4.9 ps at FF. Sign-off: slack and port-register clocks met (their pending rows empty); grid, sampled DRC deck (0 judged markers on 330 of 1,650 windows), placement, macros, exceptions, sdc pass; open: 13 slew pins (worst 402.0 ps, weight columns' far rows); failed: the netlist names `eco_port_delay_1_1` as cell and net (yosys stops rtl, structure, crossings, equiv, gatesim, power and ir; LVS finds that net open, parasitics finds it unextracted); 426 ECO router violations outside the deck's windows. top-s (efab318): setup -59.9 ps, IR 1.28% / 1.27%, power 196.6 mW. First pass (top-i, 2d91d83): setup -182.1 ps, hold -65.4 ps | top-t (953df95 / 974fa3e), `signoff run signoff/harrier_top.toml -j 10`, `runs/top_rebuild.rst` "Build top-t" and "Whole sign-off run of top-t"; top-s and top-i in the same file and `runs/top_signoff.rst` |
-| flat timing across the hierarchy | no negative slack | **missed**: top-t: func setup -10.5 ps at SS top to tile (weight paths into the tiles' input registers) and -9.6 ps top only (`in_data[748]` into sector 11's front), 9 endpoints; +17.5 ps inside the tiles; hold +6.0 ps at FF (func) and +11.3 ps (shift); one driver unannotated (`eco_port_delay_1_1`). top-s: setup -77.8 ps | top-t with tile-g (953df95 / 974fa3e), `make flat-timing`, `runs/top_rebuild.rst` "Whole sign-off run of top-t" |
+| top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF FAIL**. top-u: detailed route clean; the ECO's swaps take setup from -45.6 to +3.0 ps on the routed SPEF, but its router stopped on DRT-1231, routed every net again and ended with 470 violations on clock nets; final setup -7.5 ps at SS (three weight paths into sector 0), hold +5.4 ps at FF. Sign-off: 23 checks pass, among them rtl, structure, equiv, gatesim, power, grid, drc (0 judged markers on 330 of 1,650 windows), IR 1.28% and placement; failed: slack (-7.5 ps), clocks (sector 11's low-gate port registers 55.2 ps from the mean against 47.17 ps), routing, lvs and parasitics (one open net, `eco_port_delay_1_1_net`, which the ECO never routed; 70cbcb7 fixes the cause); open: 6 slew pins on input wires (worst 337.3 ps). top-t (953df95 / 974fa3e): setup +8.6 ps, hold +4.9 ps, port registers met, 13 slew pins, the same open net. First pass (top-i, 2d91d83): setup -182.1 ps, hold -65.4 ps | top-u (d80b0db / 555e9e2), `signoff run signoff/harrier_top.toml -j 10`, `runs/top_rebuild.rst` "Build top-u: detailed route, ECO and final stage" and "Whole sign-off run of top-u"; top-t, top-s and top-i in the same file and `runs/top_signoff.rst` |
+| flat timing across the hierarchy | no negative slack | **missed**: top-u: func setup **-31.0 ps** at SS top to tile (`sram_data[686]_reg` into sector 0's `layer1_thresholds[14]_reg`; the top's own sign-off with tile-g's nominal models reads that path at -7.5 ps, see b999664), 56 endpoints; top only +6.9 ps, inside the tiles +17.5 ps; hold met (+5.2 ps at FF in the functional mode, +11.3 ps in the shift mode); one driver unannotated (the open `eco_port_delay_1_1_net`). The port reference is now taken over the top's registers, as in sign-off (01bcd6b); on top-t that turned its top-only -9.6 ps into +14.1 ps. top-t: -10.5 ps | top-u with tile-g (d80b0db / 555e9e2, script of 01bcd6b), `flat_timing.py --jobs 4` on both sign-off folders, `runs/top_rebuild.rst` "Whole sign-off run of top-u" |
 | clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top-s: 162.7 ps worst at SS against that pin's 227 ps, no pin over its limit in either mode at SS, TT or FF (CLOCK SLEW PASS) | `make clock-slew-tile` on tile-g; `make clock-slew-top` on top-s's final database (efab318) |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
-| idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.4%); full load 178.6 mW of standard cells, SRAMs 8.9 mW more (estimate) | tile-g and top-t (953df95 / 974fa3e) routed with their SPEF and trees, `scripts/power/run.py --sectors all` (17.6 min, three jobs), `runs/top_rebuild.rst` "Power of top-t"; top-r gave 8.9% and 178.1 mW (`runs/power_groups.rst`) |
-| 25% occupancy power | at most 45% of full load | **53.4%, missed** (tiles 45.2%, top 96.5%: the spine distribution switches in every round); top-r: 53.3% | same run |
+| idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.4%); full load 178.7 mW of standard cells, SRAMs 8.9 mW more (estimate) | tile-g and top-u (555e9e2) routed with their SPEF and trees, `scripts/power/run.py --sectors all --jobs 3` (24.6 min), `runs/top_rebuild.rst` "Whole sign-off run of top-u"; top-t gave 8.9% and 178.6 mW |
+| 25% occupancy power | at most 45% of full load | **53.5%, missed** (tiles 45.2%, top 96.5%: the spine distribution switches in every round); top-t: 53.4% | same run |
 | flops behind clock gates | at least 90% | tile 98.3%, top 92.7% | same run |
 | SLVT share | at most 25% | 0% at both levels | top-s with tile-g, `make check-slvt`; no SLVT cell is allowed in either flow |
 | top channels | at most 12 um | 2.16 um | top-s's final database, `make check-channels` |
@@ -107,38 +106,43 @@ Closed:
 
 Open:
 
-- Top sign-off (top-t, 953df95 / 974fa3e, whole run: SIGNOFF FAIL). Setup,
-  hold and the port registers' clock arrivals are met in sign-off; what
-  stays open, each with its cause and the committed fix that no whole build
-  has run yet:
-  - 13 slew pins at SS (worst `wt_row_0_west_122/A`, 402.0 ps) and the
-    weight paths' dependence on the ECO's flavour swaps (-52.9 ps on the
-    routed SPEF before them): each bridge stood beyond the stack's end, and
-    its net ran up to 37 um to the western column and 116 um along it
-    (204 ps into `wt_row_2_west_693`). d80b0db places each bridge in the
-    column at the middle row of its half (top-u, built to global route:
-    overflow 0, no weight path among the five worst).
-  - the ECO stage's delay buffer and its net shared a name
-    (`eco_port_delay_1_1`), which stopped sign-off's yosys reads, left the
-    net open in LVS and unextracted, and stopped `make clock-slew-top` and
-    the hand-off netlist check. 9638658 renames such nets.
-  - 426 violations left by the ECO stage's router (413 on leaf clock nets,
-    M2 spacing, at the sector fronts' gates and the weight store's groups),
-    the same after its first route's second iteration and after the
-    DRT-1231 restart that routed every net again; the routing stage had
-    left those nets clean. The swaps had changed clock gates and leaf
-    buffers; 6bb8d6a keeps every cell of the clock network out of the ECO's
-    changes. Not yet tested. The sampled DRC deck did not meet the markers.
-  - sign-off's IR and power checks did not run on top-t (yosys stopped);
-    top-s's run gave IR 1.28% / 1.27% against 2%. The project's own power
-    script ran on top-t (power rows).
+- Top sign-off (top-u, d80b0db / 555e9e2, whole run: SIGNOFF FAIL, 23
+  checks passed). What stays open, with its cause:
+  - setup -7.5 ps at SS on three weight paths into sector 0. The register's
+    net reaches its bridge through repair's chain of seven BUFx3 (333 ps),
+    and the ECO's swaps (to +3.0 ps) did not survive its router's restart.
+    The tile's models also read the boundary 15 to 20 ps too well until
+    b999664, so the next build sees these paths about 18 ps worse. Four
+    placement trials on the broadcast (a trunk per row, a root buffer, a
+    scan buffer, a latency at placement) did not gain
+    (`runs/top_rebuild.rst`); what they point to is a wire estimate at
+    placement that holds for these nets and scan successors kept beside
+    the weight registers.
+  - port registers of sector 11's low gate 55.2 ps from the mean at SS
+    (limit 47.17 ps): the ECO's hook measured before the restart and
+    treated sector 10's high gate only.
+  - one open net, `eco_port_delay_1_1_net`: the hook's new net got no
+    global-route guides because the incremental route started after it.
+    70cbcb7 starts it before the hook (a session showed 0 guides before,
+    2 after); routing, LVS, parasitics, `make clock-slew-top` and the
+    hand-off netlist check all stop on this net.
+  - 470 violations left by the ECO stage's router, on clock nets against
+    VDD, VSS and weight row nets (M2 and M1 spacing), the same from its
+    first route's second iteration through the DRT-1231 restart's 30th;
+    the routing stage leaves those nets clean, and 6bb8d6a (clock cells
+    kept out of the ECO's changes) did not remove them. The cause is not
+    found. The sampled DRC deck did not meet them.
+  - 6 slew pins on input wires at SS (worst 337.3 ps); the weight columns'
+    far rows are clear since d80b0db.
   - flat timing: see the flat timing row.
+- top-v (b999664, the tile's models with their derates) is built to global
+  route: overflow 0, setup -16.8 ps on input paths; no detailed route yet.
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
   project's own reports clock wiring below M4.
-- Power at 25% occupancy, 53.3% against 45% with both levels routed and
-  extracted (tile-g, top-r; 52.8% with top-q after its tree, 50.4% on
+- Power at 25% occupancy, 53.5% against 45% with both levels routed and
+  extracted (tile-g, top-u; 53.3% on top-r, 52.8% with top-q after its tree, 50.4% on
   tile-e and the placed top of c69c1af; `runs/power_groups.rst`). Each
   tile's input register and what feeds it load whenever the sector has a
   busy zone (69% of rounds at 25% occupancy), and the spine distribution
@@ -148,14 +152,19 @@ Open:
   (a bank per tile, the broadcast without banks with per-tile field gates,
   exact-occupancy gating), and none reaches 45%.
 - Tile utilization 59.2% against 58%, from the hold buffers on the
-  `wt_data` paths; tile-g's setup margin at SS is +1.7 ps.
+  `wt_data` paths; tile-g's setup margin at SS is +1.7 ps. Hold repair
+  with the kit's HB1xp67 to HB4xp67 saved 3 um2 and lost 26.6 ps of setup
+  at the clock tree (not kept), and the top delivers the weight bits at
+  the tile's mean register clock at FF, so the 0 ps minimum budget cannot
+  grow (`runs/tile_outline.rst`).
 - The hand-off views and power figures have been built on top-n and tile-e,
   and the views also on top-r, top-s, top-t and tile-g (`runs/handoff.rst`),
   never on a signed-off top. On top-t the LEF and Liberty checks pass at
   both corners: the buffer at the `scan_en` pin (953df95) brought that
   port's model within 4.68 ps of the database at SS and 2.37 ps at FF
-  (top-s: 12.6 and 5.5 ps). Its netlist check fails on the unextracted
-  net above. Power on top-t's routed databases: see the power rows.
+  (top-s: 12.6 and 5.5 ps). On top-u the LEF and Liberty checks pass
+  again (975 ports within 5.0 ps) and the netlist check fails on the open
+  net above. Power on top-u's routed databases: see the power rows.
 - `make check-latch-negative` cannot run on the present top: it bypasses
   chain 0's lockup latch, and no chain has one now (see the scan row).
 
