@@ -217,3 +217,24 @@ the SPEF: the net had its buffer's name, which the SPEF reader takes for
 the instance (see "ECO stage of top-t" in ``runs/top_rebuild.rst``);
 9638658 gives such nets names of their own. The tile's netlist check was
 not reached, since the target stops at the top's.
+
+Hand-off views of top-u and tile-g
+----------------------------------
+
+``make handoff`` with ``HANDOFF_TOP`` and ``HANDOFF_TILE`` at copies of
+top-u's and tile-g's final files (``runs/top_rebuild.rst``, section "Build
+top-u: detailed route, ECO and final stage"), beside top-u's whole sign-off
+run::
+
+    LEF PASS
+    LIBERTY PASS ss: 975 ports within 5.0 ps
+    LIBERTY PASS ff: 975 ports within 5.0 ps
+    FAIL 1 loaded drivers without parasitics from build/handoff_u/harrier_top_ss.spef, for example eco_port_delay_1_1/Y
+    NETLIST FAIL harrier_top: 1 findings
+
+The net has its own name since 9638658, and it still has no parasitics:
+it was never routed. The ECO stage's level hook made it before the
+incremental global route started, so it got no guides; 70cbcb7 starts that
+route before the hook. The earlier explanation above (the name shared with
+the buffer) was one fault, and this was the other. The tile's netlist
+check was not reached.
