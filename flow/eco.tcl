@@ -316,6 +316,30 @@ dict for {name net} $touched {
 utl::report "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
+# Clock rules of the tree builder
+# The tree builder gives its root and gate nets a rule of doubled spacing (CTS_NDR_*). The
+# routing stage routes them under that rule and ends clean, but the router of this stage,
+# reading the same wires back, marks their pin-access segments on M2 that stand 18 to 27 nm
+# from a neighbour or the M2 rail, within the rule's 36 nm and clear of the layer's 18 nm:
+# top-u's ECO route ended with 470 markers, 425 of them such spacing on clock nets at the
+# west tiles' pin edge and beside the SRAM stack, on wires byte-identical to the routing
+# stage's (clknet_0_g_sector[4].u_front.high_clock, 27 nm from the VDD rail at y = 305.38
+# um), and it ripped up the nets around them until DRT-1231 stopped it on a pin that the
+# patch had not touched. The rules are taken off those nets here, so that the router holds
+# the layers' own spacing, as sign-off's rule check does; the trunk's rule stays.
+proc drop_tree_rules {} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  utl::report "eco: $dropped nets of the tree builder take the default rule"
+}
+drop_tree_rules
+
 # Detailed route
 # The router can stop with DRT-1231 on a pin of a net that the patch did not touch. That
 # net loses its wires too and the route starts again, at most three times. As in the routing

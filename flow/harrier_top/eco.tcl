@@ -126,8 +126,12 @@ proc eco_before {} {
       # clock_buffer names each new net after its buffer. Verilog and SPEF give instances
       # and nets one name space: top-t's final netlist named eco_port_delay_1_1 twice, which
       # stopped sign-off's gate simulation, and its SPEF lost that net's parasitics.
-      for {set step 1} {$step <= $count} {incr step} {
-        [$block findNet ${name}_$step] rename ${name}_${step}_net
+      # The loop keeps a name of its own: top-u's stage counted it in the delay step's
+      # variable, so every gate after the first saw a step of 2 s and got no buffer, and
+      # sector 11's low gate, with port registers from -53.4 ps, was left to sign-off, which
+      # found 32 of them over its 47.17 ps.
+      for {set link 1} {$link <= $count} {incr link} {
+        [$block findNet ${name}_$link] rename ${name}_${link}_net
       }
       incr added $count
       utl::report [format "eco: %s, port registers from %.1f ps, %d delay buffers" \
