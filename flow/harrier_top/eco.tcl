@@ -71,8 +71,10 @@ proc eco_before {} {
 
   # Offset of every register's clock pin from the mean at SS, by gate
   set offsets {}
+  set objects {}
   dict for {pin corners} $pins {
     dict set offsets [sta::get_full_name $pin] [expr {[dict get $corners ss] - $mean}]
+    dict set objects [sta::get_full_name $pin] $pin
   }
   set port_pins {}
   foreach pin [concat \
@@ -84,6 +86,7 @@ proc eco_before {} {
     }
   }
   set gates {}
+  set members {}
   set block [ord::get_db_block]
   dict for {pin offset} $offsets {
     set split [string last / $pin]
@@ -94,6 +97,7 @@ proc eco_before {} {
     set gate [eco_clock_gate [$inst findITerm [string range $pin [expr {$split + 1}] end]]]
     if {$gate eq ""} continue
     set key [$gate getName]
+    dict lappend members $key [dict get $objects $pin]
     if {![dict exists $gates $key]} {
       dict set gates $key [dict create gate $gate latest -1 early 1]
     }
@@ -140,5 +144,103 @@ proc eco_before {} {
   }
   utl::report [format "eco: %d port registers, earliest %.1f ps from the mean at SS, %d delay buffers at %d gates" \
     [dict size $port_pins] [expr {$worst * 1e12}] $added $index]
+  incr added [eco_early_launch $gates $members $offsets]
   return $added
+}
+
+# Early launch where the inputs have slack to spare
+# A gated group whose registers launch setup paths below the margin, while the paths into them
+# keep more than a step beyond it, loses the delay buffers of the balance in front of its gate
+# (clock_group_delay_*), one step at a time and at most two, as long as the paths it launches
+# keep hold above the floor at FF, for the repair below to buffer, and its earliest register
+# stays above the skew floor. Groups with port registers are the hook above's. On top-u's route SPEF the SRAM output registers
+# (u_weights.u_sram.g_group[*]) stood 7 to 24 ps after the mean at SS behind two such buffers
+# each, the SRAM reads into them had 649 ps of slack, their broadcast to sector 0 was the
+# worst setup path (-45.6 ps; -7.5 ps after the ECO stage), and the least hold slack of the
+# broadcast at FF was +26.0 ps (sector 11). What held those groups back were their scan
+# successors in later groups (u_weights.sram_data[653]_reg to a sorter register's SI, +14.1 ps
+# at FF), hops that a hold buffer at the SI pin repairs with no cost to setup.
+set eco_launch_margin_ps 10.0
+set eco_launch_hold_ps -30.0
+set eco_launch_floor_ps -45.0
+set eco_launch_steps 2
+
+proc worst_path_slack {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return 1.0
+  }
+  return [[lindex $ends 0] slack]
+}
+
+# The balance's delay buffers in front of a gate, nearest the gate first
+proc group_delay_chain {gate} {
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match clock_group_delay_* [$inst getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc eco_early_launch {gates members offsets} {
+  set margin [expr {$::eco_launch_margin_ps * 1e-12}]
+  set hold_margin [expr {$::eco_launch_hold_ps * 1e-12}]
+  set floor [expr {$::eco_launch_floor_ps * 1e-12}]
+  set step_ss [delay_step ss]
+  set step_ff [delay_step ff]
+  set removed 0
+  set groups 0
+  dict for {key entry} $gates {
+    # A gate with port registers is the port hook's
+    if {[dict get $entry early] < 1} continue
+    set gate [dict get $entry gate]
+    set chain [group_delay_chain $gate]
+    if {![llength $chain]} continue
+    set clock_pins [dict get $members $key]
+    set insts {}
+    set earliest 1.0
+    foreach pin $clock_pins {
+      lappend insts [$pin instance]
+      set earliest [expr {min($earliest, [dict get $offsets [sta::get_full_name $pin]])}]
+    }
+    set launch [worst_path_slack -from $clock_pins -path_delay max]
+    if {$launch >= $margin} continue
+    set capture [worst_path_slack -to $insts -path_delay max]
+    set hold [worst_path_slack -from $clock_pins -path_delay min]
+    set count 0
+    while {$count < min($::eco_launch_steps, [llength $chain]) && \
+        $launch + $count * $step_ss < $margin} {
+      set next [expr {$count + 1}]
+      if {$capture - $next * $step_ss < $margin || $hold - $next * $step_ff < $hold_margin || \
+          $earliest - $next * $step_ss < $floor} break
+      set count $next
+    }
+    utl::report [format "eco: %s launches at %.1f ps, captures at %.1f ps, hold %.1f ps, earliest %.1f ps: %d of %d delay buffers taken out" \
+      $key [expr {$launch * 1e12}] [expr {$capture * 1e12}] [expr {$hold * 1e12}] \
+      [expr {$earliest * 1e12}] $count [llength $chain]]
+    if {!$count} continue
+    set kept [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+      set output [[$buffer findITerm Y] getNet]
+      set input [[$buffer findITerm A] getNet]
+      $buffer setDoNotTouch 0
+      set clock [$gate findITerm CLK]
+      $clock disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $clock connect $input
+    }
+    $gate setDoNotTouch $kept
+    incr removed $count
+    incr groups
+  }
+  utl::report "eco: $removed delay buffers taken out in front of $groups gates"
+  return $removed
 }
