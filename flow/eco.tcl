@@ -262,8 +262,10 @@ if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0 && ![lleng
 }
 
 # Repair
-# Buffer removal, pin swaps and cloning stay off to keep the patch small.
-repair_design
+# Buffer removal, pin swaps and cloning stay off to keep the patch small. Slew and capacitance
+# keep a 5% margin: top-u's sign-off found 6 slew pins up to 337.3 ps against 320 ps after this
+# stage had left one.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $tree_hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 

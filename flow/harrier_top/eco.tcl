@@ -145,6 +145,7 @@ proc eco_before {} {
   utl::report [format "eco: %d port registers, earliest %.1f ps from the mean at SS, %d delay buffers at %d gates" \
     [dict size $port_pins] [expr {$worst * 1e12}] $added $index]
   incr added [eco_early_launch $gates $members $offsets]
+  incr added [eco_held_wires]
   return $added
 }
 
@@ -153,11 +154,11 @@ proc eco_before {} {
 # keep more than a step beyond it, loses the delay buffers of the balance in front of its gate
 # (clock_group_delay_*), one step at a time and at most two, as long as the paths it launches
 # keep hold above the floor at FF, for the repair below to buffer, and its earliest register
-# stays above the skew floor. Groups with port registers are the hook above's. On top-u's route SPEF the SRAM output registers
-# (u_weights.u_sram.g_group[*]) stood 7 to 24 ps after the mean at SS behind two such buffers
-# each, the SRAM reads into them had 649 ps of slack, their broadcast to sector 0 was the
-# worst setup path (-45.6 ps; -7.5 ps after the ECO stage), and the least hold slack of the
-# broadcast at FF was +26.0 ps (sector 11). What held those groups back were their scan
+# stays above the skew floor. Groups with port registers are the hook above's. On top-u's
+# route SPEF the SRAM output registers (u_weights.u_sram.g_group[*]) stood 7 to 24 ps after
+# the mean at SS behind two such buffers each, the SRAM reads into them had 649 ps of slack,
+# their broadcast to sector 0 was the worst setup path (-45.6 ps; -7.5 ps after the ECO
+# stage), and the least hold slack of the broadcast at FF was +26.0 ps (sector 11). What held those groups back were their scan
 # successors in later groups (u_weights.sram_data[653]_reg to a sorter register's SI, +14.1 ps
 # at FF), hops that a hold buffer at the SI pin repairs with no cost to setup.
 set eco_launch_margin_ps 10.0
@@ -243,4 +244,56 @@ proc eco_early_launch {gates members offsets} {
   }
   utl::report "eco: $removed delay buffers taken out in front of $groups gates"
   return $removed
+}
+
+# Boundary wires near the slew limit
+# The clock stage keeps each in_* and out_* wire across a tile whole (dont_touch), so that
+# hold repair does not detour it, and repair cannot buffer it. Where the router took such a
+# wire through the channel between tiles on M2 and M3, its far end came near or over the
+# limit: top-u's net681, from input681 at the west edge to sector 11's data_low[8]_reg, 104
+# um of M2 and 69 um of M3, read 348.1 ps on the route SPEF and 337.3 ps at sign-off against
+# 320 ps, with a BUFx6f driving it. The wire's own RC sets most of that: on the same SPEF a
+# BUFx12f, BUFx16f or BUFx24 gave 319.1, 315.0 and 311.8 ps. The driver of a held wire whose
+# slew reaches 95% of the SDC's 320 ps at any pin takes the first of these, in the L flavour,
+# that brings it below, or the last.
+set eco_held_slew_ps 304.0
+set eco_held_drivers {
+  BUF {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  INV {INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L}
+}
+
+proc held_wire_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+  }
+  return $worst
+}
+
+proc eco_held_wires {} {
+  set resized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    set before [held_wire_slew $net]
+    if {$before < $::eco_held_slew_ps} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set kind [string range [[$inst getMaster] getName] 0 2]
+    if {![dict exists $::eco_held_drivers $kind]} {
+      utl::report [format "eco: %s at %.1f ps, driver %s not resized" [$net getName] $before \
+        [[$inst getMaster] getName]]
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    foreach master [dict get $::eco_held_drivers $kind] {
+      replace_cell $name $master
+      set after [held_wire_slew $net]
+      if {$after < $::eco_held_slew_ps} break
+    }
+    incr resized
+    utl::report [format "eco: %s from %.1f to %.1f ps, driver %s" [$net getName] $before $after $master]
+  }
+  utl::report "eco: $resized drivers of held wires resized"
+  return $resized
 }
