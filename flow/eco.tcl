@@ -261,140 +261,166 @@ if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0 && ![lleng
   exit
 }
 
-# Repair
-# Buffer removal, pin swaps and cloning stay off to keep the patch small. Slew and capacitance
-# keep a 5% margin: top-u's sign-off found 6 slew pins up to 337.3 ps against 320 ps after this
-# stage had left one.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $tree_hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+# Rounds
+# The SDC's port budgets take the register nearest the mean clock arrival when it is read, and
+# the level's hook moves clock arrivals after that read. On top-v the stage read its SDC with
+# u_out.errors[15]_reg as that register, its hook then took one delay buffer out in front of
+# twelve gates, and the final SPEF read afresh, as sign-off reads it, chose
+# u_weights.sram_data[503]_reg, whose clock shares less of its path with the sector fronts'
+# registers: in_data[587] into sector 9's data_low[11]_reg then missed hold by 19.5 ps at SS,
+# where the stage had seen it met. After its extraction the stage reads the SDC again; where
+# that reads a setup or hold miss, a second round repairs, legalizes, routes and extracts again.
+define_process_corner -ext_model_index 0 X
+set rerouted 0
+for {set round 1} {$round <= 2} {incr round} {
+  # Repair
+  # Buffer removal, pin swaps and cloning stay off to keep the patch small. Slew and
+  # capacitance keep a 5% margin: top-u's sign-off found 6 slew pins up to 337.3 ps against
+  # 320 ps after this stage had left one.
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin $tree_hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 
-# Legalization
-# Untouched cells are locked, so that only new and resized ones move.
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && \
-      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Rerouting
-# A net loses its wires and is routed again when its pins changed, or when one of its cells
-# is new, resized or moved.
-lassign [layout_state] cells_after nets_after
-set touched {}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
-  }
-}
-dict for {name state} $cells_after {
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # Legalization
+  # Untouched cells are locked, so that only new and resized ones move.
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && \
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net $rule_nets {
-  dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-utl::report "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+  check_placement
 
-# Clock rules of the tree builder
-# The tree builder gives its root and gate nets a rule of doubled spacing (CTS_NDR_*). The
-# routing stage routes them under that rule and ends clean, but the router of this stage,
-# reading the same wires back, marks their pin-access segments on M2 that stand 18 to 27 nm
-# from a neighbour or the M2 rail, within the rule's 36 nm and clear of the layer's 18 nm:
-# top-u's ECO route ended with 470 markers, 425 of them such spacing on clock nets at the
-# west tiles' pin edge and beside the SRAM stack, on wires byte-identical to the routing
-# stage's (clknet_0_g_sector[4].u_front.high_clock, 27 nm from the VDD rail at y = 305.38
-# um), and it ripped up the nets around them until DRT-1231 stopped it on a pin that the
-# patch had not touched. The rules are taken off those nets here, so that the router holds
-# the layers' own spacing, as sign-off's rule check does; the trunk's rule stays.
-proc drop_tree_rules {} {
-  set dropped 0
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
-      $net setNonDefaultRule NULL
-      incr dropped
+  # Rerouting
+  # A net loses its wires and is routed again when its pins changed, or when one of its cells
+  # is new, resized or moved.
+  lassign [layout_state] cells_after nets_after
+  set touched {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
     }
   }
-  utl::report "eco: $dropped nets of the tree builder take the default rule"
-}
-drop_tree_rules
-
-# Detailed route
-# The router can stop with DRT-1231 on a pin of a net that the patch did not touch. That
-# net loses its wires too and the route starts again, at most three times. As in the routing
-# stage, the route ends after its 30th iteration.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/reports/7_eco_drc.rpt -droute_end_iter 30 \
-    -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt == 3 || ![llength $pins]} {
-    error "detailed route stopped: $message"
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, which is not in the block"
+  dict for {name state} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  }
+  foreach net $rule_nets {
+    dict set touched [$net getName] $net
+  }
+  dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    dict set touched [$net getName] $net
-    utl::report "eco: $pin had no access point, [$net getName] is routed again"
   }
-  global_route -start_incremental
+  utl::report "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
-}
-global_connect
 
-set violations 0
-if {[file exists $out/reports/7_eco_drc.rpt]} {
-  set handle [open $out/reports/7_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-utl::report "eco: $violations router violations"
-write_db $out/7_eco.odb.tmp
-file rename -force $out/7_eco.odb.tmp $out/7_eco.odb
+  # Clock rules of the tree builder
+  # The tree builder gives its root and gate nets a rule of doubled spacing (CTS_NDR_*). The
+  # routing stage routes them under that rule and ends clean, but the router of this stage,
+  # reading the same wires back, marks their pin-access segments on M2 that stand 18 to 27 nm
+  # from a neighbour or the M2 rail, within the rule's 36 nm and clear of the layer's 18 nm:
+  # top-u's ECO route ended with 470 markers, 425 of them such spacing on clock nets at the
+  # west tiles' pin edge and beside the SRAM stack, on wires byte-identical to the routing
+  # stage's (clknet_0_g_sector[4].u_front.high_clock, 27 nm from the VDD rail at y = 305.38
+  # um), and it ripped up the nets around them until DRT-1231 stopped it on a pin that the
+  # patch had not touched. The rules are taken off those nets here, so that the router holds
+  # the layers' own spacing, as sign-off's rule check does; the trunk's rule stays.
+  proc drop_tree_rules {} {
+    set dropped 0
+    foreach net [[ord::get_db_block] getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+        $net setNonDefaultRule NULL
+        incr dropped
+      }
+    }
+    utl::report "eco: $dropped nets of the tree builder take the default rule"
+  }
+  drop_tree_rules
 
-# Parasitics of the patched layout, after the write because extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/7_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/7_eco.spef
+  # Detailed route
+  # The router can stop with DRT-1231 on a pin of a net that the patch did not touch. That
+  # net loses its wires too and the route starts again, at most three times. As in the routing
+  # stage, the route ends after its 30th iteration.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/reports/7_eco_drc.rpt -droute_end_iter 30 \
+      -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt == 3 || ![llength $pins]} {
+      error "detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the block"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set touched [$net getName] $net
+      utl::report "eco: $pin had no access point, [$net getName] is routed again"
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  global_connect
+
+  set violations 0
+  if {[file exists $out/reports/7_eco_drc.rpt]} {
+    set handle [open $out/reports/7_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  utl::report "eco: $violations router violations"
+  write_db $out/7_eco.odb.tmp
+  file rename -force $out/7_eco.odb.tmp $out/7_eco.odb
+
+  # Parasitics of the patched layout, after the write because extraction drops the router's
+  # patches
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/7_eco.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/7_eco.spef
+  }
+
+  # The SDC read again on the extracted layout, as sign-off reads it
+  catch {array unset ::clock_arrival::chosen}
+  read_flow_constraints
+  set found [report_violations 7_eco_after]
+  incr rerouted [dict size $touched]
+  if {[dict get $found setup_ps] >= 0 && [dict get $found hold_ps] >= 0} break
+  if {$round < 2} {
+    utl::report "eco: round $round leaves setup [dict get $found setup_ps] ps and hold\
+      [dict get $found hold_ps] ps on the SDC read again, a second round follows"
+    lassign [layout_state] cells_before nets_before
+    global_route -start_incremental
+  }
 }
-report_violations 7_eco_after
 set handle [open $out/reports/7_eco_after_violations.txt a]
 puts $handle "router_violations $violations"
-puts $handle "nets_rerouted [dict size $touched]"
+puts $handle "nets_rerouted $rerouted"
 puts $handle "rule_nets_rerouted [llength $rule_nets]"
+puts $handle "rounds [expr {min($round, 2)}]"
 close $handle
