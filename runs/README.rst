@@ -81,6 +81,8 @@ top-u, bridges at mid row  555e9e2   ECO, final       -7.5      -13.3      5.4  
 top-v, tile models + OCV   b999664   placement        4.5       0.0        -7.9      --        --     5,726
 top-v, tile models + OCV   b999664   clock tree       7.2       0.0        -0.3      --        --     6,197
 top-v, tile models + OCV   b999664   global route     -16.8     -47.9      -20.3     0         --     6,267
+top-v, tile models + OCV   6ea2a83   detailed route   -39.2     -552.1     -18.9     --        0      6,267
+top-v, tile models + OCV   ad33c51   ECO, final       9.5       0.0        -11.3     --        0      6,277
 tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
 tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
 tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138
@@ -106,9 +108,9 @@ along the tiles' pin walls and beside the SRAM stack, and the tiles show as
 blocked. ``top_groute_congestion.png`` is now the congestion map of top-i
 (``top_route.rst``), which looks the same with more load south-east of the
 SRAMs. ``top_place.png`` is the placed floorplan (top-q, with placement density; made by ``scripts/layout_picture.tcl``).
-``top_final.png`` is top-u's final database (``8_final.png`` of its build,
-written by the flow's final stage); it was top-t's, top-s's and top-r's
-before, and top-i's until top-r.
+``top_final.png`` is top-v's final database (``8_final.png`` of its build,
+written by the flow's final stage); it was top-u's, top-t's, top-s's and
+top-r's before, and top-i's until top-r.
 
 top-r is the top built by make on the sources of 5298edf (tile-g inside,
 eight threads). Its detailed-route row reads the SPEF with the parasitics

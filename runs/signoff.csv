@@ -21,16 +21,16 @@ harrier_top,bench_latency_cycles,81
 harrier_top,bench_latency_spread_cycles,0
 harrier_top,bench_window_end_ns,2288.73
 harrier_top,bench_window_start_ns,1263.54
-harrier_top,cell_area_um2,9663.73
-harrier_top,core_area_um2,178786
-harrier_top,die_area_um2,179159
+harrier_top,cell_area_um2,6278.05
+harrier_top,core_area_um2,161336
+harrier_top,die_area_um2,161691
 harrier_top,excepted_endpoints,0
-harrier_top,exceptions,4
-harrier_top,hold_slack_ns,-0.065367
+harrier_top,exceptions,2
+harrier_top,hold_slack_ns,-0.020106
 harrier_top,latency_runs_spread,0
 harrier_top,period_ns,0.9434
-harrier_top,power_mw,217.241
-harrier_top,setup_slack_ns,-0.182087
-harrier_top,synth_cells,29767
-harrier_top,timed_endpoints,69396
-harrier_top,wire_length_um,1.45833e+06
+harrier_top,power_mw,197.18
+harrier_top,setup_slack_ns,0.009685
+harrier_top,synth_cells,20055
+harrier_top,timed_endpoints,34822
+harrier_top,wire_length_um,1.3471e+06

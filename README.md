@@ -9,7 +9,7 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
 (`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
 
-![Top level after the final stage (top-u, 555e9e2)](runs/top_final.png)
+![Top level after the final stage (top-v, b999664 / ad33c51)](runs/top_final.png)
 
 The design is **not signed off**. The tile is: tile-g, the resized
 91.152 x 77.76 um tile with the weight budgets of the broadcast without
@@ -18,29 +18,24 @@ run again with the same result in top-r's build folder, `runs/top_rebuild.rst`).
 The top has been rebuilt on the RTL without the spine's weight banks and
 with registered inputs, on a designed clock structure, a new supply grid,
 boundary cells placed by script and a weight broadcast placed by script.
-top-t (953df95 / 974fa3e) was the first top whose whole sign-off run found
-setup, hold and the port registers' clock arrivals met. The latest whole
-build, top-u (placement to global route on d80b0db, detailed route to GDS
-on 555e9e2, built by make), took the weight-column slew pins away
-(13 on top-t, none now) but ends at -7.5 ps of setup on three weight paths
-into sector 0 after the ECO's router restarted, with 6 slew pins on input
-wires, 470 ECO router violations on clock nets, and the ECO's delay buffer
-driving its clock gate over a net that was never routed. Its whole
-sign-off run is in `runs/top_rebuild.rst`, section "Whole sign-off run of
-top-u".
+The latest whole build, top-v (placement to global route on b999664, with
+the tile's models carrying their derates; detailed route on 6ea2a83; ECO,
+final stage and GDS on ad33c51; built by make), ends its whole sign-off run
+in SIGNOFF FAIL with 27 checks passed and **one endpoint of 17,288 missing
+hold**: `in_data[587]` into sector 9's front register, -20.1 ps at SS. Its
+setup is met (+9.7 ps at SS; the weight paths no longer lead), every port
+register is within 39.2 ps of the mean, no pin is over a slew or
+capacitance limit, and routing, LVS, DRC, IR drop and the rest pass; the
+only other failed item asks for a pending row that now covers nothing to
+be removed, and it is. The hold miss comes from the port reference: the ECO
+stage repaired to the register that its SDC took before its hook moved the
+SRAM output registers' clocks, and sign-off's read of the final layout
+takes another. 45274ad reads the SDC again after the ECO's extraction and
+repairs a second round; no whole build has run with it yet. Records:
+`runs/top_rebuild.rst`, sections "ECO stage: four causes found on top-u's
+databases", "Build top-v: detailed route, ECO and final stage" and "Whole
+sign-off run of top-v".
 
-Found and changed since, none of it through a whole top build yet:
-
-- the tile's Liberty models carried no on-chip variation, since
-  `write_timing_model` leaves the derates out, so the top read the tile's
-  boundary paths 15 to 20 ps better than flat timing does; the tile's
-  views now add each port's derate cost to its arcs (b999664);
-- the ECO stage's new nets got no global-route guides when the level's
-  hook made them before the incremental route started (70cbcb7);
-- flat timing took its port reference over the tiles' registers as well,
-  unlike sign-off (01bcd6b).
-
-top-v (b999664: tile-g with the corrected models) is built to global route.
 Every figure below names its run and commit.
 
 ## Targets and results
@@ -58,18 +53,18 @@ Each figure names the commit of the sources and the run that made it.
 | tile utilization | 58% | **59.2%** (`make check-utilization`), 59.6% (sign-off's count) | tile-g |
 | die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,690 um2 | top floorplan from tile-g's LEF |
 | top placed timing at SS | WNS at least -47 ps | +4.2 ps, hold -7.9 ps at FF before the tree; 44,217 top cells; weight paths +51.3 ps (sector 4) to +373 ps | 0a8d1e0, top-q |
-| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | port registers 23.4 / 18.7 / 21.1 ps from the mean at SS / TT / FF by the stage's placement estimate; skew 64.8 / 44.5 / 38.9 ps; SRAM clock slew 79.5 ps, SRAMs clocked 67.2 to 72.3 ps ahead of their launching registers at FF; after repair setup +7.3 ps, hold +2.2 ps at SS and -0.3 ps at FF, 2,372 hold buffers. In sign-off on the routed top-t, after the ECO stage delayed sector 11's low clock gate by one buffer, every port register is within the limit at SS, TT and FF (top-s: 47.25 ps against 47.17 ps at SS); on top-u the ECO treated sector 10's high gate instead and sector 11's low gate ends **55.2 ps** from the mean at SS; top-u's tree gave 23.3 / 18.9 / 21.2 ps | 953df95, top-t, `reports/5_cts_taps.txt`; sign-off on 974fa3e and on 555e9e2 (top-u), `runs/top_rebuild.rst` "Whole sign-off run of top-t" and "... of top-u" |
-| top global route | no overflow | overflow 0 (stage with repair, 21 min); 345 slew buffers; hold repaired again on the fresh route's parasitics (621 buffers); setup -11.8 ps, the weight paths +1.6 ps, hold -31.6 ps at SS and -20.8 ps at FF on global-route parasitics against the SDC read on placement parasitics (-15.0 / -13.6 ps with the SDC read again) | 953df95, top-t, `runs/top_rebuild.rst` "Build top-t" |
-| top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF FAIL**. top-u: detailed route clean; the ECO's swaps take setup from -45.6 to +3.0 ps on the routed SPEF, but its router stopped on DRT-1231, routed every net again and ended with 470 violations on clock nets; final setup -7.5 ps at SS (three weight paths into sector 0), hold +5.4 ps at FF. Sign-off: 23 checks pass, among them rtl, structure, equiv, gatesim, power, grid, drc (0 judged markers on 330 of 1,650 windows), IR 1.28% and placement; failed: slack (-7.5 ps), clocks (sector 11's low-gate port registers 55.2 ps from the mean against 47.17 ps), routing, lvs and parasitics (one open net, `eco_port_delay_1_1_net`, which the ECO never routed; 70cbcb7 fixes the cause); open: 6 slew pins on input wires (worst 337.3 ps). top-t (953df95 / 974fa3e): setup +8.6 ps, hold +4.9 ps, port registers met, 13 slew pins, the same open net. First pass (top-i, 2d91d83): setup -182.1 ps, hold -65.4 ps | top-u (d80b0db / 555e9e2), `signoff run signoff/harrier_top.toml -j 10`, `runs/top_rebuild.rst` "Build top-u: detailed route, ECO and final stage" and "Whole sign-off run of top-u"; top-t, top-s and top-i in the same file and `runs/top_signoff.rst` |
-| flat timing across the hierarchy | no negative slack | **missed**: top-u: func setup **-31.0 ps** at SS top to tile (`sram_data[686]_reg` into sector 0's `layer1_thresholds[14]_reg`; the top's own sign-off with tile-g's nominal models reads that path at -7.5 ps, see b999664), 56 endpoints; top only +6.9 ps, inside the tiles +17.5 ps; hold met (+5.2 ps at FF in the functional mode, +11.3 ps in the shift mode); one driver unannotated (the open `eco_port_delay_1_1_net`). The port reference is now taken over the top's registers, as in sign-off (01bcd6b); on top-t that turned its top-only -9.6 ps into +14.1 ps. top-t: -10.5 ps | top-u with tile-g (d80b0db / 555e9e2, script of 01bcd6b), `flat_timing.py --jobs 4` on both sign-off folders, `runs/top_rebuild.rst` "Whole sign-off run of top-u" |
-| clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top-s: 162.7 ps worst at SS against that pin's 227 ps, no pin over its limit in either mode at SS, TT or FF (CLOCK SLEW PASS) | `make clock-slew-tile` on tile-g; `make clock-slew-top` on top-s's final database (efab318) |
+| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | by the clock stage's placement estimate (top-v): port registers 23.3 / 18.9 / 21.2 ps from the mean at SS / TT / FF, skew 65.4 / 45.1 ps at SS / TT; SRAM clock slew 79.5 ps and SRAMs clocked 67.2 to 72.3 ps ahead of their launching registers at FF (top-t). In sign-off on the routed top-v, after the ECO stage delayed sector 10's high and sector 11's low clock gates by one buffer each: port registers within **39.2 / 25.3 / 19.7 ps** at SS / TT / FF, clock slew at TT within 60 ps; on the final database skew is 99.0 ps at SS and 58.3 ps at FF (the ECO stage clocks eleven SRAM output register groups one buffer earlier, see the sign-off row); top-u: 55.2 ps at SS | top-v (b999664 / ad33c51), `reports/5_cts_taps.txt`, `reports/8_final_figures.txt`, sign-off run; `runs/top_rebuild.rst` "Build top-v ..." and "Whole sign-off run of top-v" |
+| top global route | no overflow | overflow 0 (stage with repair, 24 min); 177 slew buffers; setup -16.8 ps, hold -24.8 ps at SS and -20.3 ps at FF on global-route parasitics | b999664, top-v, `runs/top_rebuild.rst` "Build top-v to global route" |
+| top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF FAIL, 27 passed, one endpoint's hold**. top-v: detailed route clean after 9 iterations (82 min; setup -39.2 ps, hold -20.4 ps on its SPEF); ECO (48 min): 258 flavour swaps, the hook's two port-register delays, one balance buffer out in front of 12 gates (11 SRAM output register groups), 20 held boundary wires' drivers sized up, 15 slew and 93 hold buffers, router 0 violations after its 4th iteration with no restart; final setup +9.5 ps, hold -19.5 ps at SS on one endpoint. Sign-off: slack fails on hold only, -20.1 / -14.2 / -11.3 ps at SS / TT / FF on `in_data[587]` into `g_sector[9].u_front.data_low[11]_reg` (the port reference, see the text above); setup +9.7 ps at SS; electrical: no pin over any limit (the pending row that covered top-u's 6 slew pins is removed); clocks, routing, LVS, parasitics, DRC, IR (1.28% / 1.27%), grid, power and the rest pass. top-u (d80b0db / 555e9e2): 23 passed, setup -7.5 ps, port registers 55.2 ps, 6 slew pins, one open net. First pass (top-i, 2d91d83): setup -182.1 ps, hold -65.4 ps | top-v (b999664 / 6ea2a83 / ad33c51), `signoff run signoff/harrier_top.toml -j 10 --record`, `runs/signoff.csv`, `runs/top_rebuild.rst` "Build top-v: detailed route, ECO and final stage" and "Whole sign-off run of top-v"; earlier tops in the same file and `runs/top_signoff.rst` |
+| flat timing across the hierarchy | no negative slack | **missed on one endpoint**: top-v: func hold -11.4 ps at FF on the sign-off row's endpoint; func setup met at SS (+9.8 ps; top to tile +11.9 ps, top-u -31.0 ps), shift hold +12.0 ps at FF, no unannotated driver | top-v with tile-g (b999664 / ad33c51), `flat_timing.py --jobs 4` on both sign-off folders, `runs/top_rebuild.rst` "Whole sign-off run of top-v" |
+| clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top-v: 157.4 ps worst at SS against that pin's 227 ps, 0 of 5,703 clock pins over in either mode at SS, TT or FF (CLOCK SLEW PASS) | `make clock-slew-tile` on tile-g; `make clock-slew-top` on top-v's final database (ad33c51) |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
-| idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.4%); full load 178.7 mW of standard cells, SRAMs 8.9 mW more (estimate) | tile-g and top-u (555e9e2) routed with their SPEF and trees, `scripts/power/run.py --sectors all --jobs 3` (24.6 min), `runs/top_rebuild.rst` "Whole sign-off run of top-u"; top-t gave 8.9% and 178.6 mW |
-| 25% occupancy power | at most 45% of full load | **53.5%, missed** (tiles 45.2%, top 96.5%: the spine distribution switches in every round); top-t: 53.4% | same run |
+| idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.4%); full load 178.6 mW of standard cells, SRAMs 8.9 mW more (estimate) | tile-g and top-v (ad33c51) routed with their SPEF and trees, `scripts/power/run.py --sectors all --jobs 3` (30 min), `runs/top_rebuild.rst` "Whole sign-off run of top-v"; top-u gave 8.9% and 178.7 mW |
+| 25% occupancy power | at most 45% of full load | **53.5%, missed** (tiles 45.2%, top 96.5%: the spine distribution switches in every round); top-u: 53.5% | same run |
 | flops behind clock gates | at least 90% | tile 98.3%, top 92.7% | same run |
-| SLVT share | at most 25% | 0% at both levels | top-s with tile-g, `make check-slvt`; no SLVT cell is allowed in either flow |
-| top channels | at most 12 um | 2.16 um | top-s's final database, `make check-channels` |
-| scan chains | 26 chains, a lockup latch where a chain passes between the top and a tile | chains 0 to 23 are the tiles' chains (1,863 flops) and 24 and 25 the top's 3,371 flops, so no chain passes between the levels and none needs a latch; tile-g: both chains pass the shift simulation; top-s: all 26 chains pass (SCAN PASS) | `make scan-sim-tile` on tile-g, `make scan-sim-top` on top-s's final database (efab318) |
+| SLVT share | at most 25% | 0% at both levels | top-v with tile-g, `make check-slvt`; no SLVT cell is allowed in either flow |
+| top channels | at most 12 um | 2.16 um | top-v's final database, `make check-channels` |
+| scan chains | 26 chains, a lockup latch where a chain passes between the top and a tile | chains 0 to 23 are the tiles' chains (1,863 flops) and 24 and 25 the top's 3,371 flops, so no chain passes between the levels and none needs a latch; tile-g: both chains pass the shift simulation; top-v: all 26 chains pass (SCAN PASS) | `make scan-sim-tile` on tile-g, `make scan-sim-top` on top-v's final database (ad33c51) |
 
 ## Status
 
@@ -103,46 +98,39 @@ Closed:
   1.27% against 2%, grid, LVS, routing and macros pass. The ECO stage sees
   every net's parasitics since the routing stage renames nets named like
   instances (5e6f128).
+- Top setup, port registers, slew and capacitance, routing, LVS and
+  parasitics in sign-off (top-v's whole run), with the ECO stage's router
+  ending clean without a restart, and the project's own scan, clock-slew,
+  channel, SLVT and hand-off checks passing on top-v.
 
 Open:
 
-- Top sign-off (top-u, d80b0db / 555e9e2, whole run: SIGNOFF FAIL, 23
-  checks passed). What stays open, with its cause:
-  - setup -7.5 ps at SS on three weight paths into sector 0. The register's
-    net reaches its bridge through repair's chain of seven BUFx3 (333 ps),
-    and the ECO's swaps (to +3.0 ps) did not survive its router's restart.
-    The tile's models also read the boundary 15 to 20 ps too well until
-    b999664, so the next build sees these paths about 18 ps worse. Four
-    placement trials on the broadcast (a trunk per row, a root buffer, a
-    scan buffer, a latency at placement) did not gain
-    (`runs/top_rebuild.rst`); what they point to is a wire estimate at
-    placement that holds for these nets and scan successors kept beside
-    the weight registers.
-  - port registers of sector 11's low gate 55.2 ps from the mean at SS
-    (limit 47.17 ps): the ECO's hook measured before the restart and
-    treated sector 10's high gate only.
-  - one open net, `eco_port_delay_1_1_net`: the hook's new net got no
-    global-route guides because the incremental route started after it.
-    70cbcb7 starts it before the hook (a session showed 0 guides before,
-    2 after); routing, LVS, parasitics, `make clock-slew-top` and the
-    hand-off netlist check all stop on this net.
-  - 470 violations left by the ECO stage's router, on clock nets against
-    VDD, VSS and weight row nets (M2 and M1 spacing), the same from its
-    first route's second iteration through the DRT-1231 restart's 30th;
-    the routing stage leaves those nets clean, and 6bb8d6a (clock cells
-    kept out of the ECO's changes) did not remove them. The cause is not
-    found. The sampled DRC deck did not meet them.
-  - 6 slew pins on input wires at SS (worst 337.3 ps); the weight columns'
-    far rows are clear since d80b0db.
-  - flat timing: see the flat timing row.
-- top-v (b999664, the tile's models with their derates) is built to global
-  route: overflow 0, setup -16.8 ps on input paths; no detailed route yet.
+- Top sign-off (top-v, b999664 / 6ea2a83 / ad33c51, whole run: SIGNOFF
+  FAIL, 27 checks passed). What stays open, with its cause:
+  - hold on one endpoint, `in_data[587]` into sector 9's
+    `data_low[11]_reg`: -20.1 ps at SS, -11.3 ps at FF (flat timing -11.4
+    ps at FF). The SDC's port budgets take the register nearest the mean
+    clock arrival when it is read; the ECO stage read it before its hook
+    moved eleven SRAM output register groups one buffer earlier and
+    repaired to `u_out.errors[15]_reg`, while sign-off's read of the final
+    layout takes `u_weights.sram_data[503]_reg`, whose clock leaves the
+    sector fronts' branch at `clock_south_2`. 45274ad reads the SDC again
+    after the ECO's extraction and runs a second round of repair and route
+    where that read finds a miss; it has not been through a whole build.
+  - The four ECO changes that top-v carried are recorded in
+    `runs/top_rebuild.rst` ("ECO stage: four causes found on top-u's
+    databases"): the tree builder's clock rules, which the ECO's router
+    marked on wires identical to the routing stage's clean ones (top-u: 470
+    markers and a DRT-1231 restart; top-v: 0 after its 4th iteration); the
+    port-register hook's loop that treated only the first gate; the SRAM
+    output registers launched one balance buffer earlier (their SRAM reads
+    keep about 600 ps); and the held boundary wires' drivers.
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
   project's own reports clock wiring below M4.
 - Power at 25% occupancy, 53.5% against 45% with both levels routed and
-  extracted (tile-g, top-u; 53.3% on top-r, 52.8% with top-q after its tree, 50.4% on
+  extracted (tile-g, top-v and top-u; 53.3% on top-r, 52.8% with top-q after its tree, 50.4% on
   tile-e and the placed top of c69c1af; `runs/power_groups.rst`). Each
   tile's input register and what feeds it load whenever the sector has a
   busy zone (69% of rounds at 25% occupancy), and the spine distribution
@@ -162,9 +150,10 @@ Open:
   never on a signed-off top. On top-t the LEF and Liberty checks pass at
   both corners: the buffer at the `scan_en` pin (953df95) brought that
   port's model within 4.68 ps of the database at SS and 2.37 ps at FF
-  (top-s: 12.6 and 5.5 ps). On top-u the LEF and Liberty checks pass
-  again (975 ports within 5.0 ps) and the netlist check fails on the open
-  net above. Power on top-u's routed databases: see the power rows.
+  (top-s: 12.6 and 5.5 ps). On top-v every view's check passes: LEF,
+  Liberty at SS and FF (975 ports within 5.0 ps) and both netlists (top-u's
+  netlist failed on its open net). Power on top-v's routed databases: see
+  the power rows.
 - `make check-latch-negative` cannot run on the present top: it bypasses
   chain 0's lockup latch, and no chain has one now (see the scan row).
 
