@@ -31,7 +31,8 @@ be removed, and it is. The hold miss comes from the port reference: the ECO
 stage repaired to the register that its SDC took before its hook moved the
 SRAM output registers' clocks, and sign-off's read of the final layout
 takes another. 45274ad reads the SDC again after the ECO's extraction and
-repairs a second round; no whole build has run with it yet. Records:
+repairs a second round: on top-v's route (top-w) its final stage reads
+hold +6.4 ps and setup +9.5 ps at SS, with no sign-off run yet. Records:
 `runs/top_rebuild.rst`, sections "ECO stage: four causes found on top-u's
 databases", "Build top-v: detailed route, ECO and final stage" and "Whole
 sign-off run of top-v".
@@ -116,7 +117,11 @@ Open:
     layout takes `u_weights.sram_data[503]_reg`, whose clock leaves the
     sector fronts' branch at `clock_south_2`. 45274ad reads the SDC again
     after the ECO's extraction and runs a second round of repair and route
-    where that read finds a miss; it has not been through a whole build.
+    where that read finds a miss. top-w, top-v's route with 45274ad's ECO
+    and final stages (built by make), needed that second round (22 hold
+    buffers) and its final stage reads setup +9.5 ps and hold +6.4 ps at SS
+    and +6.2 ps at FF; no sign-off run has been made on it yet
+    (`runs/top_rebuild.rst`, "top-w").
   - The four ECO changes that top-v carried are recorded in
     `runs/top_rebuild.rst` ("ECO stage: four causes found on top-u's
     databases"): the tree builder's clock rules, which the ECO's router
