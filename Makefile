@@ -55,8 +55,11 @@ mutants:
 
 # Standard-cell power of the three workloads from the placed netlists, and
 # the four-state reset simulation
+# Without arguments the placed databases and sectors 0 and 5; make signoff passes the routed
+# databases with their parasitics and every sector.
+POWER_ARGS ?=
 power:
-	$(PYTHON) scripts/power/run.py
+	$(PYTHON) scripts/power/run.py $(POWER_ARGS)
 
 xcheck:
 	$(PYTHON) scripts/xcheck/run.py
@@ -74,25 +77,16 @@ check-negative: tile-place
 	fi
 
 # Whole build and sign-off
-# Both levels are rebuilt to GDS, each gets a whole run of the sign-off command, and the
-# project's own checks run on the final databases. Every step runs even after a failure,
-# and the target fails if any did.
-SIGNOFF_CHECKS := scan-sim-tile scan-sim-top scan-sim-negative xcheck power check-slvt check-utilization \
-    check-channels flat-timing flat-timing-negative clock-slew-tile clock-slew-top clock-slew-negative
+# Both levels are rebuilt to GDS, each gets a whole run of the sign-off command (which
+# records its figures in runs/signoff.csv), and the project's own checks run on the final
+# databases. Every step runs even after a failure, and the target fails if any did
+# (scripts/flow/make_signoff.sh).
 FINAL_DATABASES := CHECKS_TILE_DB=build/harrier_tile/8_final.odb CHECKS_TOP_DB=build/harrier_top/8_final.odb
+SIGNOFF_JOBS ?= 8
 
 signoff:
-	@mkdir -p build/signoff_all
-	@status=0; failed=""; \
-	for target in tile-place tile-gds tile-views-final top-place top-gds signoff-tile signoff-top $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$target $(FINAL_DATABASES) > build/signoff_all/$$target.log 2>&1; then \
-	    echo "PASS $$target"; \
-	  else \
-	    echo "FAIL $$target (build/signoff_all/$$target.log)"; status=1; failed="$$failed $$target"; \
-	  fi; \
-	done; \
-	grep -h "^SIGNOFF " build/signoff_all/signoff-tile.log build/signoff_all/signoff-top.log || true; \
-	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; fi; exit $$status
+	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) FINAL_DATABASES="$(FINAL_DATABASES)" \
+	  bash scripts/flow/make_signoff.sh
 
 # What CI runs after the model checks
 ci-checks: unit mutants tile-place check-negative early-tile early-top
