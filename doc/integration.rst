@@ -13,13 +13,13 @@ ports carry is specified in the interface specification (``doc/interface.rst``),
 and this page gives what the chip top level needs to place, connect, clock,
 test and configure the block.
 
-Figures on this page name the run that made them. Those marked with top-t
-come from the top built on 953df95 and 974fa3e with twelve instances of
-tile-g (see ``runs/README.rst`` and ``runs/top_rebuild.rst``), whose views
-were written and checked as recorded in ``runs/handoff.rst``; those marked
-with top-n come from an earlier top (8473f5f, tile-e) and have not been
-measured again. Neither top is signed off, and the figures will change
-with the final closure run.
+The figures of the delivered build (pin positions, port slacks, insertion
+delays, pin loads, power, IR drop, scan chain lengths and both sign-off
+verdicts) are in the integration figures (``doc/integration_figures.rst``),
+which ``scripts/handoff/figures.py`` writes from one build's hand-off views,
+sign-off runs and checks, and whose heading names that build's commit and
+run. This page explains them and gives what does not change between builds.
+A figure quoted on this page names its run.
 
 Views
 -----
@@ -55,29 +55,18 @@ as the project's flat timing check does (``doc/flat_timing.rst``).
 Pins
 ----
 
-Every signal pin is a 0.24 um stub on the die edge, on one layer per edge.
-The LEF gives each position, and the tables below give the arrangement on
-top-t.
-
-=======  =====  ===================================================  =====
-Edge     Layer  Ports                                                Pins
-=======  =====  ===================================================  =====
-west     M6     ``in_data``, ``in_valid``, ``in_first``              792
-east     M6     ``out_data``, ``out_valid``                          129
-south    M5     ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        55
-                ``scan_out``
-top      M9     ``VDD``, ``VSS``, 15 straps each                     30
-=======  =====  ===================================================  =====
+Every signal pin is a 0.24 um stub on the die edge, on one layer per edge:
+the sector inputs on M6 on the west edge, the candidate beat on M6 on the
+east edge, and clock, reset and scan on M5 on the south edge. The supply
+pins are the M9 straps (see Power grid). The LEF gives each position, and
+the integration figures give the pins per edge and the bands below.
 
 On the west edge each sector's 66 pins (``in_data[64s+63:64s]``,
 ``in_valid[s]``, ``in_first[s]``) share a band about 40 um tall, level with
-that sector's tile. Sector 0 is northmost (pin centres y = 449.7 to
-486.7 um) and sector 11 southmost (y = 12.2 to 49.2 um). The east pins lie
-between y = 91.7 and 167.4 um, level with tile row 4. On the south edge
-the pins run from west to east in the order ``scan_in[0]`` to
-``scan_in[25]`` (x = 103.5 to 159.7 um), ``clk`` (161.9 um), ``scan_en``
-(164.2 um), ``scan_out[0]`` to ``scan_out[25]`` (166.4 to 222.5 um) and
-``rst_n`` (224.8 um).
+that sector's tile, sector 0 northmost and sector 11 southmost. The east
+pins lie level with tile row 4. On the south edge the pins run from west
+to east in the order ``scan_in[0]`` to ``scan_in[25]``, ``clk``,
+``scan_en``, ``scan_out[0]`` to ``scan_out[25]`` and ``rst_n``.
 
 Port timing
 -----------
@@ -100,33 +89,18 @@ Ports                           ``func`` input   ``func`` output  ``shift``, bot
 ==============================  ===============  ===============  ===============
 
 The block was built with a ``BUFx4_ASAP7_75t_R`` driving every input and a
-10 fF load on every output, and every net is held to 320 ps of slew. A data
-input pin loads the driver with about 0.55 to 0.62 fF (SS model, top-n);
-``scan_en`` with 2.27 fF at SS and 2.70 fF at FF, the input of the buffer
-at its pin (top-t). The chip
-must keep the slew at the input pins within 320 ps and the load on each
-output within 10 fF, or time the difference. Bits 127 to 100 of
-``out_data`` are tied low and have no timing.
+10 fF load on every output, and every net is held to 320 ps of slew. The
+integration figures give each input group's capacitance in the SS model;
+a data input loads the driver with under 1 fF, and ``scan_en`` with the
+input of the buffer at its pin. The chip must keep the slew at the input
+pins within 320 ps and the load on each output within 10 fF, or time the
+difference. Bits 127 to 100 of ``out_data`` are tied low and have no
+timing.
 
-Sign-off's 5% derate on cells and wires, read on the routed block with
-``scan_en`` free as the models are written, leaves these port slacks on
-top-t (``make handoff``, ``runs/handoff.rst``):
-
-================  ===============  ==============
-Ports             setup at SS      hold at FF
-================  ===============  ==============
-``in_data``       +22.5 ps         +5.8 ps
-``in_valid``      +97.7 ps         +8.8 ps
-``in_first``      +102.5 ps        +9.0 ps
-``rst_n``         +91.9 ps         +91.9 ps
-``scan_in``       +247.0 ps        +21.4 ps
-``out_data``      +191.3 ps        +81.9 ps
-``out_valid``     +209.2 ps        +137.2 ps
-``scan_out``      +119.8 ps        +53.2 ps
-================  ===============  ==============
-
-These are the block's own margins inside its budgets, not budget that the
-chip may use.
+The integration figures give each port group's worst slack with
+sign-off's derates on cells and wires, read on the routed block with
+``scan_en`` free as the models are written. These are the block's own
+margins inside its budgets, not budget that the chip may use.
 
 Clock
 -----
@@ -137,39 +111,32 @@ functional mode runs at 943.4 ps and scan shift at 10 ns on the same pin.
 The block has no lockup latch on its present chains (see Scan) and uses
 the rising edge only.
 
-The clock reaches the block's registers through its own tree. Its insertion
-delay from the ``clk`` pin, from the ``make handoff`` sessions on top-t
-without the SDC's driver on the pin:
-
-==========================================  ==========  ==========
-Arrival after the ``clk`` pin               SS          FF
-==========================================  ==========  ==========
-mean over the registers                     600.3 ps    345.6 ps
-reference register, early and late          583.6 and   337.5 and
-                                            617.0 ps    353.7 ps
-the same with sign-off's 5% derate          554.4 and   320.6 and
-                                            647.9 ps    371.4 ps
-==========================================  ==========  ==========
+The clock reaches the block's registers through its own tree. The
+integration figures give its insertion delay from the ``clk`` pin at SS and
+FF, from the ``make handoff`` sessions without the SDC's driver on the pin:
+the mean over the registers, and the reference register's early and late
+arrivals without and with sign-off's derates. The mean is about 600 ps at
+SS and 345 ps at FF.
 
 Sign-off places the port budgets on the reference register, the one
 nearest the mean, at its late arrival for maximum delays and its early
-arrival for minimum delays. Every register on a port path is within
-37.8 ps of the mean at SS, 24.9 ps at TT and 19.4 ps at FF, and the
-register skew is 87.5 ps at SS (top-t's sign-off run and final stage,
-``runs/top_rebuild.rst``).
+arrival for minimum delays. The top's limits hold every register on a port
+path within 47.2 ps of the mean at every corner; the integration figures
+give the sign-off run's figure and its register skew.
 
 The chip's clock tree must therefore deliver ``clk`` to the pin about one
 insertion delay earlier than to the chip registers that drive ``in_*`` and
 capture ``out_*``, so that both sides of every port are clocked together.
-Balanced at SS, the block's registers then follow the pin by 254.7 ps less
-at FF. A chip tree of the same cells shrinks by a similar ratio, but hold
-at the ports must still be checked at FF with the chip's own figures. The pin loads the
-tree with 2.49 fF at SS and 2.91 fF at FF (top-t). The block was built with a
-``BUFx4_ASAP7_75t_R`` driving the pin, and the slew at the pin must stay
-within 320 ps. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-in the models are as OpenSTA writes them and do not agree with each other
-(top-t, at SS: the latest rise, 380.2 ps, is below the earliest, 486.0 ps), so the
-chip's tree should be balanced against the mean in the table instead.
+Balanced at SS, the block's registers then follow the pin by about 255 ps
+less at FF. A chip tree of the same cells shrinks by a similar ratio, but
+hold at the ports must still be checked at FF with the chip's own figures.
+The integration figures give the pin's load on the tree at SS and FF. The
+block was built with a ``BUFx4_ASAP7_75t_R`` driving the pin, and the slew
+at the pin must stay within 320 ps. The ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs in the models are as OpenSTA writes them and
+do not agree with each other (in the integration figures the latest is
+below the earliest), so the chip's tree should be balanced against the mean
+instead.
 
 Reset
 -----
@@ -193,25 +160,24 @@ Power grid
 ----------
 
 ``VDD`` and ``VSS`` are each 15 M9 straps, 1.6 um wide, running the full
-height of the block (y = 0.531 to 491.949 um) at a pitch of 21.6 um, with
-``VSS`` at x = 3.2 um plus multiples of 21.6 um and ``VDD`` 3.2 um east of
-each (top-t's LEF). Every M9 shape of the block is one of these pins. The chip
-must connect every strap. The block's static IR analysis fed each strap
-over its whole length, so a chip that feeds the straps at a few bump points
-will see more drop inside the block than the figures below.
+height of the block at a pitch of 21.6 um, with ``VSS`` at x = 3.2 um plus
+multiples of 21.6 um and ``VDD`` 3.2 um east of each (the integration
+figures give them from the LEF). Every M9 shape of the block is one of
+these pins. The chip must connect every strap. The block's static IR
+analysis fed each strap over its whole length, so a chip that feeds the
+straps at a few bump points will see more drop inside the block than the
+figures show.
 
-The supply is 0.7 V in the IR analysis and 0.63 V at SS. At full load (every
-zone busy) the block draws 217.2 mW at TT on the bench's workload, of which
-168.4 mW is in the tiles and SRAMs (top-i, whole sign-off run on the
-configuration of 7cf1b3e, ``runs/top_signoff.rst``, the run's ``power_mw``
-and ``macro_power_mw`` figures). That is about 0.31 A at 0.7 V. The SRAMs
-count with about 3 mW each, the figure that the IR analysis also takes.
+The supply is 0.7 V in the IR analysis and 0.63 V at SS. The integration
+figures give the standard-cell power of the whole block at TT on the
+bench's full load, idle and 25% occupancy, and the supply current at full
+load (about 0.26 A at 0.7 V); the SRAMs come on top of that as an estimate
+(about 3 mW each, the figure that the IR analysis also takes).
 
 The specification's 3% static drop per rail is shared as 1% inside the tile
 and 2% in the top, and the chip's own drop up to the M9 straps comes on top
-of that. The tile drops 0.31% (tile-g, ``runs/tile_signoff.rst``). The top
-dropped 1.28% on ``VDD`` and 1.27% on ``VSS`` in top-s's sign-off run
-(``runs/top_rebuild.rst``); top-t's run did not reach its IR analysis.
+of that. The integration figures give both levels' drop from their sign-off
+runs.
 
 Scan
 ----
@@ -220,32 +186,25 @@ The block has 26 mux-D scan chains on ``SDFHx1`` flops, whose only output
 is inverted, so each chain's polarity depends on its length and the
 inverters on the way (``make scan-sim-top`` prints it for every chain).
 Chain 2s+i starts at ``scan_in[2s+i]``, runs through chain i of the tile of
-sector s (1,863 flops) and leaves on ``scan_out[2s+i]``. Chains 24 and 25
-hold the top's 3,371 flops, 1,686 and 1,685 of them (top-s's chain
-report). No chain passes from the top's flops into a tile, so the block has
+sector s and leaves on ``scan_out[2s+i]``. Chains 24 and 25 hold the top's
+flops. No chain passes from the top's flops into a tile, so the block has
 no lockup latch; the stitcher would add one (``DLLx1``, named
-``scan_lockup_N``) if the top's flops outgrew chains 24 and 25.
-
-==========  ======================================  ============
-Chains      Content                                 Length
-==========  ======================================  ============
-0 to 23     1,863 tile flops                        1,863 flops
-24          top flops                               1,686 flops
-25          top flops                               1,685 flops
-==========  ======================================  ============
+``scan_lockup_N``) if the top's flops outgrew chains 24 and 25. The
+integration figures give each chain's length from the top's scan
+simulation; the longest, a tile chain, has 1,863 flops.
 
 Shift runs at 100 MHz with ``scan_en`` at 1 and ``rst_n`` high, so a full
-load or unload takes 1,863 cycles, 18.6 us. Capture runs on ``clk`` in the
+load or unload of the longest chain takes 1,863 cycles, 18.6 us. Capture runs on ``clk`` in the
 functional configuration with ``scan_en`` at 0.
 
 ``scan_en`` is not registered at either level. It drives the scan enable of
 every flop and the test enable of every clock gate, through a buffer at
 its pin and a fanout tree that the clock-tree stage builds. Sign-off holds
 it constant in each mode, so neither of its changes is timed there. The
-models carry its arcs (top-t): it must reach the pin 1.01 ns (SS) or
-0.48 ns (FF) before the next rising edge at the ``clk`` pin, and stay
-0.39 ns (SS) or 0.24 ns (FF) after it, which a 10 ns shift clock leaves
-ample room for.
+models carry its arcs, which the integration figures give: it must reach
+the pin about 1.1 ns (SS) or 0.5 ns (FF) before the next rising edge at the
+``clk`` pin, and stay about 0.4 ns (SS) or 0.25 ns (FF) after it, which a
+10 ns shift clock leaves ample room for.
 
 Configuration after power-up
 ----------------------------
@@ -290,19 +249,20 @@ Using the models
 Each model was written with one corner loaded and the clock pin undriven,
 and then read by OpenSTA on its own with the hand-off SDC of its corner.
 Its port slacks were compared with the routed block's own, read without
-derates, in the same session that wrote the model. On top-t every port
-agreed within 4.68 ps at SS and 2.37 ps at FF (``scan_en``, with the
-buffer at its pin), against a tolerance of 5 ps (``runs/handoff.rst``). Three limits of the models matter at the chip:
+derates, in the same session that wrote the model, against a tolerance of
+5 ps; the integration figures give the largest difference at each corner.
+Three limits of the models matter at the chip:
 
 - The arcs are nominal. ``write_timing_model`` leaves the SDC's 5% derates
   out, and with them sign-off's reading costs up to 78 ps at the inputs and
   39 ps at the outputs at SS, and 50 and 23 ps at FF, against the model
-  (top-n).
-  That gap is the difference between the table above and a chip reading
-  of the models.
+  (top-n, an earlier top of 8473f5f, not measured again). That gap is the
+  difference between the derated port slacks and a chip reading of the
+  models.
 - An output has one arc per edge, its latest change. Its earliest change
-  comes up to 45.3 ps sooner at SS and 21.6 ps sooner at FF (top-t), and
-  hold at the receivers of ``out_*`` and ``scan_out`` must allow for that.
+  comes sooner by the output spread that the integration figures give for
+  each output group (under 50 ps at SS), and hold at the receivers of
+  ``out_*`` and ``scan_out`` must allow for that.
 - ``scan_en`` has arcs at the functional period, which only its settling
   time above uses.
 

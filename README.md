@@ -203,8 +203,18 @@ with the floorplan and scan check (and that check failing on an unplaced
 database), and `signoff run --early` at both levels.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off
-command on each, and runs the project's own checks on the final databases.
-It takes a few hours and runs outside CI.
+command on each (with `--record`, so that `runs/signoff.csv` takes that
+run's figures), and runs the project's own checks on the final databases:
+the scan simulations, the four-state reset simulation, power on the routed
+databases with their parasitics and every sector, SLVT share, tile
+utilization, channels, clock-tree slew and flat timing, with the negative
+runs of the scan, clock-slew and flat-timing checks. The tile's sign-off
+runs beside the top's build, and the checks beside the top's sign-off
+(`scripts/flow/make_signoff.sh`); each step logs to `build/signoff_all/`.
+It takes about six hours on 8 threads and runs outside CI. After it,
+`make handoff` writes and checks the hand-off views, and
+`make handoff-figures FIGURES_SOURCE="..."` writes `doc/integration_figures.rst` from
+them and from the sign-off runs and checks.
 
 Other targets: `make vectors`, `make tile-place`, `make top-place`,
 `make tile-gds`, `make top-gds`, `make signoff-tile`, `make signoff-top`,
