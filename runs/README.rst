@@ -84,6 +84,7 @@ top-v, tile models + OCV   b999664   global route     -16.8     -47.9      -20.3
 top-v, tile models + OCV   6ea2a83   detailed route   -39.2     -552.1     -18.9     --        0      6,267
 top-v, tile models + OCV   ad33c51   ECO, final       9.5       0.0        -11.3     --        0      6,277
 top-w, ECO second round    45274ad   ECO, final       9.5       0.0        6.2       --        0      --
+top-w, sign-off run        45274ad   sign-off         9.7       0.0        5.8       --        0      --
 tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
 tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
 tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138

@@ -9,33 +9,31 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
 (`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
 
-![Top level after the final stage (top-v, b999664 / ad33c51)](runs/top_final.png)
+![Top level after the final stage (top-v, b999664 / ad33c51; top-w shares its layout but for 22 hold buffers)](runs/top_final.png)
 
-The design is **not signed off**. The tile is: tile-g, the resized
+The design is **not signed off** yet. The tile is: tile-g, the resized
 91.152 x 77.76 um tile with the weight budgets of the broadcast without
-banks, ends its whole sign-off run in SIGNOFF PASS (`runs/tile_signoff.rst`;
-run again with the same result in top-r's build folder, `runs/top_rebuild.rst`).
+banks, ends its whole sign-off run in SIGNOFF PASS (`runs/tile_signoff.rst`).
 The top has been rebuilt on the RTL without the spine's weight banks and
 with registered inputs, on a designed clock structure, a new supply grid,
 boundary cells placed by script and a weight broadcast placed by script.
-The latest whole build, top-v (placement to global route on b999664, with
-the tile's models carrying their derates; detailed route on 6ea2a83; ECO,
-final stage and GDS on ad33c51; built by make), ends its whole sign-off run
-in SIGNOFF FAIL with 27 checks passed and **one endpoint of 17,288 missing
-hold**: `in_data[587]` into sector 9's front register, -20.1 ps at SS. Its
-setup is met (+9.7 ps at SS; the weight paths no longer lead), every port
-register is within 39.2 ps of the mean, no pin is over a slew or
-capacitance limit, and routing, LVS, DRC, IR drop and the rest pass; the
-only other failed item asks for a pending row that now covers nothing to
-be removed, and it is. The hold miss comes from the port reference: the ECO
-stage repaired to the register that its SDC took before its hook moved the
-SRAM output registers' clocks, and sign-off's read of the final layout
-takes another. 45274ad reads the SDC again after the ECO's extraction and
-repairs a second round: on top-v's route (top-w) its final stage reads
-hold +6.4 ps and setup +9.5 ps at SS, with no sign-off run yet. Records:
-`runs/top_rebuild.rst`, sections "ECO stage: four causes found on top-u's
-databases", "Build top-v: detailed route, ECO and final stage" and "Whole
-sign-off run of top-v".
+The latest top, top-w (placement to global route on b999664, detailed
+route on 6ea2a83, ECO, final stage and GDS on 45274ad, built by make),
+meets **every item that its whole sign-off run judged on the design**:
+setup +9.7 ps and hold +5.8 ps at SS (+6.2 ps at FF), port registers within
+39.2 ps of the mean, no pin over a slew or capacitance limit, routing, LVS,
+DRC, IR drop (1.28%) and the rest. The run still ends in SIGNOFF FAIL (28
+passed) on one item: the checkout it ran from (45274ad) carried the pending
+row `harrier_top:electrical`, which covers nothing and which c3d7d3a
+removed. Flat timing across both levels passes on top-w (FLAT PASS), and so
+do the project's scan, clock-slew, channel, SLVT and hand-off checks. The
+ECO stage's second round, which repairs what the SDC read again after
+extraction finds, closed top-v's one hold miss (-20.1 ps). Records:
+`runs/top_rebuild.rst`, sections "Build top-v: detailed route, ECO and
+final stage", "top-w: top-v's route with the ECO stage of 45274ad" and
+"Whole sign-off run of top-w". What is still open: the top's SIGNOFF PASS
+in one `make signoff` from a clean checkout, power at 25% occupancy (53.5%
+against 45%) and tile utilization (59.2% against 58%).
 
 Every figure below names its run and commit.
 
@@ -56,8 +54,8 @@ Each figure names the commit of the sources and the run that made it.
 | top placed timing at SS | WNS at least -47 ps | +4.2 ps, hold -7.9 ps at FF before the tree; 44,217 top cells; weight paths +51.3 ps (sector 4) to +373 ps | 0a8d1e0, top-q |
 | top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | by the clock stage's placement estimate (top-v): port registers 23.3 / 18.9 / 21.2 ps from the mean at SS / TT / FF, skew 65.4 / 45.1 ps at SS / TT; SRAM clock slew 79.5 ps and SRAMs clocked 67.2 to 72.3 ps ahead of their launching registers at FF (top-t). In sign-off on the routed top-v, after the ECO stage delayed sector 10's high and sector 11's low clock gates by one buffer each: port registers within **39.2 / 25.3 / 19.7 ps** at SS / TT / FF, clock slew at TT within 60 ps; on the final database skew is 99.0 ps at SS and 58.3 ps at FF (the ECO stage clocks eleven SRAM output register groups one buffer earlier, see the sign-off row); top-u: 55.2 ps at SS | top-v (b999664 / ad33c51), `reports/5_cts_taps.txt`, `reports/8_final_figures.txt`, sign-off run; `runs/top_rebuild.rst` "Build top-v ..." and "Whole sign-off run of top-v" |
 | top global route | no overflow | overflow 0 (stage with repair, 24 min); 177 slew buffers; setup -16.8 ps, hold -24.8 ps at SS and -20.3 ps at FF on global-route parasitics | b999664, top-v, `runs/top_rebuild.rst` "Build top-v to global route" |
-| top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF FAIL, 27 passed, one endpoint's hold**. top-v: detailed route clean after 9 iterations (82 min; setup -39.2 ps, hold -20.4 ps on its SPEF); ECO (48 min): 258 flavour swaps, the hook's two port-register delays, one balance buffer out in front of 12 gates (11 SRAM output register groups), 20 held boundary wires' drivers sized up, 15 slew and 93 hold buffers, router 0 violations after its 4th iteration with no restart; final setup +9.5 ps, hold -19.5 ps at SS on one endpoint. Sign-off: slack fails on hold only, -20.1 / -14.2 / -11.3 ps at SS / TT / FF on `in_data[587]` into `g_sector[9].u_front.data_low[11]_reg` (the port reference, see the text above); setup +9.7 ps at SS; electrical: no pin over any limit (the pending row that covered top-u's 6 slew pins is removed); clocks, routing, LVS, parasitics, DRC, IR (1.28% / 1.27%), grid, power and the rest pass. top-u (d80b0db / 555e9e2): 23 passed, setup -7.5 ps, port registers 55.2 ps, 6 slew pins, one open net. First pass (top-i, 2d91d83): setup -182.1 ps, hold -65.4 ps | top-v (b999664 / 6ea2a83 / ad33c51), `signoff run signoff/harrier_top.toml -j 10 --record`, `runs/signoff.csv`, `runs/top_rebuild.rst` "Build top-v: detailed route, ECO and final stage" and "Whole sign-off run of top-v"; earlier tops in the same file and `runs/top_signoff.rst` |
-| flat timing across the hierarchy | no negative slack | **missed on one endpoint**: top-v: func hold -11.4 ps at FF on the sign-off row's endpoint; func setup met at SS (+9.8 ps; top to tile +11.9 ps, top-u -31.0 ps), shift hold +12.0 ps at FF, no unannotated driver | top-v with tile-g (b999664 / ad33c51), `flat_timing.py --jobs 4` on both sign-off folders, `runs/top_rebuild.rst` "Whole sign-off run of top-v" |
+| top detailed route, ECO, sign-off | SIGNOFF PASS | **top-w: SIGNOFF FAIL, 28 passed; the only failed item is the checkout's stale pending row `harrier_top:electrical` (removed in c3d7d3a)**; setup +9.7 ps, hold +5.8 / +8.3 / +6.2 ps at SS / TT / FF, no pin over a limit, port registers within 39.2 ps, routing, LVS, DRC, IR 1.28% / 1.27% pass (top-w, 45274ad, `signoff run -j 7 --record`, 70 min, `runs/top_rebuild.rst` "Whole sign-off run of top-w"). top-v: SIGNOFF FAIL, 27 passed, one endpoint's hold. top-v: detailed route clean after 9 iterations (82 min; setup -39.2 ps, hold -20.4 ps on its SPEF); ECO (48 min): 258 flavour swaps, the hook's two port-register delays, one balance buffer out in front of 12 gates (11 SRAM output register groups), 20 held boundary wires' drivers sized up, 15 slew and 93 hold buffers, router 0 violations after its 4th iteration with no restart; final setup +9.5 ps, hold -19.5 ps at SS on one endpoint. Sign-off: slack fails on hold only, -20.1 / -14.2 / -11.3 ps at SS / TT / FF on `in_data[587]` into `g_sector[9].u_front.data_low[11]_reg` (the port reference, see the text above); setup +9.7 ps at SS; electrical: no pin over any limit (the pending row that covered top-u's 6 slew pins is removed); clocks, routing, LVS, parasitics, DRC, IR (1.28% / 1.27%), grid, power and the rest pass. top-u (d80b0db / 555e9e2): 23 passed, setup -7.5 ps, port registers 55.2 ps, 6 slew pins, one open net. First pass (top-i, 2d91d83): setup -182.1 ps, hold -65.4 ps | top-v (b999664 / 6ea2a83 / ad33c51), `signoff run signoff/harrier_top.toml -j 10 --record`, `runs/signoff.csv`, `runs/top_rebuild.rst` "Build top-v: detailed route, ECO and final stage" and "Whole sign-off run of top-v"; earlier tops in the same file and `runs/top_signoff.rst` |
+| flat timing across the hierarchy | no negative slack | **FLAT PASS on top-w** (func setup +9.8 ps at SS, func hold +6.2 ps at FF, shift hold +12.0 ps at FF; top-w with tile-g, 45274ad, `flat_timing.py --jobs 4`). Missed on one endpoint on top-v: func hold -11.4 ps at FF on the sign-off row's endpoint; func setup met at SS (+9.8 ps; top to tile +11.9 ps, top-u -31.0 ps), shift hold +12.0 ps at FF, no unannotated driver | top-v with tile-g (b999664 / ad33c51), `flat_timing.py --jobs 4` on both sign-off folders, `runs/top_rebuild.rst` "Whole sign-off run of top-v" |
 | clock-tree slew at every pin | SDC and Liberty limits | tile-g: 80.6 ps worst against 320 ps (CLOCK SLEW PASS); top-v: 157.4 ps worst at SS against that pin's 227 ps, 0 of 5,703 clock pins over in either mode at SS, TT or FF (CLOCK SLEW PASS) | `make clock-slew-tile` on tile-g; `make clock-slew-top` on top-v's final database (ad33c51) |
 | control outputs known after reset (four-state) | none unknown | pass in every bench run | e766451, `make xcheck` |
 | idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.4%); full load 178.6 mW of standard cells, SRAMs 8.9 mW more (estimate) | tile-g and top-v (ad33c51) routed with their SPEF and trees, `scripts/power/run.py --sectors all --jobs 3` (30 min), `runs/top_rebuild.rst` "Whole sign-off run of top-v"; top-u gave 8.9% and 178.7 mW |
@@ -106,22 +104,22 @@ Closed:
 
 Open:
 
-- Top sign-off (top-v, b999664 / 6ea2a83 / ad33c51, whole run: SIGNOFF
-  FAIL, 27 checks passed). What stays open, with its cause:
-  - hold on one endpoint, `in_data[587]` into sector 9's
-    `data_low[11]_reg`: -20.1 ps at SS, -11.3 ps at FF (flat timing -11.4
-    ps at FF). The SDC's port budgets take the register nearest the mean
-    clock arrival when it is read; the ECO stage read it before its hook
-    moved eleven SRAM output register groups one buffer earlier and
-    repaired to `u_out.errors[15]_reg`, while sign-off's read of the final
-    layout takes `u_weights.sram_data[503]_reg`, whose clock leaves the
-    sector fronts' branch at `clock_south_2`. 45274ad reads the SDC again
-    after the ECO's extraction and runs a second round of repair and route
-    where that read finds a miss. top-w, top-v's route with 45274ad's ECO
-    and final stages (built by make), needed that second round (22 hold
-    buffers) and its final stage reads setup +9.5 ps and hold +6.4 ps at SS
-    and +6.2 ps at FF; no sign-off run has been made on it yet
-    (`runs/top_rebuild.rst`, "top-w").
+- Top sign-off. top-w (b999664 / 6ea2a83 / 45274ad) meets every item that
+  its whole run judged on the design, and fails only on the pending row of
+  its checkout that c3d7d3a removed; no whole run with the present pending
+  file has been made on it, so the top is not signed off. The closing run is
+  one `make signoff` from a clean checkout (`scripts/flow/make_signoff.sh`),
+  which rebuilds both levels; on the same inputs and eight threads the
+  tile's detailed placement mirrored one cell differently from tile-g's run
+  (`_23004_`, R180 against MX), so such a run builds its own tile and top
+  rather than repeating tile-g and top-w byte for byte.
+  - top-v's one hold miss (`in_data[587]` into sector 9's
+    `data_low[11]_reg`, -20.1 ps at SS) came from the port reference: the
+    SDC's port budgets take the register nearest the mean clock arrival when
+    it is read, and the ECO stage read it before its hook moved eleven SRAM
+    output register groups one buffer earlier. 45274ad reads the SDC again
+    after the ECO's extraction and runs a second round where that read finds
+    a miss; on top-w it added 22 hold buffers and the endpoint is met.
   - The four ECO changes that top-v carried are recorded in
     `runs/top_rebuild.rst` ("ECO stage: four causes found on top-u's
     databases"): the tree builder's clock rules, which the ECO's router
