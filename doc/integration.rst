@@ -313,23 +313,23 @@ What is not signed off or rests on an estimate
 =====================================  ==============================================================
 Item                                   Status and reason
 =====================================  ==============================================================
-top level                              not signed off: top-t's whole run ended in SIGNOFF FAIL with
-                                       setup, hold and port-register clocks met, 13 slew pins over
-                                       320 ps on the weight columns, and a net of its ECO stage named
-                                       like its buffer, which stopped the netlist checks and is open
-                                       in LVS (``runs/top_rebuild.rst``)
-port slacks above                      top-t's, on the flow's own extraction, not on sign-off's
+top level                              both levels are signed off (SIGNOFF PASS for ``harrier_tile``
+                                       and ``harrier_top`` in the release run of ab5b5fc,
+                                       ``runs/release.rst``); the two items below stay open
+power at 25% occupancy                 53.5% of full load against the specification's 45%: the
+                                       spine's weight distribution switches in every round that any
+                                       sector needs, and each tile's input register loads whenever
+                                       its sector has a busy zone (``runs/power_groups.rst``); open
+tile utilization                       59.2% against 58% (``make check-utilization``), from the hold
+                                       buffers on the weight paths; open
 weight SRAMs                           ``fakeram7_64x256`` is an abstract with a typical view only,
                                        timed with a 10% derate at every corner; it has no layout, so
                                        its cells in the GDS are empty and the chip must supply the
                                        memory's layout
-SRAM power                             3 mW each, an estimate that the IR analysis uses
-power figure                           standard-cell power of top-i (tile-d inside) at TT on the
-                                       bench's workload; top-r and tile-g routed give 178.1 mW of
-                                       standard cells at full load (``runs/power_groups.rst``), and
-                                       the 25% occupancy ratio misses its limit (53.3% against 45%)
-IR drop                                top-s within its 2% share (1.28% / 1.27%); top-t not
-                                       analysed; the analysis feeds every M9 strap over its length
+SRAM power                             an estimate from the typical-only model (about 3 mW each),
+                                       which the IR analysis also uses
+IR drop                                the analysis feeds every M9 strap over its length; a chip that
+                                       feeds them at bump points sees more drop inside the block
 models                                 nominal arcs, the latest output change only; the clock tree
                                        path arcs are not consistent; no transition limit on the
                                        pins, and ``VDD`` and ``VSS`` listed as plain input pins, as
@@ -337,10 +337,9 @@ models                                 nominal arcs, the latest output change on
 ``scan_en`` settling                   measured on the model only; sign-off does not time it
 SPEF                                   one extraction (OpenROAD's, with the kit's rules) serves both
                                        corners; sign-off extracts again
-flat timing across both levels         top-s with tile-g failed on setup (-77.8 ps at SS, the weight
-                                       paths), hold met; top-t: see ``runs/top_rebuild.rst``
-SRAM clock pins                        slew 79.5 ps at the clock stage of top-t against the SRAM's
-                                       227 ps; 162.7 ps worst clock pin slew on top-s's routed top
+flat timing across both levels         FLAT PASS in the release run (the project's own check, which
+                                       joins both netlists and their SPEF; sign-off times the top on
+                                       the tile's models)
 LEF                                    no antenna data on the pins, since the abstract writer gives
                                        none; the M8 straps' edge stubs are left out
 =====================================  ==============================================================

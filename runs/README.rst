@@ -85,10 +85,20 @@ top-v, tile models + OCV   6ea2a83   detailed route   -39.2     -552.1     -18.9
 top-v, tile models + OCV   ad33c51   ECO, final       9.5       0.0        -11.3     --        0      6,277
 top-w, ECO second round    45274ad   ECO, final       9.5       0.0        6.2       --        0      --
 top-w, sign-off run        45274ad   sign-off         9.7       0.0        5.8       --        0      --
+top-x, release run         ab5b5fc   placement        4.5       0.0        --        --        --     5,726
+top-x, release run         ab5b5fc   clock tree       7.2       0.0        -0.3      --        --     6,197
+top-x, release run         ab5b5fc   global route     -6.9      -8.8       -23.1     0         --     6,267
+top-x, release run         ab5b5fc   detailed route   -54.7     -576.8     -11.7     --        0      6,267
+top-x, release run         ab5b5fc   ECO, final       11.1      0.0        6.2       --        0      6,282
+top-x, release run         ab5b5fc   sign-off         11.1      0.0        5.2       --        0      --
 tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
 tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
 tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138
 tile-g, L-twin swaps       035f681   final            3.4       0.0        7.6       0         0      4,138
+tile-h, release run        ab5b5fc   clock tree       18.3      0.0        9.6       --        --     4,084
+tile-h, release run        ab5b5fc   global route     4.6       0.0        7.0       0         --     4,138
+tile-h, release run        ab5b5fc   detailed route   -0.6      -0.9       7.6       0         0      4,138
+tile-h, release run        ab5b5fc   final            3.6       0.0        7.6       0         0      4,138
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -110,8 +120,9 @@ along the tiles' pin walls and beside the SRAM stack, and the tiles show as
 blocked. ``top_groute_congestion.png`` is now the congestion map of top-i
 (``top_route.rst``), which looks the same with more load south-east of the
 SRAMs. ``top_place.png`` is the placed floorplan (top-q, with placement density; made by ``scripts/layout_picture.tcl``).
-``top_final.png`` is top-v's final database (``8_final.png`` of its build,
-written by the flow's final stage); it was top-u's, top-t's, top-s's and
+``top_final.png`` is top-x's final database (the release run of ``release.rst``;
+``8_final.png`` of its build, written by the flow's final stage), and ``tile_final.png``
+is tile-h's from the same run; it was top-v's, top-u's, top-t's, top-s's and
 top-r's before, and top-i's until top-r.
 
 top-r is the top built by make on the sources of 5298edf (tile-g inside,

@@ -238,3 +238,38 @@ incremental global route started, so it got no guides; 70cbcb7 starts that
 route before the hook. The earlier explanation above (the name shared with
 the buffer) was one fault, and this was the other. The tile's netlist
 check was not reached.
+
+Hand-off views of the release run (tile-h and top-x)
+----------------------------------------------------
+
+``make handoff`` and then ``make handoff-negative`` in the clean checkout of
+ab5b5fc, right after its ``make signoff`` (``release.rst``), with the
+default folders (``build/harrier_tile``, ``build/harrier_top``,
+``build/handoff``): 3 min 52 s and 36 s.
+
+::
+
+    976 signal pins and 2 supply pins compared; metals used M1 M2 M3 M4 M5 M6 M7 M8 M9; 12 placements of harrier_tile
+    LEF PASS
+    LIBERTY PASS ss: 975 ports within 5.0 ps
+    LIBERTY PASS ff: 975 ports within 5.0 ps
+    51223 instances, 976 ports, macros: harrier_tile 12 fakeram7_64x256 3
+    NETLIST PASS harrier_top
+    27287 instances, 836 ports, macros:
+    NETLIST PASS harrier_tile
+
+``make handoff-negative``::
+
+    LEF FAIL 4 findings
+    the LEF check failed the moved pin as it must
+    LIBERTY FAIL ss: 943 of 975 ports differ by more than 5.0 ps or are missing
+    the Liberty check failed the wrong corner's model as it must
+    NETLIST FAIL harrier_top: 1 findings
+    the netlist check failed the unknown pin as it must
+
+The figures of these views, of both sign-off runs, of the power check and
+of the top's scan simulation are in ``doc/integration_figures.rst``,
+written by ``scripts/handoff/figures.py`` (``make handoff-figures``) from
+that checkout's build folder; the generator stops with ``FIGURES FAIL`` on
+a missing file (seen with a missing power folder).
+
