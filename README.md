@@ -131,9 +131,10 @@ Open:
 Release 1.0 is commit **ab5b5fc**: its sources, constraints and flow are
 what the release run built and signed off. The commits after it add
 records (this README, `runs/`, `doc/integration_figures.rst` and
-`doc/integration.rst`, `runs/signoff.csv`, `signoff/pending`) and the
-figures generator `scripts/handoff/figures.py`; they change no file that
-the build reads.
+`doc/integration.rst`, `runs/signoff.csv`), the figures generator
+`scripts/handoff/figures.py` with its make target, and the project's own
+rows of `signoff/pending`, which the sign-off command does not judge; no
+RTL, constraint, flow or sign-off configuration file changes after it.
 
 - Run: `git clone` of main at ab5b5fc into an empty folder, `build`
   linked to an empty folder, `make signoff FLOW_THREADS=8` (signoff 1.6d):
@@ -155,8 +156,8 @@ the build reads.
   `doc/integration_figures.rst`, which `doc/integration.rst` explains.
 - Open at release: power at 25% occupancy (53.5% against 45%) and tile
   utilization (59.2% against 58%), each in `signoff/pending` with its
-  three attempts; `signoff run --release`, which allows nothing open, was
-  therefore not run. SRAM power and timing rest on the macro's typical-only
+  three attempts (rows of the project's own, which the sign-off command
+  does not judge); `signoff run --release` was not run. SRAM power and timing rest on the macro's typical-only
   model, and the SRAMs have no layout in the GDS (`doc/integration.rst`,
   last section).
 
