@@ -173,6 +173,13 @@ figures give the standard-cell power of the whole block at TT on the
 bench's full load, idle and 25% occupancy, and the supply current at full
 load (about 0.26 A at 0.7 V); the SRAMs come on top of that as an estimate
 (about 3 mW each, the figure that the IR analysis also takes).
+They come from ``scripts/power/run.py --sectors all``, which ``make
+signoff`` runs on the routed databases of both levels with their SPEF and
+clock trees: every tile replayed at gate level at its ports, the top's
+gate netlist simulated with the tiles' port activity, and power averaged
+at TT over cycles 1,338 to 2,423 of each of the bench's ``workload``,
+``idle`` and ``quarter`` runs (the windows in ``tests/cases/*.len``). The
+SRAMs' figure is the macro's typical-only model.
 
 The specification's 3% static drop per rail is shared as 1% inside the tile
 and 2% in the top, and the chip's own drop up to the M9 straps comes on top
