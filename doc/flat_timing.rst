@@ -98,3 +98,41 @@ Negative test
 ``make -f Makefile.checks flat-timing-negative`` runs the shift session at
 SS with the clock period cut to a tenth in a copy of the SDC. It succeeds
 only when the check then fails on setup slack.
+
+Broadcast window
+----------------
+
+``make -f Makefile.checks broadcast-window`` loads the design as the check
+does (``scripts/flat_timing/load.tcl``) and measures when the weight row
+reaches the tiles. One session at SS gives the latest arrivals and one at
+FF the earliest, in the functional mode, and ``BROADCAST_MODES="func
+shift"`` adds the shift mode. For every tile and every ``wt_*`` pin the
+arrival is taken at the leaf loads of the pin's net inside the tile (the
+tile's port buffer or first hold buffer), because the tile pin itself is
+hierarchical. It is given against the mean clock arrival over that tile's
+own registers, which is the reference of the tile's input delays, so it
+can be compared directly with the 650 ps maximum of ``wt_data``, the
+160 ps of the controls and their 0 ps minimum.
+
+Each ``wt_data`` pin is driven by the two-input gate that joins the SRAM
+output register's bit with the tile's field enable (a NOR2 of the inverted
+outputs in the netlist). The measurement walks back from the gate through
+buffers and inverters to both registers and gives the pin's arrival as it
+would be through each input alone. The source that sets the arrival gets
+the measured figure. For the other source, the difference between the two
+inputs is taken from the arc delays, which the timer reports without the
+SDC's derates. The SRAM output register's clock is given against the
+top's mean, with its clock gate and the balance's delay buffers still in
+front of the gate (``clock_group_delay_*``, ``eco_port_delay_*``). The
+field-enable register's clock is given against the tile's mean.
+
+``build/checks/broadcast_window/`` then holds ``broadcast_window_MODE.csv``
+(one line per tile and pin, both corners) and ``summary.txt``, with the
+spread per tile and tile row for the pin and for each source, the control
+pins, a histogram of the earliest arrivals in 10 ps steps and the clock
+groups of the SRAM output register. The measurement fails with ``WINDOW
+FAIL`` on a missing file, a session that stops, any unexpected log line,
+a tile without clocked registers, a pin without a load in the tile or a
+gate that is not fed by one data and one enable register.
+``broadcast-window-negative`` gives it a tile folder without the FF SPEF
+and succeeds only when it refuses that folder.

@@ -50,10 +50,10 @@ def session_env(args, mode, corner, sdc):
     return env, missing
 
 
-def run_session(env, log):
+def run_session(env, log, script=SESSION):
     started = time.time()
     with open(log, "w") as stream:
-        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SESSION)],
+        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)],
                                 env=env, stdout=stream, stderr=subprocess.STDOUT).returncode
     return status, time.time() - started
 
