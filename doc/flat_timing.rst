@@ -136,3 +136,8 @@ a tile without clocked registers, a pin without a load in the tile or a
 gate that is not fed by one data and one enable register.
 ``broadcast-window-negative`` gives it a tile folder without the FF SPEF
 and succeeds only when it refuses that folder.
+
+``make -f Makefile.checks broadcast-hold-buffers`` counts the hold buffers
+(``hold*``) that the tile's ``wt_*`` pins pass before their first load
+that is not a buffer, per field of the row, and the hold buffers of the
+tile, the top and the whole block (``CHECKS_TILE_DB``, ``CHECKS_TOP_DB``).

@@ -219,7 +219,7 @@ Other targets: `make vectors`, `make tile-place`, `make top-place`,
 `make tile-gds`, `make top-gds`, `make signoff-tile`, `make signoff-top`,
 `make power`, `make xcheck`, `make scan-sim-tile`, `make scan-sim-top`,
 `make scan-sim-negative`, `make check-latch-negative`, `make flat-timing`,
-`make broadcast-window`, `make broadcast-window-negative`, `make clock-slew-tile`,
+`make broadcast-window`, `make broadcast-window-negative`, `make broadcast-hold-buffers`, `make clock-slew-tile`,
 `make clock-slew-top`, `make check-slvt`, `make check-utilization`,
 `make check-channels`, `make handoff` (the hand-off views in
 `build/handoff` with their own checks, `doc/integration.rst`) and
