@@ -98,6 +98,22 @@ def summarize(mode, merged):
     lines.append(rst_table(["sector", "SS mean", "FF mean"],
                            [[number, *means[number]] for number in sorted(means)]))
 
+    rows = []
+    for number in range(TILES):
+        pins = [pin for pin in data if pin["sector"] == number]
+        controls = [pin for pin in control if pin["sector"] == number]
+        rows.append([number, number // 2, "east" if number % 2 else "west",
+                     *[f"{max(float(pin[f'SS_{key}']) for pin in pins):.1f}"
+                       for key in ("arrival_ps", "via_data_ps", "via_enable_ps")],
+                     *[f"{min(float(pin[f'FF_{key}']) for pin in pins):.1f}"
+                       for key in ("arrival_ps", "via_data_ps", "via_enable_ps")],
+                     f"{max(float(pin['SS_arrival_ps']) for pin in controls):.1f}",
+                     f"{min(float(pin['FF_arrival_ps']) for pin in controls):.1f}"])
+    lines += ["", "Per tile, wt_data latest at SS and earliest at FF, at the pin and through each "
+              "source, then the control pins:",
+              rst_table(["sector", "row", "side", "SS pin", "SS data", "SS enable", "FF pin",
+                         "FF data", "FF enable", "SS control", "FF control"], rows)]
+
     header = ["group", "SS late min", "p10", "p50", "p90", "SS late max",
               "FF early min", "p10", "p50", "p90", "FF early max"]
     groups = [(f"row {row} {side}", [2 * row + (side == "east")])
