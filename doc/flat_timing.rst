@@ -105,8 +105,11 @@ Broadcast window
 ``make -f Makefile.checks broadcast-window`` loads the design as the check
 does (``scripts/flat_timing/load.tcl``) and measures when the weight row
 reaches the tiles. One session at SS gives the latest arrivals and one at
-FF the earliest, in the functional mode, and ``BROADCAST_MODES="func
-shift"`` adds the shift mode. For every tile and every ``wt_*`` pin the
+FF the earliest, in the functional mode. ``BROADCAST_MODES="func shift"``
+asks for the shift mode as well, but on top-x those sessions stop at the
+first pin, because in the top's shift SDC no clock arrival reaches the
+SRAM output register (``u_weights.sram_data[0]_reg/CLK``) and so no
+arrival reaches any ``wt_*`` pin. For every tile and every ``wt_*`` pin the
 arrival is taken at the leaf loads of the pin's net inside the tile (the
 tile's port buffer or first hold buffer), because the tile pin itself is
 hierarchical. It is given against the mean clock arrival over that tile's

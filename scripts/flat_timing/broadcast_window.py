@@ -78,8 +78,9 @@ def spread(values):
 def rst_table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)), rule]
-    lines += ["  ".join(f"{cell!s:<{width}}" for cell, width in zip(row, widths)) for row in rows]
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(f"{cell!s:<{width}}" for cell, width in zip(row, widths)).rstrip()
+              for row in rows]
     return "\n".join(lines + [rule])
 
 
