@@ -224,4 +224,6 @@ Records:
 - ``top_weight_path.rst``: the first placements without weight banks.
 - ``top_floorplan.rst``: the top's supply grid for the resized tile, its
   drop and window DRC, and the boundary cells seeded before placement.
+- ``broadcast_window.rst``: when the weight row reaches each tile's pins on
+  top-x, by source, and the hold buffers behind those pins on tile-h.
 
