@@ -53,18 +53,19 @@ module bnn_layer #(
 
   for (genvar zone = 0; zone < ZONES; zone++) begin : g_zone
     logic [NEURONS*COUNT_BITS-1:0] counts;
+    logic                          tree_clk;
+
+    // One gate for all of the zone's trees
+    clock_gate u_tree_gate (
+      .clk       (clk),
+      .enable    (compute_enable[zone]),
+      .scan_en   (scan_en),
+      .gated_clk (tree_clk)
+    );
 
     // XNOR and popcount per neuron
     for (genvar neuron = 0; neuron < NEURONS; neuron++) begin : g_neuron
-      logic              tree_clk;
       logic [INPUTS-1:0] agree;
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (compute_enable[zone]),
-        .scan_en   (scan_en),
-        .gated_clk (tree_clk)
-      );
 
       assign agree = ~(activations[INPUTS*zone +: INPUTS] ^ weights[(NEURONS*zone + neuron)*INPUTS +: INPUTS]);
 
