@@ -71,18 +71,19 @@ module harrier_tile #(
   logic [31:0]  layer3_weights;
   logic [3:0]   row;
 
+  logic layer1_clk;
+
+  clock_gate u_layer1_gate (
+    .clk       (clk),
+    .enable    (layer_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (layer1_clk)
+  );
+
   for (genvar neuron = 0; neuron < 4; neuron++) begin : g_layer1_weights
-    logic         field_clk;
     logic [127:0] field;
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (layer_enable[0]),
-      .scan_en   (scan_en),
-      .gated_clk (field_clk)
-    );
-
-    always_ff @(posedge field_clk) begin
+    always_ff @(posedge layer1_clk) begin
       if (!reset_n) begin
         field <= '0;
       end else begin
@@ -93,16 +94,7 @@ module harrier_tile #(
     assign layer1_weights[128*neuron +: 128] = field;
   end
 
-  logic layer1_threshold_clk;
-
-  clock_gate u_layer1_threshold_gate (
-    .clk       (clk),
-    .enable    (layer_enable[0]),
-    .scan_en   (scan_en),
-    .gated_clk (layer1_threshold_clk)
-  );
-
-  always_ff @(posedge layer1_threshold_clk) begin
+  always_ff @(posedge layer1_clk) begin
     if (!reset_n) begin
       layer1_thresholds <= '0;
     end else begin
