@@ -85,18 +85,19 @@ module zone_former #(
                         || (station_hit[2] && station_hit[3]));
 
     // Layer-1 activations
+    logic activation_clk;
+
+    clock_gate u_activation_gate (
+      .clk       (clk),
+      .enable    (load_enable[zone]),
+      .scan_en   (scan_en),
+      .gated_clk (activation_clk)
+    );
+
     for (genvar half = 0; half < 2; half++) begin : g_half
-      logic        gated_clk;
       logic [63:0] loaded;
 
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (load_enable[zone]),
-        .scan_en   (scan_en),
-        .gated_clk (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
+      always_ff @(posedge activation_clk) begin
         if (!reset_n) begin
           loaded <= '0;
         end else begin
