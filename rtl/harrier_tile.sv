@@ -144,6 +144,7 @@ module harrier_tile #(
   logic [7:0]          beat_load;
   logic                busy_load;
   logic [ZONES-1:0]    zone_busy;
+  logic                busy_clk;
   logic [ZONES-1:0]    zone_load;
   logic [ZONES-1:0]    layer1_load;
   logic [ZONES-1:0]    layer2_load;
@@ -168,6 +169,7 @@ module harrier_tile #(
     .LAYER2_STAGES (LAYER2_STAGES)
   ) u_control (
     .clk              (clk),
+    .busy_clk         (busy_clk),
     .scan_en          (scan_en),
     .reset_n          (reset_n),
     .hit_first        (hit_first),
@@ -211,7 +213,8 @@ module harrier_tile #(
     .busy_load   (busy_load),
     .load_enable (zone_load),
     .zone_busy   (zone_busy),
-    .activations (zone_activations)
+    .activations (zone_activations),
+    .busy_clk    (busy_clk)
   );
 
   // Network

@@ -10,6 +10,7 @@ module tile_control #(
   parameter int LAYER2_STAGES  = 2
 ) (
   input  logic                  clk,
+  input  logic                  busy_clk,
   input  logic                  scan_en,
   input  logic                  reset_n,
   input  logic                  hit_first,
@@ -98,18 +99,11 @@ module tile_control #(
   assign layer2_shift_window = in_range(round_count, 2 + LAYER2_STAGES, 17 + LAYER2_STAGES);
   assign classify_window = in_range(round_count, 3, 18);
 
-  // Busy flags of crossings n-1 and n-2, shifted as crossing n's are registered
+  // Busy flags of crossings n-1 and n-2, shifted on the occupancy register's
+  // gated clock as crossing n's are registered
   logic [ZONES-1:0] layer2_busy;
-  logic             history_clk;
 
-  clock_gate u_history_gate (
-    .clk       (clk),
-    .enable    (busy_load),
-    .scan_en   (scan_en),
-    .gated_clk (history_clk)
-  );
-
-  always_ff @(posedge history_clk) begin
+  always_ff @(posedge busy_clk) begin
     if (!reset_n) begin
       layer2_busy <= '0;
       layer3_busy <= '0;

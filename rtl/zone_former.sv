@@ -16,7 +16,8 @@ module zone_former #(
   input  logic                 busy_load,
   input  logic [ZONES-1:0]     load_enable,
   output logic [ZONES-1:0]     zone_busy,
-  output logic [ZONES*128-1:0] activations
+  output logic [ZONES*128-1:0] activations,
+  output logic                 busy_clk
 );
 
   // First column of zone k, 8 * round(12k / (ZONES - 1))
@@ -109,9 +110,8 @@ module zone_former #(
     end
   end
 
-  // Occupancy register
-  logic busy_clk;
-
+  // Occupancy register. Its gated clock also serves the occupancy history in
+  // the tile control, which loads on the same busy_load.
   clock_gate u_busy_gate (
     .clk       (clk),
     .enable    (busy_load),
