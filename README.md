@@ -176,6 +176,7 @@ test, and is recorded with it.
 | e766451 | `out_valid` takes the registered reset, so `rst_n` meets a single flop at its pin | the out register stands beside tile row 4 and `rst_n` enters at the south end; the interface and the model's reset guard leave the first cycle of a reset free of beats |
 | 26f1c84 | each 32-bit field group of a tile's weight gates has its own copy of the layer enable (276 flops) | first placement without banks (top-o): one enable flop per tile reached 548 gates through 15 buffers and missed SS by 13.8 ps |
 | c69c1af | the read decision reduces the local need registers one cycle after they load, instead of the twelve fronts' early flags | top-o2: sector 8's `early_busy` across the spine into `decide_c` missed SS by 20.6 ps |
+| 21e0a83 to 0e3585b | the tile's clock gates with the same enable are merged, one gate for each zone's trees (16 to 4 in layer 1, 8 to 4 in layer 2), for the input register's layer-1 weights and thresholds (5 to 1), for each zone's activations (8 to 4), and for the occupancy register and its history (2 to 1), so the tile has 54 gates instead of 79 with the same 3,662 of 3,726 flops behind them | the clock trunks of the twelve routed tiles, 8.24 mW in every load (tile-e, `runs/power_groups.rst`), drive one gate per field, neuron or half where a single gate per enable serves |
 
 CI runs the bench with mutants and line and branch coverage at both levels,
 and fails below 90% coverage.
