@@ -1030,6 +1030,48 @@ proc order_scan_by_arrival {} {
   utl::report "clock: $hops scan hops ordered by clock arrival in runs of $::scan_window"
 }
 
+# Field-enable registers
+# A tile's field-enable registers stand beside its pins and reach them through one AND gate,
+# so at FF they set the earliest arrival of almost every wt_data pin. On top-x they were
+# clocked 11.3 to 53.6 ps before their tile's mean at FF, and the pins saw -22.6 ps, while
+# the SRAM output register reached no pin before +48.5 ps (runs/broadcast_window.rst). The
+# control gate of each tile, which also clocks the tile's row, valid and layer-enable
+# registers, gets delay buffers in front of its clock pin until its earliest register stands
+# enable_clock_lag_ps after the tile's mean at FF. Its paths to the pins are short, so the
+# later launch costs no setup.
+set enable_clock_lag_ps 10.0
+set enable_gate_pattern {^u_weights\.g_tile\\?\[([0-9]+)\\?\]\.u_control_gate\.}
+
+proc delay_enable_groups {} {
+  set block [ord::get_db_block]
+  set step [delay_step ff]
+  set insertion [tile_insertion ff]
+  lassign [measure_tree] pins means
+  set tile_means {}
+  foreach inst $::tile_insts {
+    regexp $::tile_sector_pattern [$inst getName] -> sector
+    dict set tile_means $sector [expr {[pin_arrival [$inst findITerm clk] ff] + $insertion}]
+  }
+  set added 0
+  set gates 0
+  dict for {key members} [clock_groups $pins] {
+    if {$key eq "unknown" || ![regexp $::enable_gate_pattern [lindex $key 0] -> sector]} continue
+    set earliest 1.0
+    foreach pin $members {
+      set earliest [expr {min($earliest, [dict get $pins $pin ff])}]
+    }
+    set lag [expr {$earliest - [dict get $tile_means $sector]}]
+    set count [expr {max(0, int(ceil(($::enable_clock_lag_ps * 1e-12 - $lag) / $step)))}]
+    if {$count > 0} {
+      delay_chain [lindex $key 2] $count clock_enable_delay_${sector}_[incr gates]
+      incr added $count
+    }
+    utl::report [format "clock: %s, registers from %.1f ps of the tile's mean at FF, %d delay buffers" \
+      [lindex $key 0] [expr {$lag * 1e12}] $count]
+  }
+  utl::report "clock: $added delay buffers at $gates field-enable gates"
+}
+
 proc clock_tree_after {} {
   # The trees are legalized before they are measured, so that the delay buffers balance the
   # places that the cells keep. Legalizing afterwards had spread the skew from 63 to 94 ps.
@@ -1042,6 +1084,7 @@ proc clock_tree_after {} {
   set target [clock_target $pins [clock_groups $pins]]
   place_tile_sources $target
   balance_clock_groups $target
+  delay_enable_groups
   lead_sram_clocks
   order_scan_by_arrival
   remove_open_buffers

@@ -120,7 +120,7 @@ proc clock_group {flop} {
   lassign [source_of [$gate find_pin CLK]] driver repeaters
   set steps 0
   foreach name $repeaters {
-    if {[string match clock_group_delay_* $name] || [string match eco_port_delay_* $name]} {
+    if {[string match clock_group_delay_* $name] || [string match clock_enable_delay_* $name] || [string match eco_port_delay_* $name]} {
       incr steps
     }
   }
