@@ -1,14 +1,17 @@
 # harrier_tile outline, pins, taps and power grid
 
 # Outline
-# The tile is sized for 58% utilization of its routed cells. The routed tile at the RTL freeze
-# holds 4,090 um2 of cells, so it needs about 4,090 / 0.58 = 7,050 um2. The width is a
-# multiple of 0.432 um (211 steps), so that the site (0.054) and the M1, M3 and M5 pitches
-# repeat in a mirrored copy, and the height a multiple of 2.16 um (36 steps), which is both 8
-# rows and 45 M4 tracks: 91.152 x 77.76 um, 7,088 um2. The next height, 79.92 um, would need a
-# wider spine and take the top's die past its goal of 168,000 um2. The two clear rows at each
-# end keep the outer rails and their vias inside the die, so the rows cover 6,990 um2.
-set width [expr {211 * 0.432}]
+# The tile is sized for 58% utilization of its routed cells. The height is a multiple of
+# 2.16 um (36 steps), which is both 8 rows and 45 M4 tracks, and the width a multiple of
+# 0.432 um, so that the site (0.054) and the M1, M3 and M5 pitches repeat in a mirrored copy.
+# The next height, 79.92 um, would need a wider spine and take the top's die past its goal of
+# 168,000 um2, so the tile grows in width only. Release 1.0's tile-h held 4,138.5 um2 in
+# 91.152 um (211 steps), 59.2% of its rows. With the weight pins' hold buffers taken out (939
+# of them, 68.5 um2, runs/broadcast_window.rst) it needs about 4,070 / 0.58 = 7,020 um2 of
+# rows, and 214 steps give 92.448 x 77.76 um with rows of 7,089 um2, which leaves about
+# 40 um2 for a rebuild that sheds fewer of them. The two clear rows at each end keep the
+# outer rails and their vias inside the die.
+set width [expr {214 * 0.432}]
 set height [expr {36 * 2.16}]
 set core_margin 0.54
 

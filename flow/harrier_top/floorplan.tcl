@@ -8,8 +8,8 @@
 #
 # W is rounded up to 0.432 um and H to 2.16 um, the steps of the tile itself. Where the
 # tiles make H / 1.5 the larger width, the spine takes the extra width, so that the outline
-# stays 1.5 times as tall as wide. With the 91.152 x 77.76 um tile that gives H = 492.48 um,
-# W = 328.32 um (161,692 um2) and a spine of 125.28 um. A 106.272 x 71.28 um tile makes the
+# stays 1.5 times as tall as wide. With the 92.448 x 77.76 um tile that gives H = 492.48 um,
+# W = 328.32 um (161,692 um2) and a spine of 122.688 um. A 106.272 x 71.28 um tile makes the
 # 70 um spine bind instead (H = 453.6 um, W = 303.696 um).
 
 set block [ord::get_db_block]
