@@ -1034,18 +1034,22 @@ proc order_scan_by_arrival {} {
 # A tile's field-enable registers stand beside its pins and reach them through one AND gate,
 # so at FF they set the earliest arrival of almost every wt_data pin. On top-x they were
 # clocked 11.3 to 53.6 ps before their tile's mean at FF, and the pins saw -22.6 ps, while
-# the SRAM output register reached no pin before +48.5 ps (runs/broadcast_window.rst). The
-# control gate of each tile, which also clocks the tile's row, valid and layer-enable
-# registers, gets delay buffers in front of its clock pin until its earliest register stands
-# enable_clock_lag_ps after the tile's mean at FF. Its paths to the pins are short, so the
-# later launch costs no setup.
-set enable_clock_lag_ps 10.0
-set enable_gate_pattern {^u_weights\.g_tile\\?\[([0-9]+)\\?\]\.u_control_gate\.}
+# the SRAM output register reached no pin before +48.5 ps (runs/broadcast_window.rst). Each
+# register's functional loads get a chain of delay buffers behind its output, as many steps
+# as bring the register's clock at FF, plus the chain, to enable_lag_ps after the tile's
+# mean. The scan input of its chain successor stays on the register's own net.
+# Delaying the control gates' clocks instead took the registers 100 to 125 ps after the mean
+# at SS (the steps are longer there), which raised the top's skew at SS from 65.4 to
+# 134.6 ps, and through a scan chain end gave port registers 89.0 ps from the mean against
+# 47.17 ps (trial on top-x's placement).
+set enable_lag_ps 10.0
+set enable_register_pattern {^u_weights\.g_tile\\?\[([0-9]+)\\?\]\.g_field\\?\[[0-9]+\\?\]\.field_enable_reg$}
 
-proc delay_enable_groups {} {
+proc delay_enable_nets {} {
   set block [ord::get_db_block]
   set step [delay_step ff]
   set insertion [tile_insertion ff]
+  set master [[ord::get_db] findMaster $::delay_buffer]
   lassign [measure_tree] pins means
   set tile_means {}
   foreach inst $::tile_insts {
@@ -1053,23 +1057,51 @@ proc delay_enable_groups {} {
     dict set tile_means $sector [expr {[pin_arrival [$inst findITerm clk] ff] + $insertion}]
   }
   set added 0
-  set gates 0
-  dict for {key members} [clock_groups $pins] {
-    if {$key eq "unknown" || ![regexp $::enable_gate_pattern [lindex $key 0] -> sector]} continue
-    set earliest 1.0
-    foreach pin $members {
-      set earliest [expr {min($earliest, [dict get $pins $pin ff])}]
+  set registers 0
+  set lowest 1.0
+  set highest -1.0
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set flop [$iterm getInst]
+    if {![regexp $::enable_register_pattern [$flop getName] -> sector]} continue
+    set lag [expr {[dict get $corners ff] - [dict get $tile_means $sector]}]
+    set lowest [expr {min($lowest, $lag)}]
+    set highest [expr {max($highest, $lag)}]
+    incr registers
+    set count [expr {max(0, int(ceil(($::enable_lag_ps * 1e-12 - $lag) / $step)))}]
+    if {!$count} continue
+    set output [[$flop findITerm QN] getNet]
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
+        lappend loads $load
+      }
     }
-    set lag [expr {$earliest - [dict get $tile_means $sector]}]
-    set count [expr {max(0, int(ceil(($::enable_clock_lag_ps * 1e-12 - $lag) / $step)))}]
-    if {$count > 0} {
-      delay_chain [lindex $key 2] $count clock_enable_delay_${sector}_[incr gates]
-      incr added $count
+    set net $output
+    set point [inst_point $flop]
+    for {set index 1} {$index <= $count} {incr index} {
+      set name "[string map {\\ ""} [$flop getName]]_delay_$index"
+      set name [string map {. _ [ _ ] _} $name]
+      set buffer [odb::dbInst_create $block $master $name]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
+        [expr {[lindex $point 1] - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      lappend ::enable_delay_buffers $name
     }
-    utl::report [format "clock: %s, registers from %.1f ps of the tile's mean at FF, %d delay buffers" \
-      [lindex $key 0] [expr {$lag * 1e12}] $count]
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    incr added $count
   }
-  utl::report "clock: $added delay buffers at $gates field-enable gates"
+  if {!$registers} {
+    error "clock: no field-enable register found"
+  }
+  utl::report [format "clock: %d field-enable registers clocked %.1f to %.1f ps from their tile's mean at FF, %d delay buffers" \
+    $registers [expr {$lowest * 1e12}] [expr {$highest * 1e12}] $added]
 }
 
 proc clock_tree_after {} {
@@ -1084,7 +1116,8 @@ proc clock_tree_after {} {
   set target [clock_target $pins [clock_groups $pins]]
   place_tile_sources $target
   balance_clock_groups $target
-  delay_enable_groups
+  set ::enable_delay_buffers {}
+  delay_enable_nets
   lead_sram_clocks
   order_scan_by_arrival
   remove_open_buffers
@@ -1092,6 +1125,7 @@ proc clock_tree_after {} {
   # Repair must not size or remove these, so they are held once their supplies are joined.
   global_connect
   set_dont_touch [get_cells $::inserted_clock_buffers]
+  set_dont_touch [get_cells $::enable_delay_buffers]
 }
 
 # Buffers that drive nothing
