@@ -62,12 +62,13 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # outside takes 680 ps. That leaves the tile 943.4 - 28 - 680 = 235 ps for its port buffer,
 # the route to the input register and the register's setup, so the input register is placed
 # at the pin edge.
-# The earliest arrival is set at FF by the tile's field-enable and control registers beside
-# the pins, which the top's clock stage clocks at least 10 ps after the tile's mean. Their
-# clock-to-output, the AND gate and the pin wire took about 31 ps at FF (top-x, sector 11),
-# and the SRAM output register reached no pin before +48.5 ps (runs/broadcast_window.rst), so
-# the top delivers about 40 ps. The minimum is 25 ps, which leaves 15 ps for the routed clock
-# to differ from the clock stage's estimate.
+# The earliest arrival is set at FF by the tile's field-enable registers beside the pins. The
+# top's clock stage puts delay buffers behind each of them, so that its clock and the buffers
+# together stand at least 10 ps after the tile's mean at FF. Their clock-to-output, the
+# AND gate and the pin wire took about 31 ps at FF (top-x, sector 11), and the SRAM output
+# register reached no pin before +48.5 ps (runs/broadcast_window.rst), so the top delivers
+# about 40 ps. The minimum is 25 ps, which leaves 15 ps for the routed clock to differ from
+# the clock stage's estimate.
 set_input_delay {*}$outside -max 680 $weight_data
 set_input_delay {*}$outside -min 25 $weight_data
 
@@ -75,10 +76,11 @@ set_input_delay {*}$outside -min 25 $weight_data
 # wt_en, wt_valid and wt_row come from per-tile flops in the spine beside the pins: about
 # 115 ps of clock-to-output, 15 ps of route and 30 ps of skew, so 160 ps. wt_valid and wt_en
 # feed the enable latches of the input register's clock gates, which are clocked ahead of the
-# registers, so they need the longer share inside. The flops are the field-enable registers'
-# neighbours on the same clock gate, so the minimum is theirs.
+# registers, so they need the longer share inside. The minimum is 0 ps as for the stream,
+# since those flops drive the pins directly and the tile needs only four hold buffers behind
+# them (on wt_row, tile-h).
 set_input_delay {*}$outside -max 160 $weight_controls
-set_input_delay {*}$outside -min 25 $weight_controls
+set_input_delay {*}$outside -min 0 $weight_controls
 
 # Scan chain ends
 # The chip's test logic moves scan_in and reads scan_out only while it shifts, so in this

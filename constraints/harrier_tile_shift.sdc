@@ -34,13 +34,13 @@ set_load 10 $data_outputs
 # 10 ns the outside gets 4 ns on either side and the tile keeps 6 ns less uncertainty. The
 # weight rows' 680 ps from the SRAM output register and the weight controls' 160 ps, as the
 # functional mode derives them, lie well inside the same 4 ns. The minimum is 0 ps for the same
-# reason as in the functional mode, except on wt_*: a scan flop's hold check on D holds
+# reason as in the functional mode, except on wt_data: a scan flop's hold check on D holds
 # whatever scan_en is, and the top drives those pins from the same registers on the same tree
 # in both modes, so they keep the functional mode's 25 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_input_delay {*}$outside -min 25 [get_ports wt_*]
+set_input_delay {*}$outside -min 25 [get_ports wt_data*]
 set_output_delay {*}$outside -max 4000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
