@@ -149,8 +149,8 @@ repair_timing -hold -hold_margin $tree_hold_margin
 global_connect
 
 # Legalization
+# No optimize_mirroring, as in the placement stage, since it does not repeat.
 detailed_placement
-optimize_mirroring
 check_placement
 estimate_parasitics -placement
 

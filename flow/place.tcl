@@ -137,7 +137,9 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-optimize_mirroring
+# No optimize_mirroring: in sessions that had made identical databases at eight threads it
+# mirrored different cells (top-x's global-route stage, 23,084 against 23,083), and every
+# later step then differed. It gained 0.6% of wire length.
 check_placement
 estimate_parasitics -placement
 report_seeds $out/reports/3_place_seeds.txt

@@ -45,18 +45,17 @@ if {$step eq "global"} {
   # Repair with routed parasitics
   # Global-route parasitics read long wires lighter than extraction does: three tile pins
   # that repair saw under the 320 ps limit here ended at up to 379 ps after routing, so slew
-  # and capacitance are repaired with a 20% margin.
+  # and capacitance are repaired with a 20% margin. Legalizing takes no optimize_mirroring,
+  # as in the placement stage, since it does not repeat.
   repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
-  optimize_mirroring
   global_route -end_incremental
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $tree_setup_margin
   repair_timing -hold -hold_margin $tree_hold_margin
   global_route -start_incremental
   detailed_placement
-  optimize_mirroring
   global_route -end_incremental
 
   # Final guides
