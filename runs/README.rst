@@ -227,3 +227,6 @@ Records:
 - ``broadcast_window.rst``: when the weight row reaches each tile's pins on
   top-x, by source, and the hold buffers behind those pins on tile-h.
 
+- ``repeatability.rst``: stages run twice from one database, where the top's
+  global-route stage stopped repeating and why the flow dropped
+  ``optimize_mirroring``.

@@ -98,6 +98,43 @@ flat-timing-negative   PASS    the cut period fails the check on setup
 Both sign-off runs wrote their figures to ``runs/signoff.csv`` with
 ``--record``; that file is the release run's.
 
+Second rebuild of the same sources
+----------------------------------
+
+A second ``make signoff`` from a clean checkout of 8bf42b1, whose
+sources, constraints and flow are those of ab5b5fc, took 4 h 16 min. Its
+build folder was not kept on this machine, so the figures below are the
+ones recorded from its step logs at the time, and none was read again
+here.
+
+==================================  ===================  ===================
+Figure                              release run          second rebuild
+==================================  ===================  ===================
+tile sign-off                       SIGNOFF PASS         SIGNOFF PASS
+tile setup / hold (ps)              +1.9 / +7.6          +1.9 / +7.6
+tile cell area, wire                4,138.5 um2,         4,138.5 um2,
+                                    157,976 um           157,976 um
+top placement and clock tree        as in the table      the same figures
+top global route                    51,018 cells,        50,963 cells,
+                                    setup -6.9 ps        setup -1.3 ps
+top detailed route setup            -54.7 ps             -35.4 ps
+top sign-off                        SIGNOFF PASS         SIGNOFF PASS
+top setup (ps)                      +11.1                +8.6
+top hold SS / TT / FF (ps)          +5.2 / +8.5 / +5.9   +5.4 / +6.5 / +5.7
+port registers from the mean        36.9 ps              37.2 ps
+register skew at SS                 88.0 ps              89.6 ps
+flat setup / hold / shift hold      +5.1 / +5.5 / +12.5  +0.7 / +5.5 / +11.1
+power, tile utilization             53.5%, 59.2%         the same
+==================================  ===================  ===================
+
+The tile repeated exactly, while the top's global-route stage started
+from the same figures and ended elsewhere. ``runs/repeatability.rst``
+finds the cause, ``optimize_mirroring`` after legalization, which the
+flow no longer runs (cdfe0a5). Both rebuilds lie within the record
+check's tolerance of ``runs/signoff.csv`` on the slacks (2% of the
+period, 18.9 ps); the other figures of the second rebuild were not
+compared with it.
+
 What this run closes and leaves
 -------------------------------
 
