@@ -28,6 +28,8 @@ def parse_args():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--negative", action="store_true",
                         help="run shift/SS at a tenth of the period and pass only if the check fails")
+    parser.add_argument("--keep-scan-case", action="store_true",
+                        help="leave the shift SDC's case analysis on scan_en, which stops the clock gates")
     return parser.parse_args()
 
 
@@ -46,6 +48,8 @@ def session_env(args, mode, corner, sdc):
                FLAT_OUT=str(Path(args.out) / f"{mode}_{corner}".lower()),
                FLAT_BOUNDARY_SPEF=str(Path(args.out) / f"boundary_{corner}.spef"))
     env.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+    if getattr(args, "keep_scan_case", False):
+        env["FLAT_KEEP_SCAN_CASE"] = "1"
     env.update({name: str(path) for name, path in files.items()})
     return env, missing
 
@@ -68,7 +72,8 @@ def judge(tag, corner, status, log, out):
                 for name in ("worst_slack_ps", "wns_ps", "tns_ps", "violating_endpoints")]
     expected += [f"{tag}_class_{name}_slack_ps" for name in CLASSES]
     expected += [f"{tag}_{name}" for name in
-                 ("unannotated_drivers", "partially_unannotated_drivers", "unloaded_drivers")]
+                 ("unannotated_drivers", "partially_unannotated_drivers", "unloaded_drivers",
+                  "registers", "unclocked_registers", "unclocked_tile_registers")]
     for line in Path(log).read_text(errors="replace").splitlines():
         if line.startswith("FIGURE "):
             match = re.fullmatch(rf"FIGURE (\w+) ({NUMBER}|none)", line)
@@ -102,6 +107,11 @@ def judge(tag, corner, status, log, out):
     for name in ("unannotated_drivers", "partially_unannotated_drivers"):
         if figures.get(f"{tag}_{name}", "0") not in ("0", "none"):
             reasons.append(f"{tag} has {figures[f'{tag}_{name}']} {name.replace('_', ' ')}")
+    if figures.get(f"{tag}_registers") == "0":
+        reasons.append(f"{tag} found no register")
+    if figures.get(f"{tag}_unclocked_registers", "0") != "0":
+        reasons.append(f"{tag} has {figures[f'{tag}_unclocked_registers']} unclocked registers "
+                       f"({figures.get(f'{tag}_unclocked_tile_registers', '?')} in the tiles)")
     for name, value in figures.items():
         if re.fullmatch(rf"{tag}_(setup|hold)_worst_slack_ps|{tag}_class_\w+_slack_ps", name) \
                 and value != "none" and float(value) < 0:
