@@ -12,13 +12,13 @@ levels. The top's functional and shift SDCs are read with the clock
 propagated. Setup is checked at SS and hold at FF, each mode and corner in
 its own OpenSTA session, and the four sessions run in parallel. The check
 prints ``FLAT PASS`` only when every session ran, every driver with a load
-has a fully annotated net, and no setup or hold slack is negative. Anything
-else prints ``FLAT FAIL`` with the reasons and exits nonzero, and that
-includes a missing file, a link or SPEF error and a report line that
-the check cannot read. It is run with ``make -f Makefile.checks
-flat-timing`` after both sign-off runs, and ``FLAT_TILE_DIR`` or
-``FLAT_TOP_DIR`` point it at other sign-off folders. A functional session
-takes about 10 minutes and a shift session about 3.
+has a fully annotated net, every register is clocked, and no setup or hold
+slack is negative. Anything else prints ``FLAT FAIL`` with the reasons and
+exits nonzero, and that includes a missing file, a link or SPEF error and
+a report line that the check cannot read. It is run with ``make -f
+Makefile.checks flat-timing`` after both sign-off runs, and ``FLAT_TILE_DIR`` or
+``FLAT_TOP_DIR`` point it at other sign-off folders. Every session takes
+about 8 to 10 minutes.
 
 The tile's model
 ----------------
@@ -46,6 +46,33 @@ result after the other files. Drivers without any load (clock load cells,
 unused SRAM outputs) have no wire and so no parasitics. They are counted as
 ``unloaded_drivers`` and do not fail the check.
 
+Clock gates in the shift mode
+-----------------------------
+
+The top's shift SDC holds ``scan_en`` at 1 by case analysis, and ``scan_en``
+drives the SE pin of every scan flop and of every ICG (``rtl/clock_gate.sv``).
+OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1
+by case analysis, so in the shift mode only the falling edge reached the
+registers behind a clock gate and none of their checks was timed. On the
+release run, 47,070 of the 48,086 registers had no clock on their active
+edge in this mode (43,944 of them in the tiles), so its shift hold figure
+covered only the other 1,016 (``runs/flat_shift_clocks.rst``).
+
+The session therefore takes the case analysis off the ``scan_en`` port
+after the SDC is read and sets it on the SE pins of the scan flops instead.
+It finds them by walking the ``scan_en`` net through its buffers, and the
+walk stops with an error at any load that is neither a scan flop's SE nor
+an ICG's SE. The ICGs' SE pins stay free, so the clock passes the gates and
+the gating check from ``scan_en`` to SE is timed. The port reference is
+chosen while the SDC is read, before the move, so the port budgets are the
+same as in the top's sign-off. The functional SDC holds ``scan_en`` at 0,
+which leaves the gates open, and is read unchanged.
+
+Every session counts the register clock pins that see no clock arrival on
+the edge that the register acts on, and any such register fails the check
+(``unclocked_registers``). ``FLAT_KEEP_SCAN_CASE=1`` or ``--keep-scan-case``
+leaves the SDC's case analysis on ``scan_en`` as it is.
+
 Results
 -------
 
@@ -60,6 +87,7 @@ File                               Contents
 ``MODE_CORNER/class_*.rpt``        the worst path of each class below
 ``MODE_CORNER/annotation.rpt``     drivers whose nets lack parasitics
 ``MODE_CORNER/check_setup.rpt``    unconstrained endpoints and other gaps
+``MODE_CORNER/unclocked.rpt``      register clock pins without a clock
 =================================  ==============================================
 
 The names in the summary begin with the mode and corner (``func_ss``,
@@ -97,7 +125,10 @@ Negative test
 
 ``make -f Makefile.checks flat-timing-negative`` runs the shift session at
 SS with the clock period cut to a tenth in a copy of the SDC. It succeeds
-only when the check then fails on setup slack.
+only when the check then fails on setup slack. ``make -f Makefile.checks
+flat-timing-clock-negative`` runs the shift session at FF with the case
+analysis left on ``scan_en`` and succeeds only when the check then fails on
+unclocked registers.
 
 Broadcast window
 ----------------
@@ -106,11 +137,9 @@ Broadcast window
 does (``scripts/flat_timing/load.tcl``) and measures when the weight row
 reaches the tiles. One session at SS gives the latest arrivals and one at
 FF the earliest, in the functional mode. ``BROADCAST_MODES="func shift"``
-asks for the shift mode as well, but on top-x those sessions stop at the
-first pin, because in the top's shift SDC no clock arrival reaches the
-SRAM output register (``u_weights.sram_data[0]_reg/CLK``) and so no
-arrival reaches any ``wt_*`` pin. For every tile and every ``wt_*`` pin the
-arrival is taken at the leaf loads of the pin's net inside the tile (the
+asks for the shift mode as well, with ``scan_en`` handled as in the check
+(section "Clock gates in the shift mode"). For every tile and every
+``wt_*`` pin the arrival is taken at the leaf loads of the pin's net inside the tile (the
 tile's port buffer or first hold buffer), because the tile pin itself is
 hierarchical. It is given against the mean clock arrival over that tile's
 own registers, which is the reference of the tile's input delays, so it

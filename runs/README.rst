@@ -226,6 +226,8 @@ Records:
   drop and window DRC, and the boundary cells seeded before placement.
 - ``broadcast_window.rst``: when the weight row reaches each tile's pins on
   top-x, by source, and the hold buffers behind those pins on tile-h.
+- ``flat_shift_clocks.rst``: the flat shift sessions with the clock gates
+  passing the clock, before and after, on the release run.
 
 - ``repeatability.rst``: stages run twice from one database, where the top's
   global-route stage stopped repeating and why the flow dropped
