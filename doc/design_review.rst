@@ -8,9 +8,11 @@ severity, the fix now in the plan and the specification, and the test or
 run that covers it. Bench runs are named as in the testbench (``+test=``).
 Rows 18 to 21 come from a second reading of the fixed plan, rows 22
 and 23 from the first power estimate and the first global route of the
-placed design, and rows 24 to 28 from a reading of the changes made after
+placed design, rows 24 to 28 from a reading of the changes made after
 the first full pass (weight banks removed, input registers, the top's
-clock structure).
+clock structure), and rows 29 to 33 from a reading of the plan for
+release 1.1 (area and power recovery on the weight path) against the
+release 1.0 records.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +266,71 @@ clock structure).
        derate on the unshared branches, with common path pessimism removed.
      - the clock stage's report per tap, and the input and broadcast paths
        at SS
+   * - 29
+     - The first plan for release 1.1 undid the ECO stage's early launch of
+       the SRAM output register groups to raise the broadcast's minimum at
+       FF. That launch is a setup fix: the broadcast into sector 0 was the
+       top's worst setup path (-45.6 ps on top-u before it), and launching
+       3 to 6 delay steps later for a 40 ps minimum would miss sector 0 by
+       42 to 117 ps against +5.1 ps of flat setup on top-x.
+     - critical
+     - The window is measured per tile and pin first, and widened at its
+       cause. The early launch stays. The measurement showed that the SRAM
+       output register reaches no pin before +48.5 ps at FF, so its clock
+       groups need no change.
+     - broadcast window on top-x (``runs/broadcast_window.rst``), then the
+       top's setup at SS and hold at FF and flat timing on the rebuilt top
+   * - 30
+     - Each tile's 23 field-enable registers launch into the same pins
+       through the AND gates and arrive at about 0 ps at FF. Moving the SRAM
+       output register's clock would leave every ``wt_data`` pin at that
+       arrival against a raised minimum.
+     - serious
+     - The enable paths are part of the window. On top-x they set the
+       earliest arrival on 8,679 of 8,712 pins (-22.6 ps), with the
+       registers clocked 11.3 to 53.6 ps before their tile's mean at FF.
+       The top's clock stage puts delay buffers behind each field-enable
+       register until its clock and the chain stand 10 ps after the tile's
+       mean. A first trial delayed the tiles' control gates instead, which
+       raised the top's skew at SS to 134.6 ps.
+     - broadcast window on top-x with the enable paths split out, the clock
+       stage's report of the chains, and the broadcast window of the
+       rebuilt top
+   * - 31
+     - The first plan counted about 1,600 hold buffers a tile on
+       ``wt_data``. Taking out 95% of a smaller count would still leave the
+       tile over 58%.
+     - serious
+     - The buffers behind the ``wt_*`` pins were counted on tile-h: 939 of
+       1,725 (68.5 um2), less than the 84.6 um2 the tile must lose. The
+       tile is widened from 211 to 214 steps of 0.432 um (92.448 um), and
+       the top's die stays 328.32 x 492.48 um with a 122.688 um spine.
+     - hold-buffer count per level on tile-h and top-x, the same count and
+       ``make check-utilization`` on the rebuilt tile, and the top's global
+       route on the narrower spine
+   * - 32
+     - The first plan called 45% at 25% occupancy out of reach from two
+       bounds, but one of them lay under 45%, and branch-root gating was
+       credited with more than the trunk columns' share of the wire allows
+       (about 1.3 mW).
+     - moderate
+     - The power row states the condition the target needs (the input path
+       following zone occupancy at no more full-load power, or a trunk that
+       switches only in rounds some tile needs). Branch-root gating is
+       tried at placement and kept only if the 25% load's own power falls.
+     - power by group on the routed databases with their parasitics and
+       trees, in the three loads, before and after each change
+   * - 33
+     - The tile's shift constraints kept ``wt_*`` at a 0 ps minimum. A scan
+       flop's hold check on D holds whatever ``scan_en`` is, so raising
+       only the functional minimum would leave about 726 endpoints a tile
+       short in the shift mode, and repair would put the buffers back.
+     - moderate
+     - Both modes take the 25 ps minimum on ``wt_data`` with the same
+       derivation. The flat shift-mode timing now times the registers
+       behind clock gates, which OpenSTA left unclocked with ``scan_en``
+       held at 1 (47,070 of 48,086 on release 1.0), so that the broadcast
+       into the tiles is timed in that mode at all.
+     - flat shift hold with every register clocked
+       (``runs/flat_shift_clocks.rst``), then the tile's sign-off in both
+       modes and flat shift hold on the rebuilt design
