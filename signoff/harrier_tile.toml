@@ -16,7 +16,17 @@ sdc = ["constraints/harrier_tile_shift.sdc"]
 
 # Port budgets against the spine registers, the SRAM output register for wt_data and the
 # per-tile weight control flops, as the SDC derives them. The scan chain ends hold still in
-# the functional mode and get their real budgets in the shift mode.
+# the functional mode and get their real budgets in the shift mode. wt_data keeps a 25 ps
+# minimum in both modes, which the top's broadcast delivers at FF, so the catch-all entries
+# allow it and every other input is held to 0 ps by an entry of its own.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.025, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = ["rst_n", "scan_en", "hit_*"]
 modes = ["func"]
@@ -25,12 +35,17 @@ input_ns = [0.0, 0.420]
 [[timing.port]]
 name = ["wt_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.025, 0.680]
 
 [[timing.port]]
 name = ["wt_en*", "wt_valid", "wt_row*"]
 modes = ["func"]
 input_ns = [0.0, 0.160]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = ["cand_*"]
@@ -39,19 +54,16 @@ output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.100]
+modes = ["shift"]
+input_ns = [0.025, 4.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "*"
+name = ["rst_n", "scan_en", "scan_in*", "hit_*", "wt_en*", "wt_valid", "wt_row*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
 
 # With four zones the zone field's top bit of both candidates is always 0.
 [[allow]]

@@ -51,7 +51,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The straps start 1.5 um in (on the 48 nm M5 grid), so that the last pair ends about 4 um
+# short of the pin edge. From 0.3 um at 214 steps the last pair ended 36 nm from it, and its
+# M2 to M5 stacks shorted 75 M4 pins there (sign-off's routing, LVS and DRC).
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 pdngen
