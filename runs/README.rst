@@ -232,3 +232,6 @@ Records:
 - ``repeatability.rst``: stages run twice from one database, where the top's
   global-route stage stopped repeating and why the flow dropped
   ``optimize_mirroring``.
+- ``release11_work.rst``: the release 1.1 changes (merged clock gates,
+  delay behind the field-enable registers, the tile's new budgets and
+  width) and the builds that tried them (tile-i, tile-j, top-y).

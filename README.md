@@ -24,7 +24,9 @@ flat timing across both levels included (FLAT PASS), except two listed
 misses: **power at 25% occupancy, 53.5% of full load against 45%**, and
 **tile utilization, 59.2% against 58%**; each stays in `signoff/pending`
 with its three attempts and cause. Release 1.0 rests on that run (see
-"Release 1.0" below).
+"Release 1.0" below). Main now carries the work towards release 1.1
+(see "Release 1.1 work" below), which is not yet signed off: the figures
+of the table are release 1.0's unless a row says otherwise.
 
 Every figure below names its run and commit.
 
@@ -40,13 +42,13 @@ Each figure names the commit of the sources and the run that made it.
 | mutants, all / control | 85% / 70% of the draw | top 26 of 30 (86.7%) / 18 of 20 (90%); tile 28 of 30 (93.3%) / 17 of 20 (85%) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`); survivors argued in `runs/bench_mutants.rst` |
 | line and branch coverage | 90% | 100% / 100% at both levels | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`) |
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable; setup +1.9 ps at SS, hold +7.6 ps at FF, IR drop 0.31%, port registers within 36.4 ps | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): tile-h, `signoff-tile`, `runs/signoff.csv`; tile-g (035f681) before it: `runs/tile_signoff.rst` |
-| tile utilization | 58% | **59.2%, missed** (`make check-utilization`, 4,138.5 of 6,989.5 um2); 59.6% by sign-off's count | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): tile-h; pending row with three attempts |
+| tile utilization | 58% | **59.2%, missed** (`make check-utilization`, 4,138.5 of 6,989.5 um2); 59.6% by sign-off's count. Release 1.1 work: **56.9%** on tile-j (4,034.9 of 7,088.9 um2), not yet in a release run | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): tile-h; pending row with three attempts; tile-j (980df05, `runs/release11_work.rst`) |
 | die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,691 um2 (sign-off's goals pass) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x |
 | top placed timing at SS | WNS at least -47 ps | +4.5 ps; 45,772 top cells | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x, `reports/3_place_figures.txt` |
-| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | clock stage (placement estimate): port registers within 23.3 ps at SS, skew 65.4 ps at SS. Sign-off on the routed top-x: port registers within **36.9 / 25.6 / 19.8 ps** at SS / TT / FF, register clock slew 44.1 ps at TT; SRAM clock pins within their 227 ps (worst clock pin 155.8 ps at SS, `make clock-slew-top`); register skew **88.0 ps at SS** (49.1 ps at FF), above the review's "about 80 ps": the ECO stage clocks eleven SRAM output register groups one balance buffer earlier | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x, `reports/5_cts_taps.txt`, `reports/8_final_figures.txt`, `signoff-top` |
+| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | clock stage (placement estimate): port registers within 23.3 ps at SS, skew 65.4 ps at SS. Sign-off on the routed top-x: port registers within **36.9 / 25.6 / 19.8 ps** at SS / TT / FF, register clock slew 44.1 ps at TT; SRAM clock pins within their 227 ps (worst clock pin 155.8 ps at SS, `make clock-slew-top`); register skew **88.0 ps at SS** (49.1 ps at FF), above the review's "about 80 ps": the ECO stage clocks ten SRAM output register groups one balance buffer earlier | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x, `reports/5_cts_taps.txt`, `reports/8_final_figures.txt`, `signoff-top` |
 | top global route | no overflow | overflow 0 (31 min with repair); setup -6.9 ps, hold -30.4 ps at SS and -23.1 ps at FF on global-route parasitics | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x |
 | top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (levels reads the tile's PASS; goals include die_area_um2). Detailed route clean after 8 iterations (71 min; setup -54.7 ps on its SPEF); ECO stage 77 min in two rounds (router 0 after each); final setup +11.1 ps, hold +5.2 ps. Sign-off: setup +11.1 ps at SS, hold +5.2 / +8.5 / +5.9 ps at SS / TT / FF, no pin over a slew or capacitance limit, routing, LVS, DRC, IR drop 1.28% pass | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x, `signoff-top` (68 min at -j 8), `runs/signoff.csv`; earlier tops in `runs/top_rebuild.rst` and `runs/top_signoff.rst` |
-| flat timing across the hierarchy | no negative slack | **FLAT PASS**: func setup +5.1 ps at SS (top to tile), func hold +5.5 ps at FF, shift hold +12.5 ps at FF; the negative run fails as it must | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `flat-timing` on both sign-off folders |
+| flat timing across the hierarchy | no negative slack | **FLAT PASS**: func setup +5.1 ps at SS (top to tile), func hold +5.5 ps at FF, shift hold +12.5 ps at FF; the negative run fails as it must. That shift figure timed only the 1,016 registers outside clock gates: with every register clocked (6c8039e, the same folders) shift hold is **+7.0 ps**, no violation, and 0 registers unclocked in every session | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `flat-timing` on both sign-off folders; `runs/flat_shift_clocks.rst` |
 | clock-tree slew at every pin | SDC and Liberty limits | CLOCK SLEW PASS at both levels: tile 80.6 ps worst against 320 ps; top 155.8 ps worst at SS against the SRAM pins' 227 ps, 0 of 5,707 clock pins over | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `clock-slew-tile`, `clock-slew-top` |
 | control outputs known after reset (four-state) | none unknown | XCHECK PASS | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `xcheck` |
 | idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.4%); full load 178.6 mW of standard cells, SRAMs 8.9 mW more (estimate) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `power` on both routed databases with their SPEF and trees, every sector, 21 min |
@@ -61,7 +63,7 @@ Each figure names the commit of the sources and the run that made it.
 Closed:
 
 - Specification, interface, review table (rows 24 to 28 for the changes
-  after the first full pass), the model with its ten bench runs, and the
+  after the first full pass, rows 29 to 33 for release 1.1), the model with its ten bench runs, and the
   RTL of both levels with the changes recorded in the freeze table below.
   The bench and the unit benches pass on the RTL of c69c1af, and the
   four-state reset simulation on that of e766451.
@@ -91,17 +93,34 @@ Closed:
   extraction finds, closed top-v's port-reference hold miss (top-w, then
   top-x: 24 hold buffers in the second round).
 
+- Repeatability: the top's global-route stage did not repeat on identical
+  databases, because `optimize_mirroring` after legalization mirrored
+  different cells from one session to the next. Without it two runs of
+  the stage matched instance by instance, and the flow no longer runs it
+  (cdfe0a5, `runs/repeatability.rst`). The tile's placement repeated in
+  four runs. The clock-tree, detailed-route, ECO and final stages were
+  not run twice from one database.
+- The broadcast's window (`runs/broadcast_window.rst`): on top-x the
+  tiles' field-enable registers set the earliest `wt_data` arrival at FF
+  (-22.6 ps), and 939 of tile-h's 1,725 hold buffers stood behind the
+  `wt_*` pins.
+- Flat timing in the shift mode now times the registers behind clock
+  gates (6c8039e, `runs/flat_shift_clocks.rst`).
+
 Open:
 
-- Repeatability: on identical inputs and eight threads the tile's detailed
-  placement mirrored one cell differently from tile-g's run (`_23004_`,
-  R180 against MX, every other instance the same), so a rebuild does not
-  repeat earlier databases byte for byte; tile-h and top-x differ from
-  tile-g and top-w in every later stage (`runs/release.rst`).
+- Release 1.1 (`runs/release11_work.rst`): the tile of 980df05 (tile-j)
+  passes every sign-off check but `record` (its figures moved from
+  release 1.0's `runs/signoff.csv`), at 56.9% utilization with 775 hold
+  buffers; no top has been built on its views yet, and top-y, the trial
+  on the previous tile's views, was still routing when this README was
+  written. No release run, `signoff run --release`, hand-off or power
+  measurement of both new levels has been made.
 - The top's register skew is 88.0 ps at SS on top-x against the review's
-  "about 80 ps" (65.4 ps after the clock stage); the ECO stage clocks
-  eleven SRAM output register groups one balance buffer earlier to give
-  their reads hold room, and sign-off judges no skew limit.
+  "about 80 ps" (65.4 ps after the clock stage); the ECO stage clocks ten
+  SRAM output register groups one balance buffer earlier for the
+  broadcast's setup, and sign-off judges no skew limit. top-y's clock
+  stage gives 53.9 ps.
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
@@ -115,14 +134,17 @@ Open:
   exact occupancy gains nothing on the bench's workload, whose early flags
   already equal exact occupancy. Three changes have been made or measured
   (a bank per tile, the broadcast without banks with per-tile field gates,
-  exact-occupancy gating), and none reaches 45%.
-- Tile utilization 59.2% against 58% (tile-h in the release run, as
-  tile-g), from the hold buffers on the `wt_data` paths; the tile's setup
-  margin at SS is +1.9 ps (tile-h). Hold repair
-  with the kit's HB1xp67 to HB4xp67 saved 3 um2 and lost 26.6 ps of setup
-  at the clock tree (not kept), and the top delivers the weight bits at
-  the tile's mean register clock at FF, so the 0 ps minimum budget cannot
-  grow (`runs/tile_outline.rst`).
+  exact-occupancy gating), and none reaches 45%. The release 1.1 work
+  (merged clock gates, hold buffers out of the tiles) takes the twelve
+  tiles' 25% load from 67.6 to 60.7 mW and their ratio from 45.2% to
+  43.2% (tile-i, `runs/release11_work.rst`); the top was not measured
+  with it.
+- Tile utilization 59.2% against 58% in release 1.0 (tile-h, as tile-g),
+  from the hold buffers on the `wt_data` paths. The release 1.1 work
+  raises the `wt_data` minimum to 25 ps, which the top's delay buffers
+  behind the field-enable registers deliver, and widens the tile to
+  92.448 um: tile-j stands at 56.9% with 40 hold buffers behind its
+  `wt_*` pins. The row stays pending until a release run confirms it.
 - `make check-latch-negative` cannot run on the present top: it bypasses
   chain 0's lockup latch, and no chain has one now (see the scan row).
 
@@ -133,8 +155,12 @@ what the release run built and signed off. The commits after it add
 records (this README, `runs/`, `doc/integration_figures.rst` and
 `doc/integration.rst`, `runs/signoff.csv`), the figures generator
 `scripts/handoff/figures.py` with its make target, and the project's own
-rows of `signoff/pending`, which the sign-off command does not judge; no
-RTL, constraint, flow or sign-off configuration file changes after it.
+rows of `signoff/pending`, which the sign-off command does not judge; up
+to c4fd1bc no RTL, constraint, flow or sign-off configuration file
+changes after it. The release 1.1 work changes all four (below), so
+release 1.0 is rebuilt from its own commit: `git clone` the repository,
+`git checkout ab5b5fc`, link `build` to an empty folder and run `make
+signoff FLOW_THREADS=8`.
 
 - Run: `git clone` of main at ab5b5fc into an empty folder, `build`
   linked to an empty folder, `make signoff FLOW_THREADS=8` (signoff 1.6d):
@@ -160,6 +186,27 @@ RTL, constraint, flow or sign-off configuration file changes after it.
   does not judge); `signoff run --release` was not run. SRAM power and timing rest on the macro's typical-only
   model, and the SRAMs have no layout in the GDS (`doc/integration.rst`,
   last section).
+
+## Release 1.1 work
+
+Release 1.1 recovers area and power on the weight broadcast with the
+function, ports, schedule and latency unchanged. It is not released: no
+clean-checkout `make signoff` of it has been run. What main holds so far
+(`runs/release11_work.rst`):
+
+| Change | Commit | Figure so far |
+|---|---|---|
+| the tile's clock gates with one enable merged (54 instead of 79) | d37cbda to fc50758 | tiles' clock trunk 8.21 to 6.43 mW in every load (tile-i); flops behind gates 98.3%; bench, unit benches, mutants and coverage pass (86.7% / 90% top, 93.3% / 85% tile, 100% coverage) |
+| delay buffers behind the 276 field-enable registers in the top's clock stage | 59ea6e0 | earliest `wt_data` arrival at FF from -23.8 to +29.4 ps on the clock stage's estimate (top-x's placement); top-y: 896 buffers, skew 53.9 ps at SS |
+| `wt_data` minimum 25 ps in both modes, maximum 680 ps; tile 92.448 um wide; M5 straps from 1.5 um | fb4535c, 2ada0d9, 980df05 | tile-j: 775 hold buffers (1,725 in tile-h), 40 behind `wt_*` (939), 56.9% utilization, every sign-off check but `record` passing, setup +3.1 ps, hold +7.6 ps |
+| no `optimize_mirroring` | cdfe0a5 | the top's global-route stage repeats (`runs/repeatability.rst`) |
+| flat shift mode times gated registers | 6c8039e | release 1.0 folders: shift hold +7.0 ps, 0 unclocked |
+
+Open for release 1.1: a top on tile-j's views through sign-off, flat
+timing and the broadcast window on it, power of both routed levels by
+group, branch-root gating (not tried), the clean-checkout `make signoff`
+with `--record`, `signoff run --release`, `make handoff` and the
+regenerated `doc/integration_figures.rst`.
 
 ## RTL freeze
 
