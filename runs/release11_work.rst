@@ -67,8 +67,8 @@ clock-tree setup / FF hold     +18.3 /     --          +9.4 /      +8.2 /
 global-route setup / FF hold   +4.6 /      -1.9 /      -4.2 /      -4.5 /
                                +7.0        +8.6        +9.3        -6.3
 global-route overflow          0           0           0           0
-detailed-route setup / FF      -0.6 /      -8.9 /      -2.5 /      running
-hold                           +7.6        +8.7        +7.6
+detailed-route setup / FF      -0.6 /      -8.9 /      -2.5 /      -28.8 /
+hold                           +7.6        +8.7        +7.6        -11.5
 final cells                    27,285      26,051      26,017
 final cell area (um2)          4,138.5     4,037.3     4,034.8
 final setup / FF hold          +3.6 /      +2.6 /      +3.1 /
@@ -162,10 +162,42 @@ clock trunk (the merged gates), the clock below the input register's
 gates and the input register's D side (the hold buffers taken out).
 Flops behind gates stay at 98.3%.
 
+Window on top-y's routed database
+---------------------------------
+
+``make broadcast-window`` (func) on top-y's detailed-route database, before
+its ECO stage, with tile-i's sign-off folder. The top's side was prepared
+by hand, since top-y has no sign-off folder yet: its netlist written from
+``7_route.odb`` without the cells that have no signal pin (as sign-off
+exports it), and ``7_route.spef`` of the routing stage as the SS and the
+FF parasitics (the kit has one set of extraction rules).
+
+===================================  ==============  ==============
+Figure (ps, against the tile mean)   top-x (final)   top-y (routed)
+===================================  ==============  ==============
+earliest wt_data arrival at FF       -22.6           +14.5
+wt_data pins below +25 ps at FF      most            55 of 8,712
+FF median over all pins              +28.8           +60.2
+earliest through the SRAM register   +48.5           +45.6
+latest wt_data arrival at SS         713.8           755.8
+===================================  ==============  ==============
+
+The field-enable paths still set the earliest arrival, but from their
+chains now: register clock, clock-to-output, chain and gate take at least
+34.7 ps at FF from the register's clock, and the routed clocks of those
+registers stand 3.5 to 48.6 ps before their tile's mean (the clock stage's
+placement estimate had them up to 10.9 ps after it). The 55 pins under
+the 25 ps minimum (sectors 1, 3, 7 and one in 0, at most 10.5 ps short)
+are left to the top's hold repair against the tile's views. The latest
+arrival at SS is before the ECO stage, which did not launch the SRAM
+output register groups early on top-y.
+
 Not run
 -------
 
-Branch-root gating was not tried. top-y's detailed route, ECO and final
-stages, its sign-off, flat timing and the broadcast window on its routed
-database were not finished when this record was written. No top has been
-built on tile-j's views.
+Branch-root gating was not tried. top-y's detailed route ended clean
+after 80 min (top-x: -54.7 ps of setup at this stage); its ECO and final
+stages, sign-off and flat timing were not finished when this record was
+written. A top on tile-j's views was started and stopped after its
+floorplan, which gave the same outline and grid as top-y's, to leave the
+cores to top-y.
