@@ -15,8 +15,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-# scan_en sits at 1 for as long as the shift mode lasts.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en sits at 1 for as long as the shift mode lasts. The constant is held on the scan
+# flops' SE pins, found by their cell, and not on the port: scan_en also drives the clock
+# gates' SE pins, and static timing passes no clock edge through an ICG whose SE is held at 1,
+# which would leave every register behind a gate without a clock and without a check. The
+# gates' SE pins stay free, so the gated registers are clocked and the gates' enable checks
+# time scan_en from the port. A netlist without scan flops (before the flow swaps them in, or
+# the block as one model) holds nothing here.
+set scan_flop_enables [get_pins -quiet -filter "lib_pin_name == SE" \
+  -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]
+if {[llength $scan_flop_enables]} {
+  set_case_analysis 1 $scan_flop_enables
+}
 
 # Boundary cells
 set data_inputs [get_ports {rst_n scan_en scan_in* hit_* wt_*}]

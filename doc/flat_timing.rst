@@ -49,29 +49,21 @@ unused SRAM outputs) have no wire and so no parasitics. They are counted as
 Clock gates in the shift mode
 -----------------------------
 
-The top's shift SDC holds ``scan_en`` at 1 by case analysis, and ``scan_en``
-drives the SE pin of every scan flop and of every ICG (``rtl/clock_gate.sv``).
-OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1
-by case analysis, so in the shift mode only the falling edge reached the
-registers behind a clock gate and none of their checks was timed. On the
-release run, 47,070 of the 48,086 registers had no clock on their active
-edge in this mode (43,944 of them in the tiles), so its shift hold figure
-covered only the other 1,016 (``runs/flat_shift_clocks.rst``).
-
-The session therefore takes the case analysis off the ``scan_en`` port
-after the SDC is read and sets it on the SE pins of the scan flops instead.
-It finds them by walking the ``scan_en`` net through its buffers, and the
-walk stops with an error at any load that is neither a scan flop's SE nor
-an ICG's SE. The ICGs' SE pins stay free, so the clock passes the gates and
-the gating check from ``scan_en`` to SE is timed. The port reference is
-chosen while the SDC is read, before the move, so the port budgets are the
-same as in the top's sign-off. The functional SDC holds ``scan_en`` at 0,
-which leaves the gates open, and is read unchanged.
+``scan_en`` drives the SE pin of every scan flop and of every ICG
+(``rtl/clock_gate.sv``). OpenSTA passes no rising edge through an ICG whose
+SE or ENA is held at 1 by case analysis, so the shift SDCs of both levels
+hold ``scan_en`` at 1 on the scan flops' SE pins, found by their cell
+(``SDF*``), and leave the port and the ICGs' SE pins free. The clock then
+passes the gates and the gating check from ``scan_en`` to SE is timed. The
+session reads the SDC as it stands; the functional SDC holds ``scan_en`` at
+0, which leaves the gates open.
 
 Every session counts the register clock pins that see no clock arrival on
-the edge that the register acts on, and any such register fails the check
-(``unclocked_registers``). ``FLAT_KEEP_SCAN_CASE=1`` or ``--keep-scan-case``
-leaves the SDC's case analysis on ``scan_en`` as it is.
+the edge that the register acts on (``flow/unclocked.tcl``, shared with the
+flow's constraint check), and any such register fails the check
+(``unclocked_registers``). ``FLAT_PORT_SCAN_CASE=1`` or ``--port-scan-case``
+holds ``scan_en`` at 1 on the port instead, which stops every clock gate;
+``make flat-timing-clock-negative`` runs that and must see the check fail.
 
 Results
 -------
@@ -126,8 +118,8 @@ Negative test
 ``make -f Makefile.checks flat-timing-negative`` runs the shift session at
 SS with the clock period cut to a tenth in a copy of the SDC. It succeeds
 only when the check then fails on setup slack. ``make -f Makefile.checks
-flat-timing-clock-negative`` runs the shift session at FF with the case
-analysis left on ``scan_en`` and succeeds only when the check then fails on
+flat-timing-clock-negative`` runs the shift session at FF with ``scan_en``
+held at 1 on the port and succeeds only when the check then fails on
 unclocked registers.
 
 Broadcast window
@@ -137,14 +129,14 @@ Broadcast window
 does (``scripts/flat_timing/load.tcl``) and measures when the weight row
 reaches the tiles. One session at SS gives the latest arrivals and one at
 FF the earliest, in the functional mode. ``BROADCAST_MODES="func shift"``
-asks for the shift mode as well, with ``scan_en`` handled as in the check
-(section "Clock gates in the shift mode"). For every tile and every
+asks for the shift mode as well, with ``scan_en`` held as the shift SDC holds
+it (section "Clock gates in the shift mode"). For every tile and every
 ``wt_*`` pin the arrival is taken at the leaf loads of the pin's net inside the tile (the
 tile's port buffer or first hold buffer), because the tile pin itself is
 hierarchical. It is given against the mean clock arrival over that tile's
 own registers, which is the reference of the tile's input delays, so it
-can be compared directly with the 650 ps maximum of ``wt_data``, the
-160 ps of the controls and their 0 ps minimum.
+can be compared directly with the 680 ps maximum and 25 ps minimum of
+``wt_data``, the 160 ps of the controls and their 0 ps minimum.
 
 Each ``wt_data`` pin is driven by the two-input gate that joins the SRAM
 output register's bit with the tile's field enable (a NOR2 of the inverted

@@ -5,7 +5,9 @@
 // entry takes the alignment bits in S+2 and the configuration bit from a copy taken in
 // S+1, and both hold exactly the errors of the pin cycles before the slot. The out_*
 // register takes the registered reset, one cycle after the pin, because the pin lies at
-// the south end and the register beside tile row 4; no beat is due that early in a reset.
+// the south end and the register beside tile row 4. A beat that is due in the first cycle
+// with rst_n low at the pins therefore still leaves; from the next cycle out_valid is low
+// and out_data is zero.
 module out_beat (
   input  logic             clk,
   input  logic             rst_n,

@@ -28,8 +28,8 @@ def parse_args():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--negative", action="store_true",
                         help="run shift/SS at a tenth of the period and pass only if the check fails")
-    parser.add_argument("--keep-scan-case", action="store_true",
-                        help="leave the shift SDC's case analysis on scan_en, which stops the clock gates")
+    parser.add_argument("--port-scan-case", action="store_true",
+                        help="hold scan_en at 1 on the port, which stops the clock gates (a bad input)")
     return parser.parse_args()
 
 
@@ -48,8 +48,8 @@ def session_env(args, mode, corner, sdc):
                FLAT_OUT=str(Path(args.out) / f"{mode}_{corner}".lower()),
                FLAT_BOUNDARY_SPEF=str(Path(args.out) / f"boundary_{corner}.spef"))
     env.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
-    if getattr(args, "keep_scan_case", False):
-        env["FLAT_KEEP_SCAN_CASE"] = "1"
+    if getattr(args, "port_scan_case", False):
+        env["FLAT_PORT_SCAN_CASE"] = "1"
     env.update({name: str(path) for name, path in files.items()})
     return env, missing
 

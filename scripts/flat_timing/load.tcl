@@ -105,41 +105,9 @@ close $handle
 read_sdc $copy
 
 # Scan enable
-# An ICG whose SE is held at 1 by case analysis passes no rising edge to GCLK in OpenSTA, so
-# the shift mode would leave every register behind a clock gate without a clock. The session
-# therefore moves the case analysis from the scan_en port to the SE pins of the scan flops and
-# leaves the clock gates' SE pins free, which times the gated registers and the gating check
-# on SE. The port reference above is still chosen as in the top's sign-off.
-if {[regexp {set_case_analysis 1 \[get_ports scan_en\]} $text] && \
-    !([info exists ::env(FLAT_KEEP_SCAN_CASE)] && $::env(FLAT_KEEP_SCAN_CASE))} {
-  unset_case_analysis [get_ports scan_en]
-  set enables {0 {} 1 {}}
-  set drivers [list [list [sta::get_port_pin_error pin [get_ports scan_en]] 1]]
-  while {[llength $drivers]} {
-    set drivers [lassign $drivers next]
-    lassign $next driver value
-    set pins [$driver connected_pin_iterator]
-    while {[$pins has_next]} {
-      set pin [$pins next]
-      if {![$pin is_leaf] || ![$pin is_load]} continue
-      set cell [[$pin instance] liberty_cell]
-      set name [get_full_name $pin]
-      if {[$cell is_buffer] || [$cell is_inverter]} {
-        set output [get_pins -of_objects [$pin instance] -filter "direction == output"]
-        lappend drivers [list $output [expr {[$cell is_inverter] ? !$value : $value}]]
-      } elseif {[string match SDF* [$cell name]] && [get_property $pin lib_pin_name] eq "SE"} {
-        dict lappend enables $value $pin
-      } elseif {![string match ICG* [$cell name]] || [get_property $pin lib_pin_name] ne "SE"} {
-        error "scan_en reaches $name ([$cell name]), which is neither a scan flop nor a clock gate"
-      }
-    }
-    $pins finish
-  }
-  dict for {value pins} $enables {
-    if {[llength $pins]} {
-      set_case_analysis $value $pins
-    }
-  }
-  figure scan_enable_case_pins [expr {[llength [dict get $enables 0]] + [llength [dict get $enables 1]]}]
+# The shift SDC holds scan_en on the scan flops' SE pins. The negative check of the clock
+# (FLAT_PORT_SCAN_CASE) holds it on the port instead, which stops every clock gate.
+if {[info exists ::env(FLAT_PORT_SCAN_CASE)] && $::env(FLAT_PORT_SCAN_CASE)} {
+  set_case_analysis 1 [get_ports scan_en]
 }
 figure mean_clock_arrival_ps [format %.1f [mean_clock_arrival clk]]

@@ -12,30 +12,13 @@ report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/worst_paths.rpt
 
 # Register clocks
-# A register counts as clocked when a clock reaches its clock pin on the edge that it acts on.
-# Behind a stopped clock gate the other edge can still arrive, so any arrival is not enough.
-set registers 0
-set unclocked {}
+source flow/unclocked.tcl
+set registers [llength [all_registers -clock_pins]]
+set unclocked [unclocked_register_pins]
 set unclocked_in_tiles 0
-foreach pin [all_registers -clock_pins] {
-  incr registers
-  set vertex [lindex [$pin vertices] 0]
-  set edges [::clock_arrival::active_edge $vertex]
-  if {$edges eq ""} {
-    set edges {rise fall}
-  }
-  set clocked 0
-  foreach edge $edges {
-    if {[dict size [::clock_arrival::edges $vertex $edge max]]} {
-      set clocked 1
-    }
-  }
-  if {!$clocked} {
-    set name [get_full_name $pin]
-    lappend unclocked $name
-    if {[string first / $name] >= 0 && [lindex [split $name /] 0] in $tiles} {
-      incr unclocked_in_tiles
-    }
+foreach name $unclocked {
+  if {[string first / $name] >= 0 && [lindex [split $name /] 0] in $tiles} {
+    incr unclocked_in_tiles
   }
 }
 set listing [open $out/unclocked.rpt w]

@@ -32,12 +32,12 @@ step() {  # step NAME COMMAND...
   fi
 }
 
-for target in tile-place tile-gds tile-views-final; do
+for target in tile-place tile-constraints-negative tile-gds tile-views-final; do
   step $target $MAKE --no-print-directory $target
 done
 
 step signoff-tile $SIGNOFF run signoff/harrier_tile.toml -j $JOBS --record --out build/signoff_tile &
-for target in top-place top-gds; do
+for target in top-place top-constraints-negative top-gds; do
   step $target $MAKE --no-print-directory $target
 done
 wait
@@ -57,7 +57,7 @@ for target in flat-timing flat-timing-negative; do
 done
 
 grep -h "^SIGNOFF " $out/signoff-tile.log $out/signoff-top.log
-expected=$((8 + ${#CHECKS[@]} + 2))
+expected=$((10 + ${#CHECKS[@]} + 2))
 steps=$(grep -c "^PASS \|^FAIL " $out/steps.txt)
 if [ "$steps" -ne "$expected" ]; then
   echo "make signoff: $steps of $expected steps reported"; exit 1
