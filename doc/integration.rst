@@ -248,7 +248,10 @@ about 1,272 cycles or 1.2 us.
 Later loads write the inactive set in the same way and arm a swap to it.
 That swap takes effect only in a slot whose crossing number is 3447 to 3563,
 and the two crossings whose rounds straddle it carry the swap flag and no
-candidates. Both lie inside the abort gap.
+candidates. Both lie inside the abort gap as the swap slot's number counts
+it. A crossing keeps its number, so after a crossing-number load in either
+of the two slots before the swap, they carry their numbers from before the
+load.
 
 Using the models
 ----------------

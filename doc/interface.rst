@@ -61,7 +61,8 @@ The slot timer acquires the cadence from sector 0 after every reset:
    reference flag with no sector-0 flag in the next 27 cycles is dropped.
 
 The crossings that begin at the reference flag and at the second flag are
-not processed, and no beat leaves for them. The extra slot keeps the pin
+not processed, and no beat leaves for them. Flags in the extra slot set no
+error bit. The extra slot keeps the pin
 flag of sector 0 out of every register but the timer's own, because the
 spine registers of the other sectors lie too far from sector 0's pins to
 be reached in the input budget. Once locked, the timer runs until the
@@ -287,6 +288,10 @@ the active set (to 0), the crossing number (to 0), the error bits,
 ``out_valid`` and ``out_data``. SRAM contents are kept. Inputs are ignored
 while ``rst_n`` is low and until the timer is armed.
 
+Reset reaches ``out_valid`` and ``out_data`` one cycle after the pin: a beat
+that is due in the first cycle with ``rst_n`` low at the pins still leaves,
+and from the next cycle ``out_valid`` is low and ``out_data`` is zero.
+
 Where requests meet
 -------------------
 
@@ -304,6 +309,8 @@ swap against crossings in flight       crossings n-1 and n-2 are flagged and sup
 swap arm against swap arm              the later one replaces the pending set
 crossing-number load against the step  the load wins for the next slot; crossings in
                                        flight keep their numbers
+crossing-number load against a load    the later one counts
+in the same window
 packet against a crossing's first      the packet is dropped with the configuration
 beat                                   error bit
 stray sector-0 flag in the window      the window closes; a packet in progress is
@@ -313,6 +320,11 @@ reset against any of these             reset wins; a pending swap, a staged row 
                                        packet or crossing is taken until the timer
                                        locks again
 =====================================  ===============================================
+
+A reset whose first low pin cycle is at most one cycle after a row write's
+last data beat loses the row. One at least two cycles after that beat, and
+no earlier than slot cycle 25 of the write's slot, keeps it. In between,
+either can happen.
 
 Tile ports
 ----------
@@ -364,7 +376,10 @@ the previous one and layer 3 of the one before that. The top may leave a
 round out (``wt_valid`` low) when no sector can need it, and clears the
 ``wt_en`` bits of a tile whose sector cannot need a layer.
 
-The tile registers ``rst_n`` once. The first ``hit_first`` that it takes
-after a reset is the one in the second cycle with ``rst_n`` high at its
-ports. ``cand_data`` is zero during a reset, once the reset has passed the
-tile's reset register, and stays zero until the first candidates after it.
+The tile registers ``rst_n`` once. The tile's ``rst_n`` must be held low for
+at least 5 cycles. The first ``hit_first`` that it takes after a reset is
+the one in the second cycle with ``rst_n`` high at its ports. ``cand_data``
+is zero from the third cycle after ``rst_n`` is first low at the tile's
+ports, and stays zero until the first candidates after the reset. The tile
+ignores ``wt_data``, ``wt_row`` and ``wt_en`` in cycles with ``wt_valid``
+low.

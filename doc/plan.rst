@@ -144,7 +144,10 @@ to the inactive set as it stood when its header was decoded, so the weights
 in use never change under a running crossing. A swap takes effect between
 two rounds, only in a slot whose crossing number is 3447 to 3563, so that
 the two crossings whose rounds straddle it (which are suppressed and carry
-the swap flag) always lie inside the abort gap of crossings 3445 to 3563.
+the swap flag) lie inside the abort gap of crossings 3445 to 3563 as the
+swap slot's number counts it. A crossing keeps its number, so after a
+crossing-number load in either of the two slots before the swap, they carry
+their numbers from before the load.
 Each crossing samples weights-valid and the active set at its slot start
 and carries them, with its crossing number, to its output beat.
 

@@ -220,7 +220,7 @@ test, and is recorded with it.
 | e493913 | the sorter takes 0 for bit 2 of both zone fields, the tile pins `cand_data[13]` and `[27]` stay open, and their case analysis leaves the SDCs | top-i's 7_route slew report: 777 ps at `held_zone[2]`'s D pin, on nets that repair leaves alone because the SDC holds them constant |
 | 858f7f4 | the twelve weight banks leave the spine: the SRAM output register drives every tile's `wt_data` through one AND gate per bit, enabled per layer field by the tile's registered `wt_en`, and the SRAM reads move one cycle later (addresses in S+10 to S+25), so the latency stays 81 | the top synthesized to 29,767 cells against the estimate of 18,000 (8,712 bank flops and their gates); the banks' flops and repair buffers filled 5 um columns along the tiles' pin walls, where detailed routing spent most of its 2 h and the worst IR drop lay; bank to tile was the worst hold path at FF (-55.9 ps, top-i sign-off); the banks loaded in both power loads. The top now synthesizes to 19,770 cells |
 | 858f7f4 | every `in_data`, `in_valid` and `in_first` pin meets a flop with no logic in front; `align_error` is derived one cycle later and the error entry takes the alignment bits one cycle later, so the ports see no change | `in_valid[3]` into sector 3's front missed SS by 182.1 ps (top-i sign-off) and 102.6 ps (top-n), and would still miss by about 65 ps with its register at the mean clock arrival, because the pin fed logic before the register |
-| e766451 | `out_valid` takes the registered reset, so `rst_n` meets a single flop at its pin | the out register stands beside tile row 4 and `rst_n` enters at the south end; the interface and the model's reset guard leave the first cycle of a reset free of beats |
+| e766451 | `out_valid` takes the registered reset, so `rst_n` meets a single flop at its pin | the out register stands beside tile row 4 and `rst_n` enters at the south end. A beat that is due in the first cycle with `rst_n` low at the pins therefore still leaves, as the interface specification says (section "Reset"); the model's reset guard keeps the bench's beats at least 12 cycles clear of a reset, so no bench case has one |
 | 26f1c84 | each 32-bit field group of a tile's weight gates has its own copy of the layer enable (276 flops) | first placement without banks (top-o): one enable flop per tile reached 548 gates through 15 buffers and missed SS by 13.8 ps |
 | c69c1af | the read decision reduces the local need registers one cycle after they load, instead of the twelve fronts' early flags | top-o2: sector 8's `early_busy` across the spine into `decide_c` missed SS by 20.6 ps |
 | 21e0a83 to 0e3585b | the tile's clock gates with the same enable are merged, one gate for each zone's trees (16 to 4 in layer 1, 8 to 4 in layer 2), for the input register's layer-1 weights and thresholds (5 to 1), for each zone's activations (8 to 4), and for the occupancy register and its history (2 to 1), so the tile has 54 gates instead of 79 with the same 3,662 of 3,726 flops behind them | the clock trunks of the twelve routed tiles, 8.24 mW in every load (tile-e, `runs/power_groups.rst`), drive one gate per field, neuron or half where a single gate per enable serves |
