@@ -327,10 +327,15 @@ release 1.0 records.
        short in the shift mode, and repair would put the buffers back.
      - moderate
      - Both modes take the 25 ps minimum on ``wt_data`` with the same
-       derivation. The flat shift-mode timing now times the registers
-       behind clock gates, which OpenSTA left unclocked with ``scan_en``
-       held at 1 (47,070 of 48,086 on release 1.0), so that the broadcast
-       into the tiles is timed in that mode at all.
-     - flat shift hold with every register clocked
-       (``runs/flat_shift_clocks.rst``), then the tile's sign-off in both
-       modes and flat shift hold on the rebuilt design
+       derivation. The shift SDCs of both levels hold ``scan_en`` at 1 on
+       the scan flops' SE pins, not on the port, so the registers behind
+       clock gates are clocked and timed in that mode; with the constant on
+       the port OpenSTA left them unclocked (47,070 of 48,086 on release
+       1.0), and the broadcast into the tiles was not timed in that mode
+       at all.
+     - the flow's constraint check, which fails on any register without a
+       clock on its active edge in either mode (``make
+       tile-constraints-negative`` and ``top-constraints-negative`` show it
+       failing with the constant on the port), the sign-off of both levels
+       in both modes and flat shift hold, on the release 1.1 run
+       (``runs/release11.rst``)

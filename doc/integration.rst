@@ -206,9 +206,19 @@ functional configuration with ``scan_en`` at 0.
 
 ``scan_en`` is not registered at either level. It drives the scan enable of
 every flop and the test enable of every clock gate, through a buffer at
-its pin and a fanout tree that the clock-tree stage builds. Sign-off holds
-it constant in each mode, so neither of its changes is timed there. The
-models carry its arcs, which the integration figures give: it must reach
+its pin and a fanout tree that the clock-tree stage builds. The functional
+SDC holds it at 0 on the port. The shift SDC holds it at 1 on the SE pins
+of the scan flops, found by their cell (``SDF*``), and leaves the port and
+the clock gates' SE pins free: static timing passes no clock edge through
+an ICG whose SE is held at 1 by case analysis, so a constant on the port
+would leave every register behind a clock gate without a clock and without
+a check. With the gates' SE pins free, every register is clocked in the
+shift mode, and the gates' enable checks time ``scan_en`` from the port at
+the shift period. A chip whose own scan enable also feeds clock gates needs
+the same in its shift analysis. The hand-off shift files are written on the
+model, which holds no scan flop, so they hold nothing and leave ``scan_en``
+to the model's arcs. Its change at a scan flop's SE pin is timed in neither
+mode. The models carry its arcs, which the integration figures give: it must reach
 the pin about 1.1 ns (SS) or 0.5 ns (FF) before the next rising edge at the
 ``clk`` pin, and stay about 0.4 ns (SS) or 0.25 ns (FF) after it, which a
 10 ns shift clock leaves ample room for.
@@ -344,7 +354,8 @@ models                                 nominal arcs, the latest output change on
                                        path arcs are not consistent; no transition limit on the
                                        pins, and ``VDD`` and ``VSS`` listed as plain input pins, as
                                        OpenSTA writes them; derived from the flow's extraction
-``scan_en`` settling                   measured on the model only; sign-off does not time it
+``scan_en`` settling                   measured on the model only; sign-off times it only to the
+                                       clock gates' SE pins, in the shift mode
 SPEF                                   one extraction (OpenROAD's, with the kit's rules) serves both
                                        corners; sign-off extracts again
 flat timing across both levels         FLAT PASS in the release run (the project's own check, which
