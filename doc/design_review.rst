@@ -337,5 +337,6 @@ release 1.0 records.
        clock on its active edge in either mode (``make
        tile-constraints-negative`` and ``top-constraints-negative`` show it
        failing with the constant on the port), the sign-off of both levels
-       in both modes and flat shift hold, on the release 1.1 run
-       (``runs/release11.rst``)
+       in both modes and flat shift hold on the release 1.1 design
+       (``runs/release11.rst``: the tile signed off in both modes; the
+       top's sign-off and flat shift hold not yet run)

@@ -235,3 +235,8 @@ Records:
 - ``release11_work.rst``: the release 1.1 changes (merged clock gates,
   delay behind the field-enable registers, the tile's new budgets and
   width) and the builds that tried them (tile-i, tile-j, top-y).
+- ``release11.rst``: the clean-checkout ``make signoff`` of 2f9ab76 with
+  the shift SDCs holding ``scan_en`` on the scan flops' SE pins: the tile
+  signed off (tile-k) with every register timed in the shift mode, before
+  and after figures of the shift mode, the constraint check and its
+  negative at both levels, and the top up to global route (unfinished).

@@ -22,11 +22,21 @@ PASS and its goals including the die area; setup +11.1 ps at SS, hold
 mean, IR drop 1.28%). The project's own checks pass on the same databases,
 flat timing across both levels included (FLAT PASS), except two listed
 misses: **power at 25% occupancy, 53.5% of full load against 45%**, and
-**tile utilization, 59.2% against 58%**; each stays in `signoff/pending`
-with its three attempts and cause. Release 1.0 rests on that run (see
-"Release 1.0" below). Main now carries the work towards release 1.1
-(see "Release 1.1 work" below), which is not yet signed off: the figures
-of the table are release 1.0's unless a row says otherwise.
+**tile utilization, 59.2% against 58%**, each with its three attempts and
+cause (power stays in `signoff/pending`; utilization is met by the release
+1.1 tile). Release 1.0 rests on that run (see
+"Release 1.0" below). Its shift-mode checks, however, held `scan_en` at 1
+on the port, which stops every clock gate in static timing, so in that
+mode the registers behind clock gates (about 98%) had no setup or hold
+check at either level. Since 2f9ab76 the shift SDCs hold `scan_en` on the
+scan flops' SE pins, and the constraint check fails any register without
+a clock in either mode. A clean-checkout `make signoff` of 2f9ab76
+(`runs/release11.rst`) signed off the release 1.1 tile (tile-k) with every
+register timed in the shift mode; its top had reached global route when
+the session ended, so **the top is not signed off with the fixed shift
+constraints**. Main carries the release 1.1 work (see "Release 1.1 work"
+below): the figures of the table are release 1.0's unless a row says
+otherwise.
 
 Every figure below names its run and commit.
 
@@ -41,14 +51,14 @@ Each figure names the commit of the sources and the run that made it.
 | latency, last input beat to output beat | at most 84 cycles, constant | 81, spread 0 in every run | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): both sign-off runs |
 | mutants, all / control | 85% / 70% of the draw | top 26 of 30 (86.7%) / 18 of 20 (90%); tile 28 of 30 (93.3%) / 17 of 20 (85%) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`); survivors argued in `runs/bench_mutants.rst` |
 | line and branch coverage | 90% | 100% / 100% at both levels | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`) |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable; setup +1.9 ps at SS, hold +7.6 ps at FF, IR drop 0.31%, port registers within 36.4 ps | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): tile-h, `signoff-tile`, `runs/signoff.csv`; tile-g (035f681) before it: `runs/tile_signoff.rst` |
-| tile utilization | 58% | **59.2%, missed** (`make check-utilization`, 4,138.5 of 6,989.5 um2); 59.6% by sign-off's count. Release 1.1 work: **56.9%** on tile-j (4,034.9 of 7,088.9 um2), not yet in a release run | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): tile-h; pending row with three attempts; tile-j (980df05, `runs/release11_work.rst`) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable; setup +1.9 ps at SS, hold +7.6 ps at FF, IR drop 0.31%, port registers within 36.4 ps; shift mode without the gated registers. Release 1.1 tile with the fixed shift SDC: **SIGNOFF PASS**, 25 passed (lock run apart: PASS); setup +3.1 ps at SS, hold +7.6 ps at FF; shift hold +12.0 / +7.6 ps at SS / FF over all 3,726 registers | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): tile-h, `signoff-tile`, `runs/signoff.csv`; tile-k: clean checkout of 2f9ab76, `make signoff FLOW_THREADS=12`, `runs/release11.rst` |
+| tile utilization | 58% | release 1.0: **59.2%, missed** (`make check-utilization`, 4,138.5 of 6,989.5 um2); 59.6% by sign-off's count. Release 1.1 tile: **56.9%**, met (4,034.9 of 7,088.9 um2; 57.3% by sign-off's count) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): tile-h; tile-k (clean checkout of 2f9ab76, `make check-utilization` on its final database, `runs/release11.rst`) |
 | die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,691 um2 (sign-off's goals pass) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x |
 | top placed timing at SS | WNS at least -47 ps | +4.5 ps; 45,772 top cells | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x, `reports/3_place_figures.txt` |
 | top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | clock stage (placement estimate): port registers within 23.3 ps at SS, skew 65.4 ps at SS. Sign-off on the routed top-x: port registers within **36.9 / 25.6 / 19.8 ps** at SS / TT / FF, register clock slew 44.1 ps at TT; SRAM clock pins within their 227 ps (worst clock pin 155.8 ps at SS, `make clock-slew-top`); register skew **88.0 ps at SS** (49.1 ps at FF), above the review's "about 80 ps": the ECO stage clocks ten SRAM output register groups one balance buffer earlier | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x, `reports/5_cts_taps.txt`, `reports/8_final_figures.txt`, `signoff-top` |
 | top global route | no overflow | overflow 0 (31 min with repair); setup -6.9 ps, hold -30.4 ps at SS and -23.1 ps at FF on global-route parasitics | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x |
 | top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (levels reads the tile's PASS; goals include die_area_um2). Detailed route clean after 8 iterations (71 min; setup -54.7 ps on its SPEF); ECO stage 77 min in two rounds (router 0 after each); final setup +11.1 ps, hold +5.2 ps. Sign-off: setup +11.1 ps at SS, hold +5.2 / +8.5 / +5.9 ps at SS / TT / FF, no pin over a slew or capacitance limit, routing, LVS, DRC, IR drop 1.28% pass | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x, `signoff-top` (68 min at -j 8), `runs/signoff.csv`; earlier tops in `runs/top_rebuild.rst` and `runs/top_signoff.rst` |
-| flat timing across the hierarchy | no negative slack | **FLAT PASS**: func setup +5.1 ps at SS (top to tile), func hold +5.5 ps at FF, shift hold +12.5 ps at FF; the negative run fails as it must. That shift figure timed only the 1,016 registers outside clock gates: with every register clocked (6c8039e, the same folders) shift hold is **+7.0 ps**, no violation, and 0 registers unclocked in every session | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `flat-timing` on both sign-off folders; `runs/flat_shift_clocks.rst` |
+| flat timing across the hierarchy | no negative slack | **FLAT PASS**: func setup +5.1 ps at SS (top to tile), func hold +5.5 ps at FF, shift hold +12.5 ps at FF; the negative run fails as it must. That shift figure timed only the 1,016 registers outside clock gates: with every register clocked (6c8039e, the same folders) shift hold is **+7.0 ps**, no violation, and 0 registers unclocked in every session. Not yet run on the release 1.1 design | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `flat-timing` on both sign-off folders; `runs/flat_shift_clocks.rst` |
 | clock-tree slew at every pin | SDC and Liberty limits | CLOCK SLEW PASS at both levels: tile 80.6 ps worst against 320 ps; top 155.8 ps worst at SS against the SRAM pins' 227 ps, 0 of 5,707 clock pins over | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `clock-slew-tile`, `clock-slew-top` |
 | control outputs known after reset (four-state) | none unknown | XCHECK PASS | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `xcheck` |
 | idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.4%); full load 178.6 mW of standard cells, SRAMs 8.9 mW more (estimate) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `power` on both routed databases with their SPEF and trees, every sector, 21 min |
@@ -104,18 +114,35 @@ Closed:
   tiles' field-enable registers set the earliest `wt_data` arrival at FF
   (-22.6 ps), and 939 of tile-h's 1,725 hold buffers stood behind the
   `wt_*` pins.
-- Flat timing in the shift mode now times the registers behind clock
-  gates (6c8039e, `runs/flat_shift_clocks.rst`).
+- Shift-mode constraints (2f9ab76): both shift SDCs hold `scan_en` at 1
+  on the scan flops' SE pins, found by their cell, and leave the port and
+  the clock gates' SE pins free, so every register is clocked in that mode
+  (`doc/integration.rst`, section "Scan"). The flow's constraint check
+  (`flow/check_constraints.tcl`) checks both modes alike and fails any
+  register without a clock on its active edge; `make
+  tile-constraints-negative` and `top-constraints-negative` show it
+  failing with the constant on the port (3,662 of 3,726 tile registers and
+  3,126 of 3,386 top registers unclocked). The flat timing check and the
+  hand-off SDC files read the SDCs as committed.
+- The release 1.1 tile (tile-k, clean checkout of 2f9ab76,
+  `runs/release11.rst`): SIGNOFF PASS with every register timed in the
+  shift mode, 56.9% utilization.
 
 Open:
 
-- Release 1.1 (`runs/release11_work.rst`): the tile of 980df05 (tile-j)
-  passes every sign-off check but `record` (its figures moved from
-  release 1.0's `runs/signoff.csv`), at 56.9% utilization with 775 hold
-  buffers; no top has been built on its views yet, and top-y, the trial
-  on the previous tile's views, was still routing when this README was
-  written. No release run, `signoff run --release`, hand-off or power
-  measurement of both new levels has been made.
+- The top on the fixed shift constraints: the clean-checkout `make
+  signoff` of 2f9ab76 took top-z through global route (overflow 0, setup
+  +2.7 ps, hold -5.0 / -11.2 ps at SS / FF before routing), and its
+  detailed route was in its third iteration (3,731 violations after the
+  second) when the session ended (`runs/release11.rst`). Not made on the
+  new design: the top's sign-off, its shift figures over every register,
+  power of both routed levels, flat timing, the broadcast window, the
+  database checks, `make handoff` with its negative checks and the
+  regenerated integration figures, and `signoff run --release`. Release
+  1.0's shift-mode sign-off at both levels timed only the ungated
+  registers; the flat check on its databases with every register clocked
+  found no shift violation (+7.0 ps, `runs/flat_shift_clocks.rst`), and no
+  sign-off run of either level has timed them.
 - The top's register skew is 88.0 ps at SS on top-x against the review's
   "about 80 ps" (65.4 ps after the clock stage); the ECO stage clocks ten
   SRAM output register groups one balance buffer earlier for the
@@ -143,8 +170,8 @@ Open:
   from the hold buffers on the `wt_data` paths. The release 1.1 work
   raises the `wt_data` minimum to 25 ps, which the top's delay buffers
   behind the field-enable registers deliver, and widens the tile to
-  92.448 um: tile-j stands at 56.9% with 40 hold buffers behind its
-  `wt_*` pins. The row stays pending until a release run confirms it.
+  92.448 um: tile-k, signed off, stands at 56.9%, so the pending row is
+  gone; the top that delivers the 25 ps to it is not yet signed off.
 - `make check-latch-negative` cannot run on the present top: it bypasses
   chain 0's lockup latch, and no chain has one now (see the scan row).
 
@@ -183,7 +210,10 @@ signoff FLOW_THREADS=8`.
 - Open at release: power at 25% occupancy (53.5% against 45%) and tile
   utilization (59.2% against 58%), each in `signoff/pending` with its
   three attempts (rows of the project's own, which the sign-off command
-  does not judge); `signoff run --release` was not run. SRAM power and timing rest on the macro's typical-only
+  does not judge); `signoff run --release` was not run. The shift SDCs
+  of ab5b5fc held `scan_en` at 1 on the port, so the shift mode of both
+  sign-off runs and of the hand-off SDC files left the registers behind
+  clock gates unclocked (see "Status"). SRAM power and timing rest on the macro's typical-only
   model, and the SRAMs have no layout in the GDS (`doc/integration.rst`,
   last section).
 
@@ -201,12 +231,17 @@ clean-checkout `make signoff` of it has been run. What main holds so far
 | `wt_data` minimum 25 ps in both modes, maximum 680 ps; tile 92.448 um wide; M5 straps from 1.5 um | fb4535c, 2ada0d9, 980df05 | tile-j: 775 hold buffers (1,725 in tile-h), 40 behind `wt_*` (939), 56.9% utilization, every sign-off check but `record` passing, setup +3.1 ps, hold +7.6 ps |
 | no `optimize_mirroring` | cdfe0a5 | the top's global-route stage repeats (`runs/repeatability.rst`) |
 | flat shift mode times gated registers | 6c8039e | release 1.0 folders: shift hold +7.0 ps, 0 unclocked |
+| shift SDCs hold `scan_en` on the scan flops' SE pins; constraint check without a shift exemption | 2f9ab76 | tile-k signed off with 0 of 3,726 registers unclocked in the shift mode (3,662 with the constant on the port), shift hold +12.0 / +7.6 ps at SS / FF (`runs/release11.rst`) |
 
-Open for release 1.1: a top on tile-j's views through sign-off, flat
-timing and the broadcast window on it, power of both routed levels by
-group, branch-root gating (not tried), the clean-checkout `make signoff`
-with `--record`, `signoff run --release`, `make handoff` and the
-regenerated `doc/integration_figures.rst`.
+Open for release 1.1: the top on tile-k's views through detailed route,
+ECO and sign-off (top-z of the clean-checkout run of 2f9ab76 reached
+global route), flat timing and the broadcast window on it, power of both
+routed levels by group, branch-root gating (not tried), the
+clean-checkout `make signoff` completed with `--record`, `signoff run
+--release`, `make handoff` and the regenerated
+`doc/integration_figures.rst`. No script or patch in the tree serves one
+layout only: the ECO stages are stages of the flow and run in every
+build.
 
 ## RTL freeze
 
@@ -255,10 +290,12 @@ run's figures), and runs the project's own checks on the final databases:
 the scan simulations, the four-state reset simulation, power on the routed
 databases with their parasitics and every sector, SLVT share, tile
 utilization, channels, clock-tree slew and flat timing, with the negative
-runs of the scan, clock-slew and flat-timing checks. The tile's sign-off
+runs of the scan, clock-slew and flat-timing checks, and after each level's
+placement the constraint check on a bad input (`scan_en` held on the port),
+which must fail. The tile's sign-off
 runs beside the top's build, and the checks beside the top's sign-off
 (`scripts/flow/make_signoff.sh`); each step logs to `build/signoff_all/`.
-It takes about six hours on 8 threads and runs outside CI. After it,
+It took 5 h 20 min on 8 threads for release 1.0 and runs outside CI. After it,
 `make handoff` writes and checks the hand-off views, and
 `make handoff-figures FIGURES_SOURCE="..."` writes `doc/integration_figures.rst` from
 them and from the sign-off runs and checks.
@@ -267,7 +304,10 @@ Other targets: `make vectors`, `make tile-place`, `make top-place`,
 `make tile-gds`, `make top-gds`, `make signoff-tile`, `make signoff-top`,
 `make power`, `make xcheck`, `make scan-sim-tile`, `make scan-sim-top`,
 `make scan-sim-negative`, `make check-latch-negative`, `make flat-timing`,
-`make broadcast-window`, `make broadcast-window-negative`, `make broadcast-hold-buffers`, `make clock-slew-tile`,
+`make broadcast-window`, `make broadcast-window-negative`, `make broadcast-hold-buffers`,
+`make flat-timing-clock-negative`, `make tile-constraints-negative`, `make top-constraints-negative`,
+`make shift-case` (shift timing of the final databases with `scan_en` on the SE pins and on the port, a measurement),
+`make clock-slew-tile`,
 `make clock-slew-top`, `make check-slvt`, `make check-utilization`,
 `make check-channels`, `make handoff` (the hand-off views in
 `build/handoff` with their own checks, `doc/integration.rst`) and
