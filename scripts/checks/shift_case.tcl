@@ -11,8 +11,10 @@ source flow/unclocked.tcl
 set corner $::env(SHIFT_CORNER)
 set ::clock_tree_built 1
 load_design $::env(SHIFT_DB) $corner
-read_constraints $sdc_shift
+# The SDC follows the parasitics, because its port budgets take the register nearest the
+# mean clock arrival at the time it is read, as sign-off does on the extracted layout.
 read_spef $::env(SHIFT_SPEF)
+read_constraints $sdc_shift
 
 proc shift_figures {label} {
   set tag "[regsub {^harrier_} $::design {}] $::corner $label"
