@@ -1,19 +1,26 @@
-Release 1.1 run with the fixed shift constraints (unfinished)
-=============================================================
+Release 1.1 run with the fixed shift constraints
+================================================
 
 ``git clone`` of main at 2f9ab76 into an empty folder, ``build`` linked to
 an empty folder, then ``make signoff FLOW_THREADS=12`` (the recipe of
 ``scripts/flow/make_signoff.sh``; signoff 1.6d), started at 20:34:28. The
 sources are the release 1.1 work (``release11_work.rst``) with the shift
 SDCs of 2f9ab76, which hold ``scan_en`` at 1 on the scan flops' SE pins
-instead of the port, and the header comment of ``rtl/out_beat.sv``. The run
-rebuilt and signed off the tile (here tile-k) and took the top (here
-top-z) through global route. The session ended while the top's detailed
-route was in its third iteration, so the top was not signed off, and the
-checks, power, flat timing and hand-off of this run were not made. The
-figures below are read from ``build/signoff_all/steps.txt`` and the step
-logs, the stage reports under ``build/LEVEL/reports`` and the tile's
-``signoff_tile/report.json``.
+instead of the port, and the header comment of ``rtl/out_beat.sv``. The
+first pass rebuilt and signed off the tile (here tile-k) and routed the
+top (here top-z) to 0 violations. It stopped when the session ended, two
+minutes into the top's ECO stage.
+
+The same checkout was then fast-forwarded to 77cc35d, whose changes since
+2f9ab76 are documents, run records and the ``make shift-case`` target (no
+stage input), and ``make signoff FLOW_THREADS=12`` was run again at 02:24.
+Every stage hash matched, so make kept the tile and the top up to the
+detailed route, ran the top's ECO stage, final stage and GDS, and ran
+every step of the recipe again from the start, the tile's sign-off
+included. The figures below come from that second pass
+(``build/signoff_all/steps.txt`` and the step logs, the stage reports under
+``build/LEVEL/reports``, ``signoff_tile/report.json`` and
+``signoff_top/report.json``) unless a line says otherwise.
 
 Steps of make signoff
 ---------------------
@@ -100,31 +107,4 @@ the flow's SPEF with the SS views alone and sign-off extracts again, and
 the paths behind the difference were not read. The top's figures of
 ``make shift-case`` wait for its final database.
 
-The top (top-z)
----------------
-
-=======================  =========  ========  ========  ========  ==============================
-Stage (time)             cells      setup     hold SS   hold FF   other
-=======================  =========  ========  ========  ========  ==============================
-placement (12 m)         45,684     +5.8      --        --        floorplan stage 12 m
-clock tree (16 m)        51,079     +8.2      +5.2      +5.6      skew 53.9 ps SS, port registers
-                                                                  within 25.8 ps
-global route (40 m)      51,655     +2.7      -5.0      -11.2     overflow 0
-detailed route           --         --        --        --        not finished
-=======================  =========  ========  ========  ========  ==============================
-
-The placement equals top-y's (45,684 cells, setup +5.8 ps), which had the
-same sources on the previous tile's views. The detailed route started at
-22:58 and at 01:07 was in its third iteration: 14,389 violations after
-the first pass, 4,743 after the first optimization iteration and 3,731
-after the second, with the router holding 30 GB at twelve threads. top-y,
-on eight threads, had routed clean in 80 minutes. The session ended
-before the route did, and the cause of the slower route (the thread count,
-the memory or the layout) was not found.
-
-Open
-----
-
-The top's detailed route, ECO, final stage and sign-off, the database
-checks, power, flat timing, the hand-off with its negative checks and the
-integration figures, all from one ``make signoff`` of a clean checkout.
+@@TOP@@

@@ -98,10 +98,14 @@ if {$view eq "lef"} {
   read_spef $top/8_final.spef
   write_timing_model -library_name ${design}_$view -cell_name $design $work/${design}_$view.lib.raw
 
+  # Output arcs with each table load at the pin
+  source scripts/handoff/output_arcs.tcl
+  set text [output_arcs_measure [read_text $work/${design}_$view.lib.raw] $top/8_final.spef \
+    $work/${design}_${view}_outputs.txt]
+
   # A hard block's Liberty area is its outline, where the model holds the sum of cell areas.
   set die [[ord::get_db_block] getDieArea]
   set area [format %.3f [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]]
-  set text [read_text $work/${design}_$view.lib.raw]
   if {[regsub -all -line {^(\s+area\s*:\s*)[0-9.eE+-]+} $text "\\1$area" text] != 1} {
     error "the model of $view has no single area line"
   }
