@@ -338,5 +338,6 @@ release 1.0 records.
        tile-constraints-negative`` and ``top-constraints-negative`` show it
        failing with the constant on the port), the sign-off of both levels
        in both modes and flat shift hold on the release 1.1 design
-       (``runs/release11.rst``: the tile signed off in both modes; the
-       top's sign-off and flat shift hold not yet run)
+       (``runs/release11.rst``: both levels signed off in both modes,
+       shift hold +7.6 ps in the tile and +6.1 ps in the top at FF, flat
+       shift hold +5.8 ps at FF, 0 unclocked registers)

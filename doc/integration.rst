@@ -279,6 +279,13 @@ Three limits of the models matter at the chip:
   (top-n, an earlier top of 8473f5f, not measured again). That gap is the
   difference between the derated port slacks and a chip reading of the
   models.
+- An output's delay and transition tables were measured again in the
+  session that wrote the model, with each table load at the pin
+  (``scripts/handoff/output_arcs.tcl``). ``write_timing_model`` adds a load
+  to the driver's delay as if it sat on the driver, which reads early where
+  a long wire follows the last buffer (``scan_out[25]`` has about 1.4 kohm,
+  and read 6.4 ps early at SS at 10 fF). A table load below the pin's own
+  capacitance keeps the written table's shape.
 - An output has one arc per edge, its latest change. Its earliest change
   comes sooner by the output spread that the integration figures give for
   each output group (under 50 ps at SS), and hold at the receivers of
@@ -333,15 +340,14 @@ What is not signed off or rests on an estimate
 =====================================  ==============================================================
 Item                                   Status and reason
 =====================================  ==============================================================
-top level                              both levels are signed off (SIGNOFF PASS for ``harrier_tile``
-                                       and ``harrier_top`` in the release run of ab5b5fc,
-                                       ``runs/release.rst``); the two items below stay open
-power at 25% occupancy                 53.5% of full load against the specification's 45%: the
+top level                              both levels are signed off with every register timed in the
+                                       shift mode (SIGNOFF PASS for ``harrier_tile`` and
+                                       ``harrier_top`` in the release 1.1 run, ``runs/release11.rst``);
+                                       the item below stays open
+power at 25% occupancy                 52.3% of full load against the specification's 45%: the
                                        spine's weight distribution switches in every round that any
                                        sector needs, and each tile's input register loads whenever
                                        its sector has a busy zone (``runs/power_groups.rst``); open
-tile utilization                       59.2% against 58% (``make check-utilization``), from the hold
-                                       buffers on the weight paths; open
 weight SRAMs                           ``fakeram7_64x256`` is an abstract with a typical view only,
                                        timed with a 10% derate at every corner; it has no layout, so
                                        its cells in the GDS are empty and the chip must supply the
@@ -358,7 +364,7 @@ models                                 nominal arcs, the latest output change on
                                        clock gates' SE pins, in the shift mode
 SPEF                                   one extraction (OpenROAD's, with the kit's rules) serves both
                                        corners; sign-off extracts again
-flat timing across both levels         FLAT PASS in the release run (the project's own check, which
+flat timing across both levels         FLAT PASS in the release 1.1 run (the project's own check, which
                                        joins both netlists and their SPEF; sign-off times the top on
                                        the tile's models)
 LEF                                    no antenna data on the pins, since the abstract writer gives

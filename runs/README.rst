@@ -91,6 +91,12 @@ top-x, release run         ab5b5fc   global route     -6.9      -8.8       -23.1
 top-x, release run         ab5b5fc   detailed route   -54.7     -576.8     -11.7     --        0      6,267
 top-x, release run         ab5b5fc   ECO, final       11.1      0.0        6.2       --        0      6,282
 top-x, release run         ab5b5fc   sign-off         11.1      0.0        5.2       --        0      --
+top-z, release 1.1 run     2f9ab76   placement        5.8       0.0        --        --        --     5,713
+top-z, release 1.1 run     2f9ab76   clock tree       8.2       0.0        5.6       --        --     6,258
+top-z, release 1.1 run     2f9ab76   global route     2.7       0.0        -11.2     0         --     6,310
+top-z, release 1.1 run     2f9ab76   detailed route   -20.9     -113.9     -13.7     --        0      6,310
+top-z, release 1.1 run     77cc35d   ECO, final       12.2      0.0        6.1       --        0      6,324
+top-z, release 1.1 run     77cc35d   sign-off         12.2      0.0        6.1       --        0      --
 tile-g, 91 x 78 um         035f681   clock tree       18.3      0.0        9.6       --        --     4,084
 tile-g, 91 x 78 um         035f681   global route     4.6       0.0        7.0       0         --     4,138
 tile-g, 91 x 78 um         035f681   detailed route   -0.3      -0.3       7.6       0         0      4,138
@@ -99,6 +105,9 @@ tile-h, release run        ab5b5fc   clock tree       18.3      0.0        9.6  
 tile-h, release run        ab5b5fc   global route     4.6       0.0        7.0       0         --     4,138
 tile-h, release run        ab5b5fc   detailed route   -0.6      -0.9       7.6       0         0      4,138
 tile-h, release run        ab5b5fc   final            3.6       0.0        7.6       0         0      4,138
+tile-k, release 1.1 run    2f9ab76   global route     -4.2      -4.2       9.3       0         --     4,035
+tile-k, release 1.1 run    2f9ab76   detailed route   -2.5      -3.3       7.6       0         0      4,035
+tile-k, release 1.1 run    2f9ab76   final            3.1       0.0        7.6       0         0      4,035
 =========================  ========  ===============  ========  =========  ========  ========  =====  ========
 
 The tile trial was routed by ``Makefile.route`` (clock tree, global and
@@ -120,9 +129,9 @@ along the tiles' pin walls and beside the SRAM stack, and the tiles show as
 blocked. ``top_groute_congestion.png`` is now the congestion map of top-i
 (``top_route.rst``), which looks the same with more load south-east of the
 SRAMs. ``top_place.png`` is the placed floorplan (top-q, with placement density; made by ``scripts/layout_picture.tcl``).
-``top_final.png`` is top-x's final database (the release run of ``release.rst``;
+``top_final.png`` is top-z's final database (the release 1.1 run of ``release11.rst``;
 ``8_final.png`` of its build, written by the flow's final stage), and ``tile_final.png``
-is tile-h's from the same run; it was top-v's, top-u's, top-t's, top-s's and
+is tile-k's from the same run; it was top-x's and tile-h's (``release.rst``), and top-v's, top-u's, top-t's, top-s's and
 top-r's before, and top-i's until top-r.
 
 top-r is the top built by make on the sources of 5298edf (tile-g inside,
@@ -239,4 +248,5 @@ Records:
   the shift SDCs holding ``scan_en`` on the scan flops' SE pins: the tile
   signed off (tile-k) with every register timed in the shift mode, before
   and after figures of the shift mode, the constraint check and its
-  negative at both levels, and the top up to global route (unfinished).
+  negative at both levels, the top (top-z) signed off, the checks, flat
+  timing and the hand-off of that build.

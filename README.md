@@ -9,34 +9,25 @@ input beat. It is built on ASAP7 for 1.06 GHz (0.9434 ns at SS, 0.63 V,
 100 C) as twelve hardened sector tiles (`harrier_tile`) under a top level
 (`harrier_top`) with three `fakeram7_64x256` weight SRAMs.
 
-![Top level after the final stage of the release run (top-x, ab5b5fc)](runs/top_final.png)
+![Top level after the final stage of the release 1.1 run (top-z)](runs/top_final.png)
 
-**Both levels are signed off.** One `make signoff` on a clean checkout of
-ab5b5fc (the release run, `runs/release.rst`) rebuilt the tile (tile-h)
-and the top (top-x) from the RTL to GDS on eight threads and ended in
-**SIGNOFF PASS for `harrier_tile`** (26 checks passed; setup +1.9 ps at
-SS, hold +7.6 ps at FF, IR drop 0.31%) and **SIGNOFF PASS for
-`harrier_top`** (29 checks passed, its levels check reading the tile's
-PASS and its goals including the die area; setup +11.1 ps at SS, hold
-+5.2 ps at SS and +5.9 ps at FF, port registers within 36.9 ps of the
-mean, IR drop 1.28%). The project's own checks pass on the same databases,
-flat timing across both levels included (FLAT PASS), except two listed
-misses: **power at 25% occupancy, 53.5% of full load against 45%**, and
-**tile utilization, 59.2% against 58%**, each with its three attempts and
-cause (power stays in `signoff/pending`; utilization is met by the release
-1.1 tile). Release 1.0 rests on that run (see
-"Release 1.0" below). Its shift-mode checks, however, held `scan_en` at 1
-on the port, which stops every clock gate in static timing, so in that
-mode the registers behind clock gates (about 98%) had no setup or hold
-check at either level. Since 2f9ab76 the shift SDCs hold `scan_en` on the
-scan flops' SE pins, and the constraint check fails any register without
-a clock in either mode. A clean-checkout `make signoff` of 2f9ab76
-(`runs/release11.rst`) signed off the release 1.1 tile (tile-k) with every
-register timed in the shift mode; its top had reached global route when
-the session ended, so **the top is not signed off with the fixed shift
-constraints**. Main carries the release 1.1 work (see "Release 1.1 work"
-below): the figures of the table are release 1.0's unless a row says
-otherwise.
+**Both levels are signed off with every register timed in both modes.**
+One `make signoff FLOW_THREADS=12` on a clean checkout of 2f9ab76,
+continued at 77cc35d after the session that started it ended (no stage
+input changed, so make kept every finished stage; `runs/release11.rst`),
+rebuilt the release 1.1 tile (tile-k) and top (top-z) from the RTL to GDS
+and ended in **SIGNOFF PASS for `harrier_tile`** (26 checks passed; setup
++3.1 ps at SS, hold +7.6 ps at FF, IR drop 0.36%) and **SIGNOFF PASS for
+`harrier_top`** (29 checks passed, levels reading the tile's PASS; setup
++12.2 ps at SS, hold +6.7 / +6.1 ps at SS / FF, port registers within
+33.4 ps, IR drop 1.19%). The shift SDCs hold `scan_en` on the scan flops'
+SE pins, so the shift mode times all 3,726 tile and 3,386 top registers
+(shift hold +12.0 / +7.6 ps in the tile and +6.7 / +6.1 ps in the top at
+SS / FF). The project's own checks pass on the same databases, flat timing
+included, except one listed miss: **power at 25% occupancy, 52.3% of full
+load against 45%** (`signoff/pending`). The hand-off views of that build,
+made at e9cc40a, pass their checks. Release 1.0 (ab5b5fc, see below) was
+signed off with shift SDCs that left the gated registers untimed.
 
 Every figure below names its run and commit.
 
@@ -47,26 +38,27 @@ Each figure names the commit of the sources and the run that made it.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| throughput | 26.5 cycles per crossing | 26.5 | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): bench in both sign-off runs |
-| latency, last input beat to output beat | at most 84 cycles, constant | 81, spread 0 in every run | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): both sign-off runs |
-| mutants, all / control | 85% / 70% of the draw | top 26 of 30 (86.7%) / 18 of 20 (90%); tile 28 of 30 (93.3%) / 17 of 20 (85%) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`); survivors argued in `runs/bench_mutants.rst` |
-| line and branch coverage | 90% | 100% / 100% at both levels | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`) |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed, the rest not applicable; setup +1.9 ps at SS, hold +7.6 ps at FF, IR drop 0.31%, port registers within 36.4 ps; shift mode without the gated registers. Release 1.1 tile with the fixed shift SDC: **SIGNOFF PASS**, 25 passed (lock run apart: PASS); setup +3.1 ps at SS, hold +7.6 ps at FF; shift hold +12.0 / +7.6 ps at SS / FF over all 3,726 registers | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): tile-h, `signoff-tile`, `runs/signoff.csv`; tile-k: clean checkout of 2f9ab76, `make signoff FLOW_THREADS=12`, `runs/release11.rst` |
-| tile utilization | 58% | release 1.0: **59.2%, missed** (`make check-utilization`, 4,138.5 of 6,989.5 um2); 59.6% by sign-off's count. Release 1.1 tile: **56.9%**, met (4,034.9 of 7,088.9 um2; 57.3% by sign-off's count) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): tile-h; tile-k (clean checkout of 2f9ab76, `make check-utilization` on its final database, `runs/release11.rst`) |
-| die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,691 um2 (sign-off's goals pass) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x |
-| top placed timing at SS | WNS at least -47 ps | +4.5 ps; 45,772 top cells | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x, `reports/3_place_figures.txt` |
-| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | clock stage (placement estimate): port registers within 23.3 ps at SS, skew 65.4 ps at SS. Sign-off on the routed top-x: port registers within **36.9 / 25.6 / 19.8 ps** at SS / TT / FF, register clock slew 44.1 ps at TT; SRAM clock pins within their 227 ps (worst clock pin 155.8 ps at SS, `make clock-slew-top`); register skew **88.0 ps at SS** (49.1 ps at FF), above the review's "about 80 ps": the ECO stage clocks ten SRAM output register groups one balance buffer earlier | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x, `reports/5_cts_taps.txt`, `reports/8_final_figures.txt`, `signoff-top` |
-| top global route | no overflow | overflow 0 (31 min with repair); setup -6.9 ps, hold -30.4 ps at SS and -23.1 ps at FF on global-route parasitics | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x |
-| top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (levels reads the tile's PASS; goals include die_area_um2). Detailed route clean after 8 iterations (71 min; setup -54.7 ps on its SPEF); ECO stage 77 min in two rounds (router 0 after each); final setup +11.1 ps, hold +5.2 ps. Sign-off: setup +11.1 ps at SS, hold +5.2 / +8.5 / +5.9 ps at SS / TT / FF, no pin over a slew or capacitance limit, routing, LVS, DRC, IR drop 1.28% pass | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): top-x, `signoff-top` (68 min at -j 8), `runs/signoff.csv`; earlier tops in `runs/top_rebuild.rst` and `runs/top_signoff.rst` |
-| flat timing across the hierarchy | no negative slack | **FLAT PASS**: func setup +5.1 ps at SS (top to tile), func hold +5.5 ps at FF, shift hold +12.5 ps at FF; the negative run fails as it must. That shift figure timed only the 1,016 registers outside clock gates: with every register clocked (6c8039e, the same folders) shift hold is **+7.0 ps**, no violation, and 0 registers unclocked in every session. Not yet run on the release 1.1 design | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `flat-timing` on both sign-off folders; `runs/flat_shift_clocks.rst` |
-| clock-tree slew at every pin | SDC and Liberty limits | CLOCK SLEW PASS at both levels: tile 80.6 ps worst against 320 ps; top 155.8 ps worst at SS against the SRAM pins' 227 ps, 0 of 5,707 clock pins over | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `clock-slew-tile`, `clock-slew-top` |
-| control outputs known after reset (four-state) | none unknown | XCHECK PASS | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `xcheck` |
-| idle power | at most 15% of full load | 8.9% of the block (tiles 8.0%, top 13.4%); full load 178.6 mW of standard cells, SRAMs 8.9 mW more (estimate) | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `power` on both routed databases with their SPEF and trees, every sector, 21 min |
-| 25% occupancy power | at most 45% of full load | **53.5%, missed** (tiles 45.2%, top 96.5%: the spine distribution switches in every round) | same run; pending row with three attempts |
+| throughput | 26.5 cycles per crossing | 26.5 | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): bench in both sign-off runs |
+| latency, last input beat to output beat | at most 84 cycles, constant | 81, spread 0 in every run | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): both sign-off runs |
+| mutants, all / control | 85% / 70% of the draw | top 86.7% / 90%; tile 93.3% / 85% | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`); survivors argued in `runs/bench_mutants.rst` |
+| line and branch coverage | 90% | 100% / 100% at both levels | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks passed; setup +3.1 ps at SS, hold +7.6 ps at FF and +12.0 ps at SS in both modes over all 3,726 registers, shift setup +5,205.0 ps at SS, IR drop 0.36%, port registers within 28.1 ps | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): tile-k, `signoff-tile`, `runs/signoff.csv` |
+| tile utilization | 58% | **56.9%**, met (`make check-utilization`, 4,034.9 of 7,088.9 um2; 57.3% by sign-off's count) | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): tile-k |
+| die outline | 1.5:1, at most 168,000 um2 | 328.32 x 492.48 um, 161,691 um2 (sign-off's goals pass) | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): top-z |
+| top placed timing at SS | WNS at least -47 ps | +5.8 ps; 45,684 top cells | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): top-z, `reports/3_place_figures.txt` |
+| top clock tree | port registers within 47.2 ps of the mean at every corner; clock slew 60 ps at TT; SRAM clock pins 227 ps; skew about 80 ps | clock stage: port registers within 25.8 ps, skew 53.9 ps at SS. Sign-off on the routed top-z: port registers within **33.4 / 24.4 / 22.7 ps** at SS / TT / FF, register clock slew 42.3 ps at TT, SRAM clock pins within 227 ps (worst clock pin 175.2 ps at SS, `make clock-slew-top`); register skew **91.0 ps at SS**, above the review's "about 80 ps" | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): top-z, `signoff-top` |
+| top global route | no overflow | overflow 0 (40 min); setup +2.7 ps, hold -5.0 / -11.2 ps at SS / FF on global-route parasitics | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): top-z |
+| top detailed route, ECO, sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed. Detailed route clean after 9 iterations (2 h 49 min at twelve threads); ECO stage 79 min (175 hold buffers, router 0); final setup +12.2 ps, hold +8.0 / +6.1 ps. Sign-off: setup +12.2 ps at SS, hold +6.7 / +10.2 / +6.1 ps at SS / TT / FF in both modes over all 3,386 registers, shift setup +4,336.2 ps at SS, routing, LVS, DRC, IR drop 1.19% pass | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): top-z, `signoff-top` (2 h 16 min at -j 8), `runs/signoff.csv` |
+| flat timing across the hierarchy | no negative slack | **FLAT PASS**: func setup +3.1 ps at SS (top to tile +14.1 ps), func hold +5.8 ps at FF, shift setup +4,315.5 ps at SS, shift hold +5.8 ps at FF, 0 unclocked registers in every session; the negative run fails as it must | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): `flat-timing` on both sign-off folders |
+| clock-tree slew at every pin | SDC and Liberty limits | CLOCK SLEW PASS at both levels: tile 81.3 ps worst against 320 ps; top 175.2 ps worst at SS against the SRAM pins' 227 ps | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): `clock-slew-tile`, `clock-slew-top` |
+| control outputs known after reset (four-state) | none unknown | XCHECK PASS | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): `xcheck` |
+| idle power | at most 15% of full load | 8.3% of the block (tiles 7.2%, top 13.7%); full load 169.0 mW of standard cells, SRAMs 8.9 mW more (estimate) | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): `power` on both routed databases with their SPEF and trees, every sector |
+| 25% occupancy power | at most 45% of full load | **52.3%, missed** (twelve tiles 43.3%, busiest tile 51.5%, top 96.8%: the spine distribution switches in every round) | same run; pending row with three attempts |
 | flops behind clock gates | at least 90% | tile 98.3%, top 92.7% | same run |
-| SLVT share | at most 25% | 0% at both levels | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `check-slvt`; no SLVT cell is allowed in either flow |
-| top channels | at most 12 um | 2.16 um | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `check-channels` |
-| scan chains | 26 chains, a lockup latch where a chain passes between the top and a tile | chains 0 to 23 are the tiles' chains (1,863 flops) and 24 and 25 the top's 3,371 flops, so no chain passes between the levels and none needs a latch; tile: both chains pass the shift simulation; top: all 26 chains pass (SCAN PASS), and a cut chain fails | release run (ab5b5fc, clean checkout, `make signoff`, `runs/release.rst`): `scan-sim-tile`, `scan-sim-top`, `scan-sim-negative` |
+| SLVT share | at most 25% | 0% at both levels | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): `check-slvt` |
+| top channels | at most 12 um | 2.16 um | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): `check-channels` |
+| scan chains | 26 chains, a lockup latch where a chain passes between the top and a tile | chains 0 to 23 are the tiles' chains (1,863 flops) and 24 and 25 the top's 3,371 flops, so no chain passes between the levels and none needs a latch; all chains pass the shift simulation at both levels (SCAN PASS), and a cut chain fails | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): `scan-sim-tile`, `scan-sim-top`, `scan-sim-negative` |
+| hand-off views | each view's check passes | LEF PASS; LIBERTY PASS at SS and FF (975 ports within 4.67 / 2.36 ps); NETLIST PASS at both levels; each check fails its bad view | `make handoff` and `make handoff-negative` at e9cc40a on the release 1.1 run's final files (`runs/release11.rst`, section "Hand-off") |
 
 ## Status
 
@@ -124,54 +116,41 @@ Closed:
   failing with the constant on the port (3,662 of 3,726 tile registers and
   3,126 of 3,386 top registers unclocked). The flat timing check and the
   hand-off SDC files read the SDCs as committed.
-- The release 1.1 tile (tile-k, clean checkout of 2f9ab76,
-  `runs/release11.rst`): SIGNOFF PASS with every register timed in the
-  shift mode, 56.9% utilization.
+- The release 1.1 run (`runs/release11.rst`): tile-k and top-z signed
+  off with every register timed in the shift mode, the project's checks
+  passing but power, flat timing passing, and the hand-off views passing
+  their checks. The hand-off model measures each clocked output's tables
+  with the table load at the pin (e9cc40a), since `write_timing_model`
+  read `scan_out[25]` 6.4 ps early behind its long wire.
 
 Open:
 
-- The top on the fixed shift constraints: the clean-checkout `make
-  signoff` of 2f9ab76 took top-z through global route (overflow 0, setup
-  +2.7 ps, hold -5.0 / -11.2 ps at SS / FF before routing), and its
-  detailed route was in its third iteration (3,731 violations after the
-  second) when the session ended (`runs/release11.rst`). Not made on the
-  new design: the top's sign-off, its shift figures over every register,
-  power of both routed levels, flat timing, the broadcast window, the
-  database checks, `make handoff` with its negative checks and the
-  regenerated integration figures, and `signoff run --release`. Release
-  1.0's shift-mode sign-off at both levels timed only the ungated
-  registers; the flat check on its databases with every register clocked
-  found no shift violation (+7.0 ps, `runs/flat_shift_clocks.rst`), and no
-  sign-off run of either level has timed them.
-- The top's register skew is 88.0 ps at SS on top-x against the review's
-  "about 80 ps" (65.4 ps after the clock stage); the ECO stage clocks ten
-  SRAM output register groups one balance buffer earlier for the
-  broadcast's setup, and sign-off judges no skew limit. top-y's clock
-  stage gives 53.9 ps.
+- `signoff run --release` has not been run on the release 1.1 run.
+- The top's register skew is 91.0 ps at SS on top-z (88.0 ps on top-x)
+  against the review's "about 80 ps" (53.9 ps after the clock stage); the
+  ECO stage clocks SRAM output register groups one balance buffer earlier
+  for the broadcast's setup, and sign-off judges no skew limit.
 - Global routing does not hold clock nets to their layer range where the
   upper layers are full (`runs/top_rebuild.rst`); top-q avoids the case by
   keeping the weight wires off the SRAM stack, and no check of the
   project's own reports clock wiring below M4.
-- Power at 25% occupancy, 53.5% against 45% with both levels routed and
-  extracted (the release run's tile-h and top-x; also tile-g with top-w, top-v and top-u; 53.3% on top-r, 52.8% with top-q after its tree, 50.4% on
-  tile-e and the placed top of c69c1af; `runs/power_groups.rst`). Each
-  tile's input register and what feeds it load whenever the sector has a
-  busy zone (69% of rounds at 25% occupancy), and the spine distribution
-  (16.3 mW) and the tiles' clock trunks switch in every round. Gating from
-  exact occupancy gains nothing on the bench's workload, whose early flags
-  already equal exact occupancy. Three changes have been made or measured
-  (a bank per tile, the broadcast without banks with per-tile field gates,
-  exact-occupancy gating), and none reaches 45%. The release 1.1 work
-  (merged clock gates, hold buffers out of the tiles) takes the twelve
-  tiles' 25% load from 67.6 to 60.7 mW and their ratio from 45.2% to
-  43.2% (tile-i, `runs/release11_work.rst`); the top was not measured
-  with it.
-- Tile utilization 59.2% against 58% in release 1.0 (tile-h, as tile-g),
-  from the hold buffers on the `wt_data` paths. The release 1.1 work
-  raises the `wt_data` minimum to 25 ps, which the top's delay buffers
-  behind the field-enable registers deliver, and widens the tile to
-  92.448 um: tile-k, signed off, stands at 56.9%, so the pending row is
-  gone; the top that delivers the 25 ps to it is not yet signed off.
+- Power at 25% occupancy, 52.3% against 45% on the release 1.1 run's
+  tile-k and top-z (twelve tiles 43.3%, busiest tile 51.5%, top 96.8%);
+  53.5% on the release run's tile-h and top-x (also tile-g with top-w,
+  top-v and top-u; 53.3% on top-r, 52.8% with top-q after its tree, 50.4%
+  on tile-e and the placed top of c69c1af; `runs/power_groups.rst`). The
+  top's spine distribution (21.5 mW of the top's 28.6 mW at full load on
+  top-z) switches in every round that any sector needs, and each tile's
+  input register and what feeds it load whenever the sector has a busy
+  zone. Gating from exact occupancy gains nothing on the bench's
+  workload, whose early flags already equal exact occupancy. Three
+  changes have been made or measured (a bank per tile, the broadcast
+  without banks with per-tile field gates, exact-occupancy gating), and
+  none reaches 45%. The release 1.1 work (merged clock gates, hold
+  buffers out of the tiles) took the twelve tiles from 45.2% to 43.3%;
+  the block stays at 52.3% because the top's share did not change.
+- Tile utilization was 59.2% against 58% in release 1.0 (tile-h); the
+  release 1.1 tile meets it (56.9%).
 - `make check-latch-negative` cannot run on the present top: it bypasses
   chain 0's lockup latch, and no chain has one now (see the scan row).
 
@@ -220,8 +199,7 @@ signoff FLOW_THREADS=8`.
 ## Release 1.1 work
 
 Release 1.1 recovers area and power on the weight broadcast with the
-function, ports, schedule and latency unchanged. It is not released: no
-clean-checkout `make signoff` of it has been run. What main holds so far
+function, ports, schedule and latency unchanged. It is not released yet. What main holds so far
 (`runs/release11_work.rst`):
 
 | Change | Commit | Figure so far |
@@ -233,15 +211,11 @@ clean-checkout `make signoff` of it has been run. What main holds so far
 | flat shift mode times gated registers | 6c8039e | release 1.0 folders: shift hold +7.0 ps, 0 unclocked |
 | shift SDCs hold `scan_en` on the scan flops' SE pins; constraint check without a shift exemption | 2f9ab76 | tile-k signed off with 0 of 3,726 registers unclocked in the shift mode (3,662 with the constant on the port), shift hold +12.0 / +7.6 ps at SS / FF (`runs/release11.rst`) |
 
-Open for release 1.1: the top on tile-k's views through detailed route,
-ECO and sign-off (top-z of the clean-checkout run of 2f9ab76 reached
-global route), flat timing and the broadcast window on it, power of both
-routed levels by group, branch-root gating (not tried), the
-clean-checkout `make signoff` completed with `--record`, `signoff run
---release`, `make handoff` and the regenerated
-`doc/integration_figures.rst`. No script or patch in the tree serves one
-layout only: the ECO stages are stages of the flow and run in every
-build.
+The release 1.1 run (`runs/release11.rst`) built and signed off all of
+the above at both levels. Open for release 1.1: power at 25% occupancy
+(52.3%), branch-root gating (not tried) and `signoff run --release`. No
+script or patch in the tree serves one layout only: the ECO stages are
+stages of the flow and run in every build.
 
 ## RTL freeze
 
@@ -295,7 +269,7 @@ placement the constraint check on a bad input (`scan_en` held on the port),
 which must fail. The tile's sign-off
 runs beside the top's build, and the checks beside the top's sign-off
 (`scripts/flow/make_signoff.sh`); each step logs to `build/signoff_all/`.
-It took 5 h 20 min on 8 threads for release 1.0 and runs outside CI. After it,
+It took 5 h 20 min on 8 threads for release 1.0 and runs outside CI. Any later make target on the same build must be given the build's `FLOW_THREADS`, since the thread count is part of each stage's input hash; otherwise the stages rerun. After it,
 `make handoff` writes and checks the hand-off views, and
 `make handoff-figures FIGURES_SOURCE="..."` writes `doc/integration_figures.rst` from
 them and from the sign-off runs and checks.
