@@ -256,12 +256,26 @@ files. The eight-thread rebuild gave the same placement (23,491 cells,
 The hand-off was then run on links to the final files. Any make target
 after ``make signoff`` must be given the build's ``FLOW_THREADS``.
 
+Release bars
+------------
+
+At abdc563 (records only since e9cc40a, no stage input), ``signoff run
+signoff/harrier_tile.toml --release -j 4`` and then ``signoff run
+signoff/harrier_top.toml --release -j 12`` were run in the same checkout
+on the same final databases, each with its own ``--out``. Both ended in
+SIGNOFF PASS: the tile with 27 passed (not applicable: frozen, macros,
+antenna, rebuilt, levels, goals, faults; record within its bounds of
+``runs/signoff.csv``) in 34 min, the top with 30 passed (not applicable:
+frozen, antenna, rebuilt, faults; ``levels`` reading the tile's PASS,
+``goals`` and ``record`` passing) in 2 h 21 min. Their figures equal the
+sign-off runs above (tile setup +3.1 ps, hold +7.6 ps; top setup +12.2 ps,
+hold +6.1 ps; latency 81 with spread 0).
+
 Open
 ----
 
 Power at 25% occupancy (52.3% against 45%) stays a listed miss in
 ``signoff/pending``. The top's register skew is 91.0 ps at SS, above the
-review's "about 80 ps"; sign-off judges no skew limit. ``signoff run
---release`` was not run. The top's detailed route at twelve threads took
+review's "about 80 ps"; sign-off judges no skew limit. The top's detailed route at twelve threads took
 2 h 49 min against top-y's 80 minutes at eight; the cause was not found.
 ``scan_en``'s change at a scan flop's SE pin is timed in neither mode.

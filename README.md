@@ -26,7 +26,8 @@ SE pins, so the shift mode times all 3,726 tile and 3,386 top registers
 SS / FF). The project's own checks pass on the same databases, flat timing
 included, except one listed miss: **power at 25% occupancy, 52.3% of full
 load against 45%** (`signoff/pending`). The hand-off views of that build,
-made at e9cc40a, pass their checks. Release 1.0 (ab5b5fc, see below) was
+made at e9cc40a, pass their checks, and `signoff run --release` on the
+same databases ends in SIGNOFF PASS at both levels. Release 1.0 (ab5b5fc, see below) was
 signed off with shift SDCs that left the gated registers untimed.
 
 Every figure below names its run and commit.
@@ -59,6 +60,7 @@ Each figure names the commit of the sources and the run that made it.
 | top channels | at most 12 um | 2.16 um | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): `check-channels` |
 | scan chains | 26 chains, a lockup latch where a chain passes between the top and a tile | chains 0 to 23 are the tiles' chains (1,863 flops) and 24 and 25 the top's 3,371 flops, so no chain passes between the levels and none needs a latch; all chains pass the shift simulation at both levels (SCAN PASS), and a cut chain fails | release 1.1 run (2f9ab76 continued at 77cc35d, clean checkout, `make signoff FLOW_THREADS=12`, `runs/release11.rst`): `scan-sim-tile`, `scan-sim-top`, `scan-sim-negative` |
 | hand-off views | each view's check passes | LEF PASS; LIBERTY PASS at SS and FF (975 ports within 4.67 / 2.36 ps); NETLIST PASS at both levels; each check fails its bad view | `make handoff` and `make handoff-negative` at e9cc40a on the release 1.1 run's final files (`runs/release11.rst`, section "Hand-off") |
+| release bars | `signoff run --release` at both levels | **SIGNOFF PASS** at both levels: tile 27 passed, top 30 passed | `signoff run --release` at abdc563 on the release 1.1 run's final databases (`runs/release11.rst`, section "Release bars") |
 
 ## Status
 
@@ -119,13 +121,14 @@ Closed:
 - The release 1.1 run (`runs/release11.rst`): tile-k and top-z signed
   off with every register timed in the shift mode, the project's checks
   passing but power, flat timing passing, and the hand-off views passing
-  their checks. The hand-off model measures each clocked output's tables
+  their checks. `signoff run --release` on the same final databases (at
+  abdc563) ends in SIGNOFF PASS at both levels (tile 27 passed, top 30
+  passed). The hand-off model measures each clocked output's tables
   with the table load at the pin (e9cc40a), since `write_timing_model`
   read `scan_out[25]` 6.4 ps early behind its long wire.
 
 Open:
 
-- `signoff run --release` has not been run on the release 1.1 run.
 - The top's register skew is 91.0 ps at SS on top-z (88.0 ps on top-x)
   against the review's "about 80 ps" (53.9 ps after the clock stage); the
   ECO stage clocks SRAM output register groups one balance buffer earlier
@@ -213,7 +216,7 @@ function, ports, schedule and latency unchanged. It is not released yet. What ma
 
 The release 1.1 run (`runs/release11.rst`) built and signed off all of
 the above at both levels. Open for release 1.1: power at 25% occupancy
-(52.3%), branch-root gating (not tried) and `signoff run --release`. No
+(52.3%) and branch-root gating (not tried). No
 script or patch in the tree serves one layout only: the ECO stages are
 stages of the flow and run in every build.
 
